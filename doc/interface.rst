@@ -1,0 +1,471 @@
+Maseru-CRU interface
+====================
+
+This note gives what is seen at the ports of ``cru`` and ``cru_partition`` and
+in the registers, fully enough to build a testbench from. Times are in clock
+cycles of the named clock. Counts and fields are unsigned unless stated.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 8.5 ns
+   * - ``clk_link``
+     - in
+     - 1
+     -
+     - link clock, 12.5 ns, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core domain reset, active low
+   * - ``rst_link_n``
+     - in
+     - 1
+     - async
+     - link domain reset, active low
+   * - ``hit_valid``
+     - in
+     - 32
+     - core
+     - bus b offers a hit
+   * - ``hit_ready``
+     - out
+     - 32
+     - core
+     - bus b takes the hit offered in this cycle (registered)
+   * - ``hit_data``
+     - in
+     - 832
+     - core
+     - bus b is bits 26b+25..26b
+   * - ``shutter``
+     - in
+     - 1
+     - core
+     - high while the frame is open
+   * - ``frame_time``
+     - in
+     - 12
+     - core
+     - time count of the matrix, one count a cycle
+   * - ``command_valid``, ``command_ready``, ``command_data``
+     - in, out, in
+     - 1, 1, 16
+     - link
+     - configuration stream
+   * - ``readout_valid``, ``readout_ready``, ``readout_data``
+     - out, in, out
+     - 1, 1, 32
+     - link
+     - histogram frames
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - scan test; opens clock gates and bypasses reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20, 20
+     -
+     - scan chains; 0 to 15 run through the partitions (chain 4p+k is
+       chain k of ``u_partition_p``), 16 to 18 through the top's core
+       domain and 19 through its link domain
+
+Every valid/ready port transfers one item at a rising edge where both are
+high. A source holds its item and its valid until the transfer. ``hit_ready``,
+``command_ready`` and ``readout_valid`` are driven from flip-flops.
+
+Hit word
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 25
+     - column
+     - 0 for matrix column 2b, 1 for column 2b+1 of bus b
+   * - 24:20
+     - row
+     - matrix row, 0 to 31
+   * - 19:8
+     - timestamp
+     - ``frame_time`` at the hit
+   * - 7:0
+     - tot
+     - time over threshold
+
+A hit is never stamped ahead of ``frame_time``. Its age is
+(``frame_time`` - timestamp) mod 4096, so a stale hit is old, never in the
+future.
+
+Processing
+----------
+
+Each partition processes the 18 columns that it sees: its own 16 and one
+guard column on each side. Hits are released in time order once their age
+reaches the window W, calibrated to an energy and joined into clusters.
+
+- **Release.** Each cycle a partition releases the hit of greatest age among
+  the heads of its ten input FIFOs once that age is at least W. A bus whose
+  FIFO is empty but which shows a hit (valid or held) takes part with the
+  shown hit, which is never released from there, so nothing younger is
+  released before it. On equal ages the lower partition bus wins, bus 0
+  being the left guard. A shown hit older than the last released hit takes
+  no part, so that late hits cannot stall the merge.
+- **Energy.** E = min(4095, floor(tot x gain / 16) + offset), with gain and
+  offset the 8-bit calibration of the hit pixel (gain is 4.4 fixed point).
+- **Join.** A hit joins the oldest open cluster of its partition whose
+  maximum pixel is within one column and one row of it and whose first hit
+  is at most W older than it, (timestamp - first) mod 4096 <= W. A hit that
+  joins none opens a cluster. The sum saturates at 65535. The maximum pixel
+  moves to the hit only if its energy is strictly greater.
+- **Close.** A cluster closes once the partition's released time is more than
+  W past its first hit. The released time is the time below which the merge
+  will release nothing more. A cluster that the time of an arriving hit
+  closes is closed before that hit is matched.
+
+  When ``CLUSTER_ENTRIES`` clusters are open and a hit joins none of them,
+  the oldest is closed at once and counted as evicted. Join and close use
+  the W of the cluster's frame.
+- **Ownership.** A closed cluster is binned only by the partition that owns
+  its maximum pixel, and only as that partition summed it. The other
+  partition drops it.
+- **Binning.** A sum below THRESHOLD0 is dropped as noise. Otherwise the bin
+  is the number of THRESHOLD1, THRESHOLD2 and THRESHOLD3 that the sum reaches
+  or passes, so any threshold values give a bin from 0 to 3.
+- **Count.** The count of that pixel and bin in the cluster's frame rises by
+  one, saturating at 65535.
+- **Late hits.** A hit older than a hit already released by its partition is
+  late. It is processed as any other and counted.
+
+Frames
+------
+
+A frame closes at the falling edge of ``shutter``. The value of
+``frame_time`` in the first cycle in which ``shutter`` is seen low is the
+close time. A hit stamped before the close time belongs to the closing frame,
+later hits to the next one, and a cluster to the frame of its first hit. Late
+hits belong to the frame that the partition is releasing when they arrive.
+
+A shutter fall while the previous frame's readout is still running is an
+overrun: the frame stays open, and the trailer of the frame that finally
+closes sets its overrun flag.
+
+The readout of a frame starts 16 + 2W core cycles after the close, with W the
+window of that frame. Count updates of a frame that come after its readout has
+started are dropped and counted.
+
+Registers
+---------
+
+Registers are written by command packets. A write goes to the staging copy,
+which is taken over as the setting of the next frame when the current frame
+closes, and it stays in force for every later frame until it is written again.
+A frame in flight keeps its own settings to its last cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Address
+     - Name
+     - Bits
+     - Reset
+     - Meaning
+   * - top
+     - 0
+     - WINDOW
+     - 2:0
+     - 4
+     - coincidence window W in core cycles; a write of 0 is taken as 1
+   * - partition
+     - 0
+     - THRESHOLD0
+     - 14:0
+     - 64
+     - noise threshold
+   * - partition
+     - 1
+     - THRESHOLD1
+     - 14:0
+     - 256
+     - lower edge of bin 1
+   * - partition
+     - 2
+     - THRESHOLD2
+     - 14:0
+     - 512
+     - lower edge of bin 2
+   * - partition
+     - 3
+     - THRESHOLD3
+     - 14:0
+     - 1024
+     - lower edge of bin 3
+
+Calibration memory word a of a partition holds pixel (local column a / 16,
+row 2 (a mod 16)) in bits 15:0 and the pixel of the next row in bits 31:16,
+each as {gain[7:0], offset[7:0]}. Local column 0 is the column left of the
+partition, 1 to 16 its own and 17 the column to its right. Words 0 to 287 are
+used. The memory is not reset; software loads it before the first frame.
+
+Command stream
+--------------
+
+Each 16-bit word is a header (bit 15 set) or a data word (bit 15 clear, with
+its payload in bits 14:0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - 15
+     - 1
+   * - 14:12
+     - opcode: 1 register write, 2 calibration load
+   * - 11:9
+     - target: 0 to 3 a partition, 4 every partition, 5 the top
+   * - 8:0
+     - register address or calibration word address
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet
+     - Words
+     - Data words
+   * - register write
+     - header, 1 data
+     - value in bits 14:0
+   * - calibration load
+     - header, 4 data
+     - bytes in bits 7:0 in the order offset0, gain0, offset1, gain1; bits
+       14:8 must be 0
+
+A packet is malformed when its opcode, target or address is not listed above
+(calibration loads may target 0 to 4, register writes of the top only target
+5), when a data word comes where a header is expected, when a header comes
+before the last data word (a truncated packet), or when a calibration byte has
+bits 14:8 set. A malformed packet has no effect and is counted; a header that
+cuts a packet short starts a new packet. A calibration load waits, and holds
+the stream behind it, until ``shutter`` is low and every partition is idle.
+
+Readout frame
+-------------
+
+A frame has 4098 words: a header, 4096 count words and a trailer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Content
+   * - header
+     - 31:24
+     - 0xA5
+   * -
+     - 23:16
+     - malformed command packets since the last header, saturating at 255
+   * -
+     - 15:0
+     - frame number, counting closed frames from 0 after a core reset
+   * - count
+     - 31:16, 15:0
+     - two 16-bit counts, see the order below
+   * - trailer
+     - 31
+     - overrun: a shutter fall was ignored during this frame
+   * -
+     - 30
+     - interrupted: a core reset cut the frame short and the link padded it
+       with zero words
+   * -
+     - 29:20
+     - clusters evicted, saturating at 1023
+   * -
+     - 19:10
+     - late hits, saturating at 1023
+   * -
+     - 9:0
+     - count updates dropped after the readout started, saturating at 1023
+
+The trailer's counts are those since the previous trailer, summed over the
+four partitions. Count words are sent in this order, each pixel as two words,
+{bin1, bin0} and then {bin3, bin2}:
+
+- for row pair r from 0 to 15, for own column c from 0 to 15, for row parity
+  q from 0 to 1, for partition p from 0 to 3: the pixel of partition p in
+  column 16p + c and row 2r + q.
+
+Reset
+-----
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer of its own domain.
+
+- While ``rst_core_n`` or ``rst_link_n`` is low, and until the core domain has
+  cleared the histogram memories after its reset, ``hit_ready`` and
+  ``command_ready`` are low.
+- A core reset alone clears every core register, drops all hits, clusters and
+  counts in flight, rewrites both frames of every histogram memory with zeros
+  (512 cycles) and restarts the frame number at 0. Registers return to their
+  reset values. The calibration memory keeps its contents. If a readout frame
+  was being sent, the link domain pads it to its full length with zero words
+  and sets the interrupted flag in its trailer.
+- A link reset alone clears the command decoder and the link side of both
+  asynchronous FIFOs. A command packet cut by it is lost. After it, the link
+  domain discards readout words until the next header, so the serializer only
+  ever sees whole frames.
+- The minimum length of either reset is given in the specification.
+
+Partition ports
+---------------
+
+``cru_partition`` has its hit and frame ports on its top edge and the others
+on its bottom edge. All are on ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``hit_valid``
+     - in
+     - 10
+     - bus j shows a hit that the partition may take
+   * - ``hit_hold``
+     - in
+     - 10
+     - bus j shows a hit that the partition may not take yet
+   * - ``hit_data``
+     - in
+     - 260
+     - the shown hit of bus j, bits 26j+25..26j, meaningful with valid or hold
+   * - ``hit_ready``
+     - out
+     - 10
+     - the partition takes a valid hit of bus j (registered)
+   * - ``frame_time``
+     - in
+     - 12
+     - time count, registered by the top
+   * - ``frame_close``
+     - in
+     - 1
+     - one-cycle pulse: the frame closes, and ``frame_time`` of this cycle is
+       the close time
+   * - ``config_write``
+     - in
+     - 1
+     - one-cycle pulse: write register ``config_address[1:0]`` with
+       ``config_data[14:0]``
+   * - ``config_calibration``
+     - in
+     - 1
+     - one-cycle pulse: write calibration word ``config_address`` with
+       ``config_data``
+   * - ``config_address``
+     - in
+     - 9
+     -
+   * - ``config_data``
+     - in
+     - 32
+     -
+   * - ``config_window``
+     - in
+     - 3
+     - staging value of WINDOW, taken over at ``frame_close``
+   * - ``readout_start``
+     - in
+     - 1
+     - one-cycle pulse: read and clear frame ``readout_frame``
+   * - ``readout_frame``
+     - in
+     - 1
+     - frame bit of the frame to read
+   * - ``readout_valid``, ``readout_ready``, ``readout_data``
+     - out, in, out
+     - 1, 1, 64
+     - pixels of the frame in the order above, {bin3, bin2, bin1, bin0}
+   * - ``status_ready``
+     - out
+     - 1
+     - the histogram memories have been cleared since reset
+   * - ``status_idle``
+     - out
+     - 1
+     - no hit in the input FIFOs, the merge or the calibration stages
+   * - ``status_evicted``, ``status_late``, ``status_dropped``
+     - out
+     - 1 each
+     - one-cycle pulse for each event
+   * - ``clk_core``, ``rst_core_n``, ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     -
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - scan chains
+
+Partition bus j is the top's bus 8p + j - 1. Bus 0 is the left guard, 9 the
+right guard; partition 0's bus 0 and partition 3's bus 9 never show a hit.
+The top shows each partition the oldest hit of each bus that the partition has
+not taken yet: with ``hit_valid`` when it may take it, with ``hit_hold`` while
+the hit waits for the other partition of a guard bus or still waits on the
+matrix bus. A shown hit is never withdrawn before it is taken. A guard bus
+keeps only hits of the column next to the partition (column bit 1 on bus 0,
+column bit 0 on bus 9), and takes the others without storing them.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - calibration load and a hit's calibration read
+     - cannot meet: loads wait until the partitions are idle, and the load's
+       write holds the merge for that cycle
+   * - count update and readout on one bank port
+     - the update goes first; the readout takes free cycles, and after 16
+       refused cycles in a row the readout goes first and the update stage
+       holds for one cycle
+   * - two updates of one pixel in back-to-back cycles
+     - the later update takes the earlier one's result, for any bins
+   * - update of a frame whose readout has started
+     - dropped and counted
+   * - two partitions taking one guard bus
+     - in either order; the top keeps the hit until both have taken it
+   * - register writes at a frame boundary
+     - a write before the cycle of ``frame_close`` applies to the next frame;
+       a write in that cycle or later to the frame after it
+   * - a shutter fall during a readout
+     - ignored and flagged (overrun)
