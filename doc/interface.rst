@@ -132,7 +132,11 @@ reaches the window W, calibrated to an energy and joined into clusters.
   shown hit, which is never released from there, so nothing younger is
   released before it. On equal ages the lower partition bus wins, bus 0
   being the left guard. A shown hit older than the last released hit takes
-  no part, so that late hits cannot stall the merge.
+  no part, so that late hits cannot stall the merge. The W that a head waits
+  for is the W of the frame that the head belongs to (see Frames).
+- **Shown hits.** A shown hit takes part from the first cycle in which it is
+  shown until it is the head of its FIFO, including the cycle in which it is
+  taken.
 - **Energy.** E = min(4095, floor(tot x gain / 16) + offset), with gain and
   offset the 8-bit calibration of the hit pixel (gain is 4.4 fixed point).
 - **Join.** A hit joins the oldest open cluster of its partition whose
@@ -168,9 +172,10 @@ close time. A hit stamped before the close time belongs to the closing frame,
 later hits to the next one, and a cluster to the frame of its first hit. Late
 hits belong to the frame that the partition is releasing when they arrive.
 
-A shutter fall while the previous frame's readout is still running is an
-overrun: the frame stays open, and the trailer of the frame that finally
-closes sets its overrun flag.
+The readout of a frame runs from its close until its last pixel has been read
+and cleared in the partitions. A shutter fall while the previous frame's
+readout is running is an overrun. The frame stays open, and the trailer of the
+frame that finally closes sets its overrun flag.
 
 The readout of a frame starts 16 + 2W core cycles after the close, with W the
 window of that frame. Count updates of a frame that come after its readout has
@@ -313,8 +318,14 @@ A frame has 4098 words: a header, 4096 count words and a trailer.
      - count updates dropped after the readout started, saturating at 1023
 
 The trailer's counts are those since the previous trailer, summed over the
-four partitions. Count words are sent in this order, each pixel as two words,
-{bin1, bin0} and then {bin3, bin2}:
+four partitions. A late hit on a guard column is counted by each partition
+that processes it. An event that comes after a frame's readout has started and
+before its trailer is sent may count in that trailer or in the next one. No
+event is counted twice or lost, except by saturation or a reset. The trailer
+of a frame padded after a core reset has bit 30 set and every other bit 0.
+
+Count words are sent in this order, each pixel as two words, {bin1, bin0} and
+then {bin3, bin2}:
 
 - for row pair r from 0 to 15, for own column c from 0 to 15, for row parity
   q from 0 to 1, for partition p from 0 to 3: the pixel of partition p in
@@ -334,12 +345,18 @@ synchronizer of its own domain.
   (512 cycles) and restarts the frame number at 0. Registers return to their
   reset values. The calibration memory keeps its contents. If a readout frame
   was being sent, the link domain pads it to its full length with zero words
-  and sets the interrupted flag in its trailer.
+  and sets the interrupted flag in its trailer. Command packets that were
+  taken but not yet applied are lost.
 - A link reset alone clears the command decoder and the link side of both
   asynchronous FIFOs. A command packet cut by it is lost. After it, the link
   domain discards readout words until the next header, so the serializer only
   ever sees whole frames.
-- The minimum length of either reset is given in the specification.
+- After both resets have risen, ``hit_ready`` rises within 520 ``clk_core``
+  cycles and ``command_ready`` within 520 ``clk_core`` cycles plus 4
+  ``clk_link`` cycles.
+- The minimum length of each reset is derived in the Maseru-CRU
+  specification, section Resets. Both clocks must run while either reset is
+  low.
 
 Partition ports
 ---------------
@@ -467,5 +484,15 @@ Where requests meet
    * - register writes at a frame boundary
      - a write before the cycle of ``frame_close`` applies to the next frame;
        a write in that cycle or later to the frame after it
-   * - a shutter fall during a readout
+   * - a shutter fall from the previous close until that frame's last pixel
+       has been read
      - ignored and flagged (overrun)
+   * - a count event during the readout of a frame, before its trailer
+     - counted in that trailer or the next one
+   * - a late hit on a guard column
+     - processed and counted as late by each partition that takes it
+   * - a core reset with command packets taken but not applied
+     - the packets are lost
+   * - either reset during a readout frame
+     - a core reset pads the frame and flags it, a link reset cuts it and the
+       link resumes at the next header

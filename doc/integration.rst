@@ -1,0 +1,218 @@
+Maseru-CRU integration notes
+============================
+
+Maseru-CRU is one block of the readout chip, as wide as the pixel matrix
+(3520 um) and placed directly under it, with the readout serializers below it.
+The hit buses, ``shutter`` and ``frame_time`` enter on its top edge in matrix
+column order. Clocks, resets, the command and readout streams and the scan
+ports are on its bottom edge. The ports are listed in the Maseru-CRU interface.
+The height is an estimate of about 1996 um until RTL freeze (see the Maseru-CRU
+specification, section Floorplan).
+
+These notes give what the chip must provide and what it may rely on.
+
+Reserved Metal4 tracks
+----------------------
+
+One Metal4 track in four is kept free for the chip's matrix bias and
+slow-control lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Metal4 track pitch
+     - 0.48 um, vertical, first track at x = 0
+   * - Reserved track centres
+     - x = 0.96 + 1.92k um from the block's left edge (x = 0), k = 0 to 1832
+   * - Keep-out around each centre line
+     - 0.315 um on each side (half of the 0.21 um minimum width plus the 0.21 um
+       minimum spacing)
+   * - Where
+     - the whole block outline, at both levels, except over the 20 SRAM
+       macros
+   * - Macro footprints (no reserved tracks)
+     - in each partition, x from 0 to 685.49 um of the partition (the two-port
+       macros) and 0 to 416.64 um (the single-port macro), over the macro
+       heights
+
+No wire, via, pin or strap of the block lies inside a keep-out, so the chip
+can route a minimum-width Metal4 wire on any reserved track outside the
+macros. The macros block Metal1 to Metal4, and the block uses Metal5 and both
+top metals over them, so the reserved tracks are cut there. Of the 1833
+reserved tracks, 405 run without a break from the top edge to the bottom edge.
+They lie in the margins, the channels and the side column of each partition
+(from x = 685.49 um of the partition to its right edge). The other 1428 are
+free in the strips and between the macros, and end at a macro. The hand-off
+report measures the keep-outs at every level.
+
+The partitions sit at x = 15.36 + 879.36p um, which is a multiple of 1.92 um,
+so a partition's abstract shows the same phase in its own coordinates.
+
+Time base and shutter
+---------------------
+
+``frame_time`` is the matrix's own time count, the one that stamps the hits. It
+must advance by exactly one in every ``clk_core`` cycle, wrapping at 4096, and
+reach the block with the same timing as the hit buses. The block registers it
+once and uses it for three things: the age of each hit, the close time and the
+readout start.
+
+- A hit must never be stamped ahead of ``frame_time``. In the cycle in which a
+  hit is first offered, its timestamp must not be later than ``frame_time`` in
+  that cycle.
+- The block takes ages modulo 4096. A hit that reaches the top edge more than
+  4096 cycles (34.8 us) after its stamp is still processed, but its frame and
+  late status are judged on the wrapped age.
+
+``shutter`` is high while a frame is open and is sampled on ``clk_core`` with
+the hit buses. The close time is ``frame_time`` in the first cycle in which the
+block sees ``shutter`` low. Hits stamped before the close time belong to the
+closing frame. The matrix periphery should therefore drop ``shutter`` in the
+same cycle in which it stops stamping hits into that frame, with both signals
+from the same clock edge.
+
+- The readout of a frame starts 16 + 2W ``clk_core`` cycles after its close
+  and, with ``readout_ready`` held high, ends about 51.5 us after the
+  shutter's falling edge.
+- A frame must stay open longer than the previous frame's readout. A shutter
+  fall during that readout is ignored (overrun), and the frame closes only at
+  a later fall. With a serializer that never stalls, frames of 52 us or more
+  never overrun.
+- Calibration loads are applied only while ``shutter`` is low. The shutter
+  level between frames has no other effect, because frames follow each other
+  without a gap.
+
+Clock latency at the ports
+--------------------------
+
+The port budgets are counted from the mean clock arrival at the block's own
+port registers, not from the clock pin. The chip's clock tree must deliver its
+matching edge (at the matrix's end-of-column logic, or at the serializer) at
+that mean arrival, within the skew the chip allows itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Left inside the block
+   * - ``hit_valid``, ``hit_data``, ``shutter``, ``frame_time``
+     - ``clk_core``
+     - 3.4 ns
+     -
+     - 8.5 - 3.4 - 0.255 = 4.845 ns, less setup
+   * - ``hit_ready``
+     - ``clk_core``
+     -
+     - 3.4 ns
+     - 4.845 ns from the register's clock
+   * - ``command_valid``, ``command_data``, ``readout_ready``
+     - ``clk_link``
+     - 5.6 ns
+     -
+     - 12.5 - 5.6 - 0.375 = 6.525 ns, less setup
+   * - ``command_ready``, ``readout_valid``, ``readout_data``
+     - ``clk_link``
+     -
+     - 5.6 ns
+     - 6.525 ns from the register's clock
+
+The hand-off Liberty view carries the insertion delay from each clock pin to
+the port registers, so the chip can balance its tree against it. The hit
+registers are in the top strip, fed from the trunk that rises in the channel
+between ``u_partition_1`` and ``u_partition_2``. The link port registers are
+in the bottom strip.
+
+The scan ports and ``test_mode`` are timed at 40 ns in shift. ``test_mode``
+is static and must be held during a whole scan test.
+
+Resets and clocks
+-----------------
+
+Each reset is asynchronous and active low. Its minimum length is derived in
+the Maseru-CRU specification, section Resets. Both clocks must run while either reset is low,
+because each domain learns of the other's reset through a synchronizer. At
+power-up the chip must therefore start both clocks before it releases the
+resets. After a core reset the block clears its histogram memories for 512
+``clk_core`` cycles, and ``hit_ready`` and ``command_ready`` stay low until
+that ends.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Supply pins
+     - Grid
+   * - ``cru``
+     - ``VDD``, ``VSS`` on horizontal TopMetal2 straps over the whole block,
+       reaching its left and right edges
+     - TopMetal2 straps over the whole block, TopMetal1 straps and Metal1
+       rails in the strips and channels
+   * - ``cru_partition``
+     - ``VDD``, ``VSS`` on vertical TopMetal1 straps
+     - Metal1 rails, Metal5 straps (also over the macros), TopMetal1 straps
+
+The chip connects to the TopMetal2 straps, at the block's edges or by
+overlapping them on the same layer. The SRAM macros' ``VDDARRAY`` is
+tied to ``VDD`` inside the block, so there is one supply. The block keeps its
+static drop within 2% of VDD on each rail, measured from its TopMetal2 pins,
+with 1% in the partitions and 1% in the top. The drop in the chip's grid up to
+those pins is outside that budget.
+
+Calibration load
+----------------
+
+The calibration memories are not reset and hold random data after power-up. A
+core reset keeps their contents. Software loads them before the first frame,
+with the shutter low.
+
+1. Hold each reset for its minimum length with both clocks running, release
+   it, and wait for ``command_ready``.
+2. Keep ``shutter`` low for the whole load. A load sent while ``shutter`` is
+   high is held, with the command stream behind it, until ``shutter`` is low
+   and every partition is idle.
+3. For each partition p and each word a from 0 to 287, send a calibration load
+   packet with target p and address a. Its four data words are the offset and
+   gain of pixel (local column a / 16, row 2(a mod 16)), then those of the
+   pixel in the next row, 2(a mod 16) + 1. The packet format is in the
+   Maseru-CRU interface, section Command stream.
+4. Read the next readout header. Its malformed-packet count must be 0.
+
+Local column 0 of partition p is matrix column 16p - 1, local columns 1 to 16
+are matrix columns 16p to 16p + 15, and local column 17 is matrix column
+16p + 16. A matrix column on a partition boundary is therefore stored twice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Matrix column g
+     - Copy 1
+     - Copy 2
+   * - g mod 16 = 0, g > 0
+     - partition g / 16, local column 1
+     - partition g / 16 - 1, local column 17
+   * - g mod 16 = 15, g < 63
+     - partition g / 16, local column 16
+     - partition g / 16 + 1, local column 0
+   * - any other
+     - partition g / 16, local column g mod 16 + 1
+     -
+
+Both copies must be loaded with the same values, or the two partitions will
+compute different energies for that pixel and may both count a cluster or
+neither. Local column 0 of ``u_partition_0`` and local column 17 of
+``u_partition_3`` are never read, and any value may be loaded there.
+
+Target 4 writes the same word at the same address in all four partitions. It
+suits a uniform table only, because the same address holds different matrix
+columns in different partitions.
+
+A full load is 1152 packets of 5 words. At one word per ``clk_link`` cycle it
+takes at least 72 us.

@@ -1,0 +1,807 @@
+Maseru-CRU specification
+========================
+
+Maseru-CRU is the cluster reconstruction unit of our photon-counting CT readout
+chip. It sits between the 64 x 32 pixel matrix and the readout serializers. It
+takes time-stamped hits from the matrix, sorts them in time, calibrates each
+hit to an energy, joins the hits of one photon into a cluster, bins the cluster
+energy and counts it in a per-pixel histogram with four bins. When the shutter
+closes a frame, the histogram of that frame is read out over the link and
+cleared.
+
+The unit is built in IHP SG13G2 for ``clk_core`` at 117.6 MHz (8.5 ns). The
+command and readout streams run on ``clk_link`` at 80 MHz (12.5 ns), which is
+asynchronous to ``clk_core``. The unit has about 74,000 placed cells and 20
+SRAM macros.
+
+The ports, registers and processing rules are given in the Maseru-CRU
+interface. Figures marked as estimates rest on cell-count estimates or on SRAM
+Liberty figures without extracted wiring, and the run records replace them
+with measured ones.
+
+Structure
+---------
+
+The unit is one top level, ``cru``, with four copies of one hardened partition,
+``cru_partition``, placed side by side (``u_partition_0`` to ``u_partition_3``,
+left to right). Each partition serves 16 matrix columns. The top holds the hit
+registers in a strip along its top edge, and the command, readout and frame
+logic in a strip along its bottom edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Clock
+     - Function
+   * - Hit registers
+     - top strip
+     - core
+     - a 2-entry skid buffer with registered ready for each of the 32 buses,
+       and the shown hit of each bus for each partition
+   * - Frame registers
+     - top strip
+     - core
+     - ``shutter`` and ``frame_time`` registered, close detection,
+       ``frame_close`` pulse
+   * - Command decoder
+     - bottom strip
+     - link
+     - packet decoding, malformed count
+   * - Command FIFO
+     - bottom strip
+     - link to core
+     - decoded writes, Gray pointers
+   * - Configuration
+     - bottom strip
+     - core
+     - WINDOW staging, register and calibration writes to the partitions,
+       calibration-load gate
+   * - Readout sequencer
+     - bottom strip
+     - core
+     - readout start, word order, header and trailer, status counters
+   * - Readout FIFO and framer
+     - bottom strip
+     - core to link
+     - frame word count, padding, discard after a link reset
+   * - Input FIFOs
+     - partition
+     - core
+     - ten 4-entry FIFOs, bus 0 the left guard, 1 to 8 own, 9 the right
+       guard
+   * - Merge
+     - partition
+     - core
+     - oldest-of-ten release once the age reaches W
+   * - Calibration
+     - partition
+     - core
+     - gain and offset read, energy
+   * - Cluster table
+     - partition
+     - core
+     - ``CLUSTER_ENTRIES`` open clusters, join, close, evict
+   * - Binning
+     - partition
+     - core
+     - ownership and four thresholds
+   * - Histogram banks
+     - partition
+     - core
+     - two banks by row parity, read-modify-write with forwarding, readout
+       and clear
+
+``CLUSTER_ENTRIES`` is in package ``cru_pkg``. It is planned at 8 and may be
+set from 6 to 12 at the first synthesis to bring the placed total nearest
+74,000 cells.
+
+Cell counts (estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Macros
+   * - ``cru`` own logic
+     - 10,000
+     - 0
+   * - ``cru_partition``, each
+     - 16,000
+     - 5
+   * - Unit
+     - about 74,000
+     - 20
+
+Pipeline
+--------
+
+A hit enters the top strip and is registered in the skid buffer of its bus. The
+top shows it to the partition that owns the bus and, for a guard bus, to the
+neighbour as well. A guard bus keeps its hit until both partitions have taken
+it.
+
+In the partition, the hit waits in its input FIFO. The merge releases the
+oldest FIFO head once ``frame_time`` has passed its timestamp by W. A bus whose
+FIFO is empty but which shows a hit takes part with the shown hit, so that the
+merge never releases anything younger than a hit still upstream. A shown hit
+takes part from its first appearance until it is a FIFO head, which covers the
+cycle in which it moves into the FIFO. A shown hit older than the last released
+hit takes no part. It is late and will be processed when it arrives. The
+oldest-of-ten select and the FIFO pop form a single-cycle loop.
+
+The released hit reads the gain and offset of its pixel from the calibration
+memory, and the energy is formed in two further stages. Each hit carries its
+timestamp and frame bit down this pipeline. When the merge has nothing to
+release it sends a time marker with the time below which it will release
+nothing more, so that the cluster table always knows the released time at its
+own input.
+
+The cluster table matches the hit against every open entry, joins it to the
+oldest match or opens an entry, and updates the sum and maximum pixel, all in
+one cycle because the next hit must see the result. Entries close on the
+released time at the table input. A full table with no match closes its oldest
+entry at once and counts it as evicted, so the merge stalls for one cycle only.
+
+A closed cluster whose maximum pixel lies in one of the partition's 16 columns
+is binned against the thresholds of its frame. The bin selects a 16-bit count
+in the histogram bank of the maximum pixel's row parity. The bank reads the
+64-bit word of the pixel, increments the count with saturation and writes the
+word back. The whole 64-bit pixel word is forwarded between back-to-back
+updates of one pixel, whatever their bins, so forward-and-increment is a
+single-cycle loop. The read data of a cycle in which an earlier update writes
+the same address is never used.
+
+Latency budget from a hit at the top edge to its histogram write, without
+contention:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - Top hit register, partition input
+     - 2
+   * - FIFO and merge select
+     - 2, plus the wait for the window (at most W)
+   * - Calibration: address, memory read, multiply, add
+     - 4
+   * - Cluster match and update
+     - 1
+   * - Close, ownership, bin
+     - 2, plus the wait for the close (at most W)
+   * - Histogram read, forward and increment, write
+     - 3
+   * - Total
+     - 14 + 2W
+
+The limit is 16 + 2W, so the budget leaves 2 cycles. The readout of a frame
+starts 16 + 2W cycles after its close, which is why the last update of a hit
+that arrived on time always lands before the readout starts.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Kit macro
+     - Size (um)
+     - Per partition
+     - Wrapper
+   * - Calibration
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - 1
+     - ``cru_sram_sp512x32``
+   * - Histogram
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - 4
+     - ``cru_sram_tp512x32``
+
+The wrappers tie the BIST inputs off and ``A_DLY`` and ``B_DLY`` to 1, as the
+kit requires. The macros have no reset and no conflict handling between ports.
+Their signal pins are on Metal2 along one long edge.
+
+Calibration memory. The partition sees 18 columns: local column 0 is the
+column left of the partition, 1 to 16 are its own and 17 is the column to its
+right. Pixel (local column c, row r) is in word c * 16 + r[4:1], in bits 15:0
+when r[0] is 0 and in bits 31:16 when r[0] is 1. Each half is
+{gain[7:0], offset[7:0]}. Words 0 to 287 are used. A calibration load writes
+one word and takes the read slot of that cycle, which holds the merge for one
+cycle. Loads are applied only while ``shutter`` is low and every partition is
+idle, so the two copies of a boundary pixel always agree while hits are in
+flight.
+
+Histogram memories. The bank is the row parity r[0] of the maximum pixel. In
+each bank a macro pair holds one 64-bit word for each pixel and frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - Bank
+     - r[0]
+   * - Address
+     - {frame, r[4:1], own column[3:0]}, 9 bits
+   * - Macro 0 of the bank
+     - {bin1, bin0}
+   * - Macro 1 of the bank
+     - {bin3, bin2}
+
+The frame bit is the top address bit, so the two frames ping-pong in the two
+halves of each macro. All 512 words are used.
+
+In a bank, port A serves the update reads and the readout reads, and port B
+the update writes and the readout clears. The readout takes the cycles in
+which the ports are free. A bank whose readout has been refused for 16 cycles
+in a row gets the next cycle, and the histogram stage holds for that cycle.
+The readout never reads and clears one address in the same cycle, because the
+macro returns undefined data then. It clears the pixel that it read in its
+previous readout cycle.
+
+Frames
+------
+
+The top registers ``shutter`` and detects its falling edge. The close time is
+``frame_time`` in the first cycle in which ``shutter`` is seen low, and the top
+sends the partitions a one-cycle ``frame_close`` with that time on
+``frame_time``. The frame bit toggles at every close.
+
+The merge carries the frame bit of the frame that it is releasing. It switches
+to the next frame when its released time passes the close time, so a hit
+stamped before the close time is released in the closing frame. A head becomes
+eligible when its age reaches the W of the frame that it belongs to. A late hit
+takes the frame that the merge is releasing when it arrives. A cluster takes
+the frame bit of its first hit, and its update addresses that frame's half of
+the bank.
+
+Settings. WINDOW and THRESHOLD0 to THRESHOLD3 each have a staging copy and two
+sets, one for each frame bit. A command writes the staging copy. At every
+close, the staging copy is copied into the set of the frame that opens, so a
+write takes effect in the next frame and stays in force until it is written
+again. The set of a frame in flight is never touched, because the overrun rule
+ensures that the previous frame on that set has been read out before the
+next close. The top keeps the W of each frame to time that frame's readout
+start, and passes the staging WINDOW to the partitions on ``config_window``.
+
+Readout start. The sequencer pulses ``readout_start`` with ``readout_frame``
+16 + 2W cycles after the close, with W of the closing frame. From then on an
+update addressed to that frame is dropped and pulses ``status_dropped``.
+
+Overrun. The readout of a frame runs from its close until its last pixel has
+been read and cleared in the partitions. A shutter fall inside that time is
+ignored. The frame stays open and the trailer of the frame that finally closes
+carries the overrun flag.
+
+Status counts
+-------------
+
+Each partition pulses ``status_evicted``, ``status_late`` and
+``status_dropped`` once for each event. The sequencer adds up to four pulses
+of each kind in a cycle into 10-bit counters that saturate at 1023. A hit on a
+guard column is processed by two partitions, so a late guard hit counts once in
+each. The counters are copied into the trailer and restarted when the
+sequencer writes the trailer into the readout FIFO. An event between a frame's
+readout start and that moment may therefore count in that trailer or the next
+one, as the Maseru-CRU interface allows.
+
+The frame number in the header counts closes since the last core reset. The
+malformed-packet count belongs to the link domain. The framer writes it into
+header bits 23:16 as the header leaves and restarts it there.
+
+Throughput
+----------
+
+Each partition releases, calibrates and clusters one hit per cycle and makes
+one histogram update per cycle, so the four partitions process four hits per
+cycle. A hit of an edge column counts once for each partition that processes
+it.
+
+An entry stays open for W + 1 cycles of released time after its first hit. A
+table of ``CLUSTER_ENTRIES`` entries therefore sustains single-pixel hits at
+min(1, CLUSTER_ENTRIES / (W + 1)) per cycle. With 8 entries that is one hit per
+cycle for every W from 1 to 7. At 6 entries and W = 7 it falls to 0.75.
+Clusters of several hits hold fewer entries per hit.
+
+Readout. The link sends one 32-bit word each 12.5 ns. A pixel is two words,
+and the word order visits each of the eight banks once in eight pixels, so a
+bank must supply one pixel each 16 link cycles, which is 200 ns or 23.5 core
+cycles. With its bank updated in every cycle, the readout still gets one
+cycle in 17, so it keeps ahead of the link. Updates then lose one cycle in 17
+during a readout. A buffer of two pixels for each bank absorbs the jitter.
+
+Drain time of a frame with ``readout_ready`` held high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time (ns)
+   * - Readout start after the close, 16 + 2W cycles at W = 4 (W = 7)
+     - 204 (255)
+   * - 4098 words at 12.5 ns
+     - 51,225
+   * - FIFO crossing and framing, about 4 link cycles (estimate)
+     - 50
+   * - Total at W = 4
+     - about 51,480
+
+The limit is 60 us, which leaves about 8.5 us. The workload run of the
+testbench offers at least one hit per cycle to each partition, in clusters of
+one to four hits at the default W, and prints ``FIGURE hits_per_cycle`` over a
+steady-state window and ``FIGURE frame_drain_ns`` from the shutter's falling
+edge to the last word of that frame. The limits hold them to at least 4.0 and
+at most 60,000.
+
+Resets
+------
+
+Each domain has one reset, ``rst_core_n`` or ``rst_link_n``. It is asserted
+asynchronously and released through a two-stage reset synchronizer
+(``cru_reset_sync``) of its own domain. In scan test ``test_mode`` bypasses
+the synchronizer. The port-ready flops (``hit_ready``, ``command_ready``) are
+held in reset by both domains, through the views described below, so both
+ports refuse transfers from the moment either reset falls.
+
+Core reset alone:
+
+- Every core flop is cleared at assertion. Hits, clusters and updates in
+  flight are lost, the settings return to their reset values and the frame
+  number restarts at 0. The calibration memory keeps its contents.
+- The link domain sees ``rst_core_n`` through a reset synchronizer of its
+  own (``cru_reset_sync`` on ``clk_link``), which asserts at once and releases
+  two ``clk_link`` edges after ``rst_core_n`` rises. This view clears the link
+  side of both asynchronous FIFOs. If a readout frame is part sent, the framer
+  pads it with zero words to 4098 and sends a trailer with only the interrupted
+  flag set. Decoded commands that were waiting in the command FIFO are lost.
+  The command decoder itself keeps its state.
+- After release, each partition writes zeros to all 512 words of its four
+  histogram macros through port B, which takes 512 cycles. ``status_ready``
+  then rises, and ``hit_ready`` and ``command_ready`` may rise. The clear runs
+  after the reset, so it adds nothing to the minimum length.
+
+Link reset alone:
+
+- Every link flop is cleared at assertion, which includes the command decoder,
+  the framer and the link side of both FIFOs. A packet cut by the reset is
+  lost.
+- The core domain sees ``rst_link_n`` through a reset synchronizer on
+  ``clk_core`` in the same way, and this view clears the core side of both
+  FIFOs. While the link is in reset, the readout FIFO drops the words written
+  to it, so the readout of a frame completes at the bank rate and the
+  histogram is cleared as usual.
+- After release, the framer discards readout words until the next header, so
+  the serializer sees only whole frames.
+
+Minimum length. A reset must last until every domain that has to act on it has
+done so. The own domain's flops and the other domain's view clear
+asynchronously and need no clock edge. The framer, however, acts on the view
+of the core reset at ``clk_link`` edges, and we do not want the result to rest
+on the asynchronous path alone. We therefore size each reset so that a plain
+two-stage sample of its level in the other domain would also catch it. The
+first edge may be lost because the level changes inside its setup window, two
+more edges bring the level through the stages, and one more edge clocks the
+logic that acts on it. That is 3 + 1 cycles of the other domain's clock. With
+the views asserted at once, as built, this is a margin, and shorter pulses are
+not specified.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Must reach
+     - Through
+     - Minimum
+   * - ``rst_core_n``
+     - core flops
+     - asynchronous clear
+     - no clock edge
+   * - ``rst_core_n``
+     - link side of both FIFOs, framer
+     - view on ``clk_link``, two stages
+     - 4 ``clk_link`` cycles, 50.0 ns
+   * - ``rst_link_n``
+     - link flops
+     - asynchronous clear
+     - no clock edge
+   * - ``rst_link_n``
+     - core side of both FIFOs, both input ports
+     - view on ``clk_core``, two stages
+     - 4 ``clk_core`` cycles, 34.0 ns
+
+So ``rst_core_n`` must be held low for at least 50.0 ns (4 ``clk_link``
+cycles, which is also 6 ``clk_core`` cycles) and ``rst_link_n`` for at least
+34.0 ns (4 ``clk_core`` cycles). The derivation relies on both clocks running
+during the reset, as the Maseru-CRU interface requires. When both resets are
+asserted together each keeps its own minimum. The FIFO pointers need nothing
+more, because each side clears both its own pointer and its synchronized copy
+of the other side's pointer, so both sides start again from zero.
+
+The bound on the rise of ``hit_ready`` and ``command_ready`` after a reset is
+given in the Maseru-CRU interface, section Reset. It covers the two
+synchronizer stages, the 512-cycle clear and the crossing of ``status_ready``
+to the link domain. The testbench offers a transfer in the first cycle in
+which each ready is high.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk_core``
+     - ``clk_link``
+     - Settings
+   * - ``func``
+     - 8.5 ns
+     - 12.5 ns, asynchronous
+     - ``test_mode`` = 0, ``scan_en`` = 0
+   * - ``shift``
+     - 40 ns
+     - 40 ns
+     - ``test_mode`` = 1, ``scan_en`` = 1
+
+Setup uncertainty is 3% of each period (0.255 ns on ``clk_core``, 0.375 ns on
+``clk_link``, 1.2 ns in shift). Hold uncertainty is 50 ps. Setup is checked at
+the slow corner (1.08 V, 125 C) with 5% OCV, hold at slow and fast.
+
+Clock gates. Both domains use ``cru_clock_gate`` (on ``sg13g2_slgcp_1``).
+``test_mode`` drives the gate's test enable, so every gate is open in shift.
+
+Crossings. Only two data paths cross between the domains, both as asynchronous
+FIFOs with Gray pointers through ``cru_sync``. The command FIFO carries decoded
+writes from the link to the core and needs no more than 4 entries, because a
+packet is at least two link words. The readout FIFO carries 33-bit entries
+(the 32-bit word and a header mark) from the core to the link. It has at least
+8 entries, which covers the pointer round trip of about 3 cycles in each domain
+at the full link rate. Apart from these, only the reset of each domain
+(through ``cru_reset_sync``) and ``status_ready`` (through ``cru_sync``)
+cross. The calibration-load
+gate needs no crossing, because the configuration unit applies it on the core
+side by holding the command FIFO.
+
+Scan. Flops are swapped to scan flops after the floorplan and stitched by
+location after global placement. There are 20 chains: 4 in each partition,
+3 in the top's core domain and 1 in its link domain. A chain stays within one
+domain and never ends on the first stage of a synchronizer.
+
+Clock tree. ``clk_core`` enters at the bottom centre. The top trunk runs along
+the bottom strip to the clock pin of each partition, which sits on the
+partition's bottom edge under its side column, and up the channel between
+``u_partition_1`` and ``u_partition_2`` to the top strip. ``clk_link`` stays
+in the bottom strip. Every clock net above the leaf level is routed on Metal4
+and Metal5 only, at twice the minimum spacing (0.42 um), at both levels.
+
+SRAM clock
+~~~~~~~~~~
+
+At the slow corner the macros' clock-to-output is 6.56 ns at the smallest slew
+and load and 6.62 ns at a 0.1 ns clock slew and 10 fF. With 5% OCV these are
+6.89 ns and 6.95 ns. With the clock balanced, a read path keeps less than 1 ns
+of the 8.5 ns period. We therefore clock the macros early, from their own
+branch of the partition's tree, by a skew s against the mean arrival at the
+logic flops.
+
+Kit figures used (0.1 ns slews unless stated):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - Macro clock to ``DOUT``
+     - 6.62 ns (6.95 with OCV)
+     - 2.30 ns minimum (2.19 with OCV)
+   * - Macro input hold, address to data and mask
+     - 0.85 to 1.03 ns
+     - 0.28 to 0.43 ns
+   * - Macro input setup, ``MEN`` and ``WEN``
+     - 0.45 ns
+     - 0.21 ns
+   * - Macro input setup, address and data
+     - negative
+     - negative
+   * - Scan flop clock to Q, light load
+     - 0.30 ns min, 0.46 ns max (0.285 and 0.48 with OCV)
+     - 0.12 ns min (0.114 with OCV)
+   * - Scan flop setup, hold
+     - 0.35 ns, 0.15 ns
+     - 0.13 ns, 0.10 ns
+
+The bounds on s follow from four checks:
+
+- Macro input hold at slow: 0.285 + s - 1.03 - 0.05 >= 0, so s >= 0.80 ns.
+  This is the bound that removes the hold buffers.
+- Macro input hold at fast: 0.114 + s - 0.43 - 0.05 >= 0, so s >= 0.37 ns.
+- Read data hold at the capturing flop, fast: 2.19 - s - 0.10 - 0.05 >= 0,
+  so s <= 2.04 ns.
+- Macro input setup at slow: 8.5 - s - 0.255 - 0.45 - 0.48 leaves 6.3 ns for
+  the logic in front of ``MEN`` and ``WEN`` at s = 1 ns, and more for address
+  and data. This does not bind.
+
+We set s = 1.00 ns, and the clock tree must hold it between 0.85 and 1.15 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Corner
+     - s = 0
+     - s = 1.00 ns
+     - s = 0.85 to 1.15 ns
+   * - Read data to flop, setup (8.5 + s - 6.95 - 0.35 - 0.255)
+     - slow
+     - 0.94 ns
+     - 1.94 ns
+     - 1.79 to 2.09 ns
+   * - Macro input hold
+     - slow
+     - -0.80 ns
+     - 0.20 ns
+     - 0.05 to 0.35 ns
+   * - Macro input hold
+     - fast
+     - -0.37 ns
+     - 0.63 ns
+     - 0.48 to 0.78 ns
+   * - Read data to flop, hold
+     - fast
+     - 2.04 ns
+     - 1.04 ns
+     - 0.89 to 1.19 ns
+   * - Logic in front of ``MEN``, ``WEN``
+     - slow
+     - 7.31 ns
+     - 6.31 ns
+     - 6.16 to 6.46 ns
+
+The read path slack is left for the wire from the macro pins to the flops and
+any buffer, so read data go straight into flops. The skew is a property of the
+tree, with propagated clocks in sign-off, and needs no timing exception. The
+figures are estimates until they are measured with extracted parasitics.
+
+Floorplan
+---------
+
+Die and partitions
+~~~~~~~~~~~~~~~~~~
+
+The die is as wide as the matrix, 64 columns at 55 um, so 3520 um. The
+partition pitch is 879.36 um, which is 458 x 1.92 um. It is the largest
+multiple of four Metal4 tracks (1.92 um) that does not exceed the 880 um of 16
+matrix columns, so one set of reserved tracks runs through the whole unit. The
+partition is 850.08 um wide (1771 sites), which leaves channels of 29.28 um,
+0.72 um inside the 30 um limit. The four partitions and three channels take
+3488.16 um. Centring them would put the first partition at 15.92 um, and we
+use 15.36 um (8 x 1.92 um) to keep the track phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - x left (um)
+     - x right (um)
+     - Matrix columns
+     - Centre offset from its columns (um)
+   * - ``u_partition_0``
+     - 15.36
+     - 865.44
+     - 0 to 15
+     - +0.40
+   * - ``u_partition_1``
+     - 894.72
+     - 1744.80
+     - 16 to 31
+     - -0.24
+   * - ``u_partition_2``
+     - 1774.08
+     - 2624.16
+     - 32 to 47
+     - -0.88
+   * - ``u_partition_3``
+     - 2653.44
+     - 3503.52
+     - 48 to 63
+     - -1.52
+
+The margins are 15.36 um on the left and 16.48 um on the right.
+
+Inside a partition, from the top:
+
+- The input FIFOs under their buses.
+- The merge, the calibration macro against the left edge with its pins facing
+  down (R0), the calibration logic, the cluster table and binning.
+- Bank 0, then bank 1. Each is a macro pair against the left edge, the upper
+  macro in R0 and the lower in MX, so that their pins face each other across a
+  channel that holds the bank's update and readout logic.
+- The readout, configuration and scan ports along the bottom edge.
+
+The side column to the right of the macros carries the vertical traffic and the
+clock trunk.
+
+Partition height
+~~~~~~~~~~~~~~~~
+
+Utilization, as we use it, is the placed standard-cell area (no fill, decap or
+tap cells) over the core area less the macros and their halos. The partition
+core fills its outline. With the macros against the left edge and a halo h on
+their other three sides:
+
+    U = A_cells / (W_p x H_p - A_blocked)
+
+    A_blocked = (416.64 + h)(191.34 + 2h) + 4 (685.49 + h)(219.77 + 2h)
+
+    H_p = (A_cells / U + A_blocked) / W_p, rounded up to whole rows of 3.78 um
+
+With the first estimate A_cells = 385,000 um2, U = 0.48, h = 10 um and
+W_p = 850.08 um, A_blocked is 757,197 um2 and H_p is 1834.3 um, so 486 rows or
+1837.08 um. At that height the utilization is 47.9%. The partition is thus
+about 850.08 x 1837.08 um (estimate). The outline is fixed at RTL freeze from
+the cell area of the frozen netlist, by the same formula.
+
+Die height
+~~~~~~~~~~
+
+The die height is the partition height plus the two strips, with one row of
+clearance at each strip edge for the partition pins and the port pins. The
+strips are sized by the same rule at 48% over the full die width. The top's
+own logic of about 10,000 cells is about 240,000 um2 at the partition's
+average cell size. The hit registers hold most of the flops, so we put about
+132,000 um2 in the top strip and 108,000 um2 in the bottom strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, from the bottom
+     - Rows
+     - Height (um)
+   * - Clearance at the bottom edge
+     - 1
+     - 3.78
+   * - Bottom strip, 108,000 / (0.48 x 3520) = 63.9 um
+     - 17
+     - 64.26
+   * - Clearance
+     - 1
+     - 3.78
+   * - Partitions
+     - 486
+     - 1837.08
+   * - Clearance
+     - 1
+     - 3.78
+   * - Top strip, 132,000 / (0.48 x 3520) = 78.1 um
+     - 21
+     - 79.38
+   * - Clearance at the top edge
+     - 1
+     - 3.78
+   * - Die
+     - 528
+     - 1995.84
+
+The die is thus about 3520 x 1996 um (estimate). The partitions sit at
+y = 71.82 um.
+
+Side column
+~~~~~~~~~~~
+
+The side column runs from the macro halo at x = 695.49 um to the partition's
+right edge at 850.08 um, so it is 154.59 um wide. It holds 322 Metal4 tracks,
+of which 81 are reserved, which leaves 241. The two clock trunks (logic branch
+and SRAM branch) each take one band of three tracks between reserved tracks,
+because of their double spacing, and the via stacks of the four TopMetal1
+straps that cross the column take four more bands. That leaves 223 Metal4
+tracks.
+
+The widest vertical cut is beside bank 1, where the column carries the
+configuration (46 signals), the readout start (2), the status outputs (5),
+reset, test and scan enable (3), the scan chains (8), the update requests to
+bank 1 (13), bank 0's readout words and handshake (66) and the hold from the
+banks (2), about 145 signals. That is 65% of the free Metal4 tracks, with
+Metal2 (vertical, 0.48 um, not reserved) as the second layer.
+
+Pins
+~~~~
+
+Pins are on Metal4 by preference and on Metal2 where a slice is crowded. Each
+bus's pins lie under its matrix columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Length (um)
+     - Free Metal4 tracks
+     - Use
+   * - Partition top
+     - 303
+     - 850.08
+     - 1327
+     - 23%
+   * - Partition top, first 94.64 um (bus 1 and the left guard)
+     - 58
+     - 94.64
+     - 148
+     - 39%
+   * - Partition bottom, under the side column
+     - 131
+     - 154.59
+     - 241
+     - 54%
+   * - Die top
+     - 909
+     - 3520
+     - 5500
+     - 17%
+   * - Die bottom
+     - 98
+     - 3520
+     - 5500
+     - 2%
+
+The partition's top edge has 10 buses x (26 data + valid + hold + ready), plus
+``frame_time`` (12) and ``frame_close``, which is 303 pins. The die's top edge
+has 32 x (26 data + valid + ready), plus ``shutter`` and ``frame_time``, which is
+909 pins, 28 for each 110 um bus.
+
+Power grid
+~~~~~~~~~~
+
+The partition has Metal1 rails on every row and horizontal Metal5 straps across
+its whole width, which also run over the macros and join their Metal4 supply
+pins (``VDD``, ``VDDARRAY`` and ``VSS``, with ``VDDARRAY`` tied to ``VDD``).
+Vertical TopMetal1 straps join both and are the partition's supply pins. The
+top adds horizontal TopMetal2 straps over the whole die, and TopMetal1 straps
+and Metal1 rails in the strips and channels. Metal5 is shared between the
+partition grid and signal routing.
+
+The 2% static drop of each rail is shared, 1% (12 mV at 1.2 V) in the
+partition and 1% in the top, because the two drops add.
+
+The stacked vias from Metal1 and Metal5 up to TopMetal1 cross Metal4, so their
+Metal4 pads must fit between two reserved tracks. That band is
+1.92 - 2 x 0.315 = 1.29 um wide and centred at x = 1.92k. The TopMetal1 straps
+are centred on such a band, at a pitch of 76.8 um (40 x 1.92 um) so that every
+strap lands on one. The strap widths are set from the measured drop.
+
+Padding, clock layers and reserved tracks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are built by script from the kit at build time, at both levels. They
+only tighten the stock settings.
+
+- Padding of one site (0.48 um) on each side of scan flops, 4-input muxes,
+  full adders and every cell with five or more signal pins. The pin count is
+  read from the kit's cell LEF. The kit has no full adder.
+- A non-default rule of double spacing (0.42 um on Metal4 and Metal5) for
+  every clock net above the leaf level, which is limited to Metal4 and Metal5.
+- One Metal4 track in four is reserved everywhere outside the macros, for the
+  chip's matrix bias and slow-control lines. The floorplan script makes the
+  Metal2 and Metal4 tracks at the tech LEF pitch of 0.48 um from x = 0. The
+  reserved tracks are centred at x = 0.96 + 1.92k um in die coordinates. The
+  partition origins are multiples of 1.92 um, so the same formula holds in a
+  partition's own coordinates. No shape of the unit (wire, via, pin or strap)
+  may come within 0.315 um of a reserved track's centre line, which is half
+  the minimum width plus the minimum spacing, so the chip can route a
+  minimum-width wire on it.
+
+The phase at 0.96 keeps every partition edge and the die edges off a reserved
+track.
+
+RTL freeze
+----------
+
+RTL freeze has not yet been declared. At freeze we fix ``CLUSTER_ENTRIES``,
+take the partition outline from the cell area of the frozen netlist by the
+formula above, and derive the die height from it. The outline then joins the
+sign-off limits. Until then the sizes in this document are estimates.
