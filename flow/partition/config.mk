@@ -1,0 +1,68 @@
+export DESIGN_NAME = cru_partition
+export DESIGN_NICKNAME = cru_partition
+export PLATFORM = ihp-sg13g2
+
+export PROJECT_DIR ?= $(CURDIR)
+PARTITION_SCRIPTS = $(PROJECT_DIR)/flow/partition
+COMMON_SCRIPTS = $(PROJECT_DIR)/flow/common
+
+# NETLIST AND CONSTRAINTS
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/partition/synth/cru_partition.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/cru_partition.sdc
+export PARTITION_SDC = $(SDC_FILE)
+export MODE = flow
+
+# MEMORIES
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MEMORIES = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# FLOORPLAN
+# The height of 500 rows gives 48% utilization of the rows outside the macro
+# halos. The core stands four tracks in from the sides and one row in from the
+# top and bottom, so that no rail or strap of the block reaches its edge.
+export DIE_AREA = 0 0 850.08 1890.00
+export CORE_AREA = 1.92 3.78 848.16 1886.22
+export MAKE_TRACKS = $(COMMON_SCRIPTS)/tracks.tcl
+export MACRO_HALO = 20
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export BANK_CHANNEL = 120
+export BANK_GAP = 40
+export BOTTOM_STRIP = 100
+export TOP_STRIP = 266
+export RESERVED_TRACK_PHASE = 2
+export POST_FLOORPLAN_TCL = $(PARTITION_SCRIPTS)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PARTITION_SCRIPTS)/macros.tcl
+export TAPCELL_TCL = $(PARTITION_SCRIPTS)/rows.tcl
+export PDN_TCL = $(PARTITION_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(PARTITION_SCRIPTS)/post_pdn.tcl
+
+# PLACEMENT
+export SCAN_CHAINS = 4
+export SCAN_NO_CHAIN_END = *stage1*
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_SCRIPTS)/padding.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PARTITION_SCRIPTS)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(COMMON_SCRIPTS)/padding.tcl
+export PRE_RESIZE_TCL = $(COMMON_SCRIPTS)/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(COMMON_SCRIPTS)/padding.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(COMMON_SCRIPTS)/padding.tcl
+export POST_CTS_TCL = $(PARTITION_SCRIPTS)/post_cts.tcl
+export CTS_CLUSTER_SIZE = 8
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(COMMON_SCRIPTS)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_SCRIPTS)/clock_layers.tcl
