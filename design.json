@@ -2,34 +2,89 @@
   "top": "cru",
   "files": [
     "rtl/cru_pkg.sv",
-    "rtl/cru_sync.sv",
-    "rtl/cru_reset_sync.sv",
     "rtl/cru_clock_gate.sv",
     "rtl/cru_sram_sp512x32.sv",
     "rtl/cru_sram_tp512x32.sv",
+    "rtl/cru_input_fifo.sv",
+    "rtl/cru_merge.sv",
+    "rtl/cru_calibration.sv",
+    "rtl/cru_partition_config.sv",
+    "rtl/cru_hit_path.sv",
+    "rtl/cru_cluster_table.sv",
+    "rtl/cru_binning.sv",
+    "rtl/cru_histogram_bank.sv",
+    "rtl/cru_histogram.sv",
+    "rtl/cru_partition.sv",
+    "rtl/cru_sync.sv",
+    "rtl/cru_reset_sync.sv",
+    "rtl/cru_async_fifo.sv",
+    "rtl/cru_hit_register.sv",
+    "rtl/cru_frame_control.sv",
+    "rtl/cru_command_decoder.sv",
+    "rtl/cru_config.sv",
+    "rtl/cru_readout_sequencer.sv",
+    "rtl/cru_link_framer.sv",
     "rtl/cru.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.5, "target_ns": 8.5},
-    {"port": "clk_link", "period_ns": 12.5, "target_ns": 12.5}
+    {
+      "port": "clk_core",
+      "period_ns": 8.5,
+      "target_ns": 8.5
+    },
+    {
+      "port": "clk_link",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_link_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_link_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "cru_tb",
-    "files": ["model/cru_model_pkg.sv", "tb/cru_tb.sv"],
+    "files": [
+      "model/cru_model_pkg.sv",
+      "tb/cru_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cru_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "cru_partition"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/cru.sdc"]},
-  "goal": {"figure": "bench_hits_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/cru.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hits_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
