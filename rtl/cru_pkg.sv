@@ -2,7 +2,7 @@
 package cru_pkg;
 
   // SIZING
-  localparam int CLUSTER_ENTRIES = 8;         // open-cluster table, 6 to 12 allowed
+  localparam int CLUSTER_ENTRIES = 6;         // open-cluster table, 6 to 12 allowed; see the first synthesis record
 
   // UNIT SHAPE
   localparam int BUSES = 32;
