@@ -99,8 +99,9 @@ runs (``+test=NAME``) that cover the case.
        set of frame N+2 kept the old value, so the write took effect in every
        second frame.
      - medium
-     - Writes go to a staging copy, which is copied into the set of the
-       opening frame at every close.
+     - Writes go to a staging copy, which is copied into the set of a
+       frame when that frame opens (``frame_open`` at the first rise of
+       ``shutter`` after a close or after reset).
      - ``+test=frames`` (a write in each of several frames, each frame
        checked against its own settings), ``+test=commands``
    * - R10

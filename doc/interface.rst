@@ -166,7 +166,10 @@ reaches the window W, calibrated to an energy and joined into clusters.
 Frames
 ------
 
-A frame closes at the falling edge of ``shutter``. The value of
+A frame opens at the first rising edge of ``shutter`` after the previous
+frame's close, or, after a reset, at the first rising edge once the unit is
+ready (at once if ``shutter`` is already high then). A frame closes at the
+falling edge of ``shutter``. The value of
 ``frame_time`` in the first cycle in which ``shutter`` is seen low is the
 close time. A hit stamped before the close time belongs to the closing frame,
 later hits to the next one, and a cluster to the frame of its first hit. Late
@@ -185,9 +188,11 @@ Registers
 ---------
 
 Registers are written by command packets. A write goes to the staging copy,
-which is taken over as the setting of the next frame when the current frame
-closes, and it stays in force for every later frame until it is written again.
-A frame in flight keeps its own settings to its last cluster.
+which is taken over as the setting of a frame when that frame opens. A write
+made while no frame is open therefore applies to the next frame, and a write
+made while a frame is open applies from the frame after it. Every write stays
+in force for all later frames until it is written again. A frame in flight
+keeps its own settings to its last cluster.
 
 .. list-table::
    :header-rows: 1
@@ -391,6 +396,11 @@ on its bottom edge. All are on ``clk_core``.
      - in
      - 12
      - time count, registered by the top
+   * - ``frame_open``
+     - in
+     - 1
+     - one-cycle pulse: the next frame opens; the staging settings become that
+       frame's
    * - ``frame_close``
      - in
      - 1
@@ -417,7 +427,7 @@ on its bottom edge. All are on ``clk_core``.
    * - ``config_window``
      - in
      - 3
-     - staging value of WINDOW, taken over at ``frame_close``
+     - staging value of WINDOW, taken over at ``frame_open``
    * - ``readout_start``
      - in
      - 1
@@ -482,8 +492,8 @@ Where requests meet
    * - two partitions taking one guard bus
      - in either order; the top keeps the hit until both have taken it
    * - register writes at a frame boundary
-     - a write before the cycle of ``frame_close`` applies to the next frame;
-       a write in that cycle or later to the frame after it
+     - a write before the cycle of ``frame_open`` applies to the frame that
+       opens; a write in that cycle or later to the frame after it
    * - a shutter fall from the previous close until that frame's last pixel
        has been read
      - ignored and flagged (overrun)

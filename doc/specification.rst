@@ -262,12 +262,16 @@ the frame bit of its first hit, and its update addresses that frame's half of
 the bank.
 
 Settings. WINDOW and THRESHOLD0 to THRESHOLD3 each have a staging copy and two
-sets, one for each frame bit. A command writes the staging copy. At every
-close, the staging copy is copied into the set of the frame that opens, so a
-write takes effect in the next frame and stays in force until it is written
-again. The set of a frame in flight is never touched, because the overrun rule
-ensures that the previous frame on that set has been read out before the
-next close. The top keeps the W of each frame to time that frame's readout
+sets, one for each frame bit. A command writes the staging copy. When a frame
+opens (the first rise of ``shutter`` after the previous close, or after reset
+once the unit is ready), the top pulses ``frame_open`` and the staging copy is
+copied into the set of the opening frame. A write made between frames
+therefore applies to the next frame, a write made during a frame applies from
+the frame after it, and every write stays in force until it is written again.
+A rise of ``shutter`` during an overrun, while the frame is still open, opens
+nothing. The set of a frame in flight is never touched, because consecutive
+frames use different sets and the overrun rule ensures that the previous
+frame on a set has been read out before that set is written again. The top keeps the W of each frame to time that frame's readout
 start, and passes the staging WINDOW to the partitions on ``config_window``.
 
 Readout start. The sequencer pulses ``readout_start`` with ``readout_frame``
