@@ -43,6 +43,7 @@
       "rtl/cru_link_framer.sv",
       "rtl/cru.sv",
       "model/cru_model_pkg.sv",
+      "tb/cru_traffic_pkg.sv",
       "tb/cru_tb.sv"
     ],
     "inc": [],
@@ -50,7 +51,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +verilator+rand+reset+2",
+      "+test=config +verilator+rand+reset+2",
+      "+test=cluster +verilator+rand+reset+2",
+      "+test=boundary +verilator+rand+reset+2",
+      "+test=readout +verilator+rand+reset+2",
+      "+test=malformed +verilator+rand+reset+2",
+      "+test=overrun +verilator+rand+reset+2",
+      "+test=reset_core +verilator+rand+reset+2",
+      "+test=reset_link +verilator+rand+reset+2",
+      "+test=reset_sweep +verilator+rand+reset+2",
+      "+test=window7 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,629 @@
+package cru_model_pkg;
+
+  import cru_pkg::*;
+
+  // SIZES
+  localparam int COLUMNS = 64;
+  localparam int ROWS = 32;
+  localparam int BINS = 4;
+  localparam int COUNT_WORDS = 4096;
+  localparam int FRAME_WORDS = 4098;
+  localparam int ENERGY_MAX = 4095;
+  localparam int SUM_MAX = 65535;
+  localparam int COUNT_MAX = 65535;
+  localparam int WINDOW_RESET = 4;
+  localparam int WRITE_GUARD = 40;           // core cycles between a register write and a frame close
+
+  // OPCODES AND TARGETS
+  localparam int OPCODE_WRITE = 1;
+  localparam int OPCODE_CALIBRATION = 2;
+  localparam int TARGET_BROADCAST = 4;
+  localparam int TARGET_TOP = 5;
+
+  function automatic int threshold_reset(int index);
+    case (index)
+      0: return 64;
+      1: return 256;
+      2: return 512;
+      default: return 1024;
+    endcase
+  endfunction
+
+  // A hit with its matrix column and the absolute core cycle of its stamp
+  typedef struct {
+    int column;
+    int row;
+    longint stamp;
+    int tot;
+    int arrival;
+    longint offered;                          // first cycle in which the matrix offers it
+  } model_hit_t;
+
+  function automatic int hit_bus(int column);
+    return column / 2;
+  endfunction
+
+  // EVENT LEDGER
+
+  // Events reported as a count at some later time. An event that lies
+  // within the margin before the report may or may not be in it, and an
+  // optional event may never be reported at all.
+  class model_ledger;
+    string name;
+    longint times[$];
+    bit optional[$];
+
+    function new(string name);
+      this.name = name;
+    endfunction
+
+    function void add(longint time_value, bit is_optional = 0);
+      int position = times.size();
+      while (position > 0 && times[position-1] > time_value)
+        position--;
+      times.insert(position, time_value);
+      optional.insert(position, is_optional);
+    endfunction
+
+    function void clear();
+      times.delete();
+      optional.delete();
+    endfunction
+
+    function int required();
+      int total = 0;
+      foreach (optional[i])
+        if (!optional[i])
+          total++;
+      return total;
+    endfunction
+
+    function string check(int unsigned observed, int unsigned saturation, longint at, longint margin);
+      int unsigned sure = 0;
+      int unsigned maybe = 0;
+      int unsigned take;
+      bit passed;
+      bit consumed[];
+      longint kept_times[$];
+      bit kept_optional[$];
+      string message = "";
+
+      foreach (times[i]) begin
+        if (times[i] > at)
+          continue;
+        if (!optional[i] && times[i] <= at - margin)
+          sure++;
+        else
+          maybe++;
+      end
+      passed = observed >= sure && observed <= sure + maybe;
+      if (observed == saturation && sure + maybe >= saturation)
+        passed = 1;
+      if (!passed)
+        message = $sformatf("%s count %0d, expected %0d to %0d", name, observed, sure, sure + maybe);
+
+      // consume what the report covered, required events first
+      take = observed > sure ? observed - sure : 0;
+      consumed = new[times.size()];
+      for (int pass = 0; pass < 2; pass++)
+        foreach (times[i])
+          if (take > 0 && times[i] <= at && optional[i] == pass[0] &&
+              (optional[i] || times[i] > at - margin)) begin
+            consumed[i] = 1;
+            take--;
+          end
+      foreach (times[i]) begin
+        if (consumed[i] || times[i] <= at - margin)
+          continue;
+        kept_times.push_back(times[i]);
+        kept_optional.push_back(optional[i]);
+      end
+      times = kept_times;
+      optional = kept_optional;
+      return message;
+    endfunction
+  endclass
+
+  // FRAME
+
+  class model_frame;
+    int number;
+    longint close_time;
+    int window;
+    int threshold[16];                        // partition * 4 + index
+    bit overrun;
+    int unsigned counts[COLUMNS * ROWS * BINS];
+
+    function new(int number);
+      this.number = number;
+      close_time = -1;
+      overrun = 0;
+      foreach (counts[i])
+        counts[i] = 0;
+    endfunction
+
+    function int unsigned count(int column, int row, int bin);
+      return counts[(column * ROWS + row) * BINS + bin];
+    endfunction
+
+    function void increment(int column, int row, int bin);
+      int index = (column * ROWS + row) * BINS + bin;
+      if (counts[index] < COUNT_MAX)
+        counts[index]++;
+    endfunction
+
+    // Pixel of readout count word k, and which half of its bins
+    static function void word_pixel(int k, output int column, output int row, output int half);
+      int pixel = k / 2;
+      int partition = pixel % 4;
+      int parity = (pixel / 4) % 2;
+      int own_column = (pixel / 8) % 16;
+      int row_pair = pixel / 128;
+      half = k % 2;
+      column = 16 * partition + own_column;
+      row = 2 * row_pair + parity;
+    endfunction
+
+    function bit [31:0] word(int k);
+      int column;
+      int row;
+      int half;
+      word_pixel(k, column, row, half);
+      word[15:0] = count(column, row, 2 * half);
+      word[31:16] = count(column, row, 2 * half + 1);
+    endfunction
+  endclass
+
+  // CLUSTER AND PARTITION
+
+  class model_cluster;
+    longint first;
+    int frame;
+    int sum;
+    int max_column;                           // local column, 0 to 17
+    int max_row;
+    int max_energy;
+  endclass
+
+  class model_partition;
+    int index;
+    bit [31:0] calibration[CALIBRATION_WORDS];
+    bit known[CALIBRATION_WORDS];
+    model_cluster entries[$];                 // oldest first
+    longint last_stamp;
+    bit released_any;
+    int current_frame;
+
+    function new(int index);
+      this.index = index;
+      foreach (known[i])
+        known[i] = 0;
+      clear();
+    endfunction
+
+    function void clear();
+      entries.delete();
+      released_any = 0;
+      last_stamp = 0;
+      current_frame = 0;
+    endfunction
+
+    function int local_column(int column);
+      return column - 16 * index + 1;
+    endfunction
+
+    function bit sees(int column);
+      int position = local_column(column);
+      return position >= 0 && position <= 17;
+    endfunction
+
+    function bit calibrated(int column, int row);
+      return known[local_column(column) * 16 + row / 2];
+    endfunction
+
+    function int energy(int column, int row, int tot);
+      bit [31:0] word = calibration[local_column(column) * 16 + row / 2];
+      bit [15:0] pixel = row[0] ? word[31:16] : word[15:0];
+      int value = (tot * pixel[15:8]) / 16 + pixel[7:0];
+      return value > ENERGY_MAX ? ENERGY_MAX : value;
+    endfunction
+  endclass
+
+  // UNIT
+
+  class cru_model;
+    model_partition partitions[PARTITIONS];
+    model_frame frames[$];                    // frames of the current epoch, by number
+    int epoch;
+    int errors;
+
+    // settings and their staging copies
+    int staging_window;
+    int staging_threshold[16];
+    longint last_write;
+
+    // command decoder
+    bit collecting;
+    int packet_opcode;
+    int packet_target;
+    int packet_address;
+    int packet_needed;
+    bit [15:0] packet_data[$];
+    bit hold_commands;                        // effects wait for release_commands
+    int held_opcode[$];
+    int held_target[$];
+    int held_address[$];
+    bit [31:0] held_value[$];
+
+    // hits
+    model_hit_t pending[$];                   // taken by the unit, not yet processed
+    longint advanced;
+    int arrival;
+
+    // calibration changes that take effect at a given time
+    longint change_time[$];
+    int change_target[$];
+    int change_word[$];
+    bit [31:0] change_data[$];
+
+    model_ledger evicted;
+    model_ledger late;
+    model_ledger malformed;
+
+    function new();
+      for (int p = 0; p < PARTITIONS; p++)
+        partitions[p] = new(p);
+      evicted = new("evicted");
+      late = new("late");
+      malformed = new("malformed");
+      epoch = -1;
+      errors = 0;
+      hold_commands = 0;
+      collecting = 0;
+      core_reset(0);
+    endfunction
+
+    function void error(string message);
+      errors++;
+      $display("ERROR model: %s", message);
+    endfunction
+
+    // RESET
+
+    function void core_reset(longint now);
+      model_frame frame;
+      apply_calibration(now);
+      epoch++;
+      frames.delete();
+      frame = new(0);
+      frame.window = WINDOW_RESET;
+      for (int i = 0; i < 16; i++)
+        frame.threshold[i] = threshold_reset(i % 4);
+      frames.push_back(frame);
+      staging_window = WINDOW_RESET;
+      for (int i = 0; i < 16; i++)
+        staging_threshold[i] = threshold_reset(i % 4);
+      last_write = -1000000;
+      foreach (partitions[p])
+        partitions[p].clear();
+      pending.delete();
+      advanced = 0;
+      evicted.clear();
+      late.clear();
+      change_time.delete();
+      change_target.delete();
+      change_word.delete();
+      change_data.delete();
+    endfunction
+
+    function void link_reset();
+      collecting = 0;
+      packet_data.delete();
+    endfunction
+
+    // FRAMES
+
+    function model_frame open_frame();
+      return frames[frames.size() - 1];
+    endfunction
+
+    function model_frame frame_by_number(int number);
+      if (number < frames.size())
+        return frames[number];
+      return null;
+    endfunction
+
+    function int frame_of(longint stamp);
+      int number = 0;
+      foreach (frames[i])
+        if (frames[i].close_time >= 0 && frames[i].close_time <= stamp)
+          number = i + 1;
+      return number;
+    endfunction
+
+    function void close_frame(longint close_time);
+      model_frame closing = open_frame();
+      model_frame next = new(closing.number + 1);
+      if (close_time - last_write < WRITE_GUARD)
+        error($sformatf("stimulus: register write at %0d too close to the frame close at %0d", last_write, close_time));
+      closing.close_time = close_time;
+      next.window = staging_window;
+      next.threshold = staging_threshold;
+      frames.push_back(next);
+    endfunction
+
+    function void mark_overrun();
+      open_frame().overrun = 1;
+    endfunction
+
+    // COMMANDS
+
+    function bit valid_packet(int opcode, int target, int address);
+      if (opcode == OPCODE_WRITE)
+        return (target <= TARGET_BROADCAST && address <= 3) || (target == TARGET_TOP && address == 0);
+      if (opcode == OPCODE_CALIBRATION)
+        return target <= TARGET_BROADCAST && address < CALIBRATION_WORDS;
+      return 0;
+    endfunction
+
+    // Each command word as the unit accepts it, at core cycle now
+    function void command_word(bit [15:0] word, longint now);
+      if (word[15]) begin
+        if (collecting)
+          malformed.add(now);
+        packet_opcode = word[14:12];
+        packet_target = word[11:9];
+        packet_address = word[8:0];
+        packet_data.delete();
+        if (packet_opcode == OPCODE_WRITE || packet_opcode == OPCODE_CALIBRATION) begin
+          collecting = 1;
+          packet_needed = packet_opcode == OPCODE_WRITE ? 1 : 4;
+        end else begin
+          collecting = 0;
+          malformed.add(now);
+        end
+        return;
+      end
+      if (!collecting) begin
+        malformed.add(now);
+        return;
+      end
+      packet_data.push_back(word);
+      if (packet_data.size() < packet_needed)
+        return;
+      collecting = 0;
+      if (!valid_packet(packet_opcode, packet_target, packet_address)) begin
+        malformed.add(now);
+        return;
+      end
+      if (packet_opcode == OPCODE_WRITE) begin
+        effect(OPCODE_WRITE, packet_target, packet_address, {17'b0, packet_data[0][14:0]}, now);
+        return;
+      end
+      foreach (packet_data[i])
+        if (packet_data[i][14:8] != 0) begin
+          malformed.add(now);
+          return;
+        end
+      effect(OPCODE_CALIBRATION, packet_target, packet_address,
+             {packet_data[3][7:0], packet_data[2][7:0], packet_data[1][7:0], packet_data[0][7:0]}, now);
+    endfunction
+
+    function void effect(int opcode, int target, int address, bit [31:0] value, longint now);
+      if (hold_commands || held_opcode.size() > 0) begin
+        held_opcode.push_back(opcode);
+        held_target.push_back(target);
+        held_address.push_back(address);
+        held_value.push_back(value);
+        return;
+      end
+      apply(opcode, target, address, value, now);
+    endfunction
+
+    // Lets held effects act, once the unit has found the shutter low and the partitions idle
+    function void release_commands(longint now);
+      hold_commands = 0;
+      foreach (held_opcode[i])
+        apply(held_opcode[i], held_target[i], held_address[i], held_value[i], now);
+      held_opcode.delete();
+      held_target.delete();
+      held_address.delete();
+      held_value.delete();
+    endfunction
+
+    function void apply(int opcode, int target, int address, bit [31:0] value, longint now);
+      if (opcode == OPCODE_CALIBRATION) begin
+        change_time.push_back(now);
+        change_target.push_back(target);
+        change_word.push_back(address);
+        change_data.push_back(value);
+        return;
+      end
+      last_write = now;
+      if (target == TARGET_TOP) begin
+        staging_window = value[2:0] == 0 ? 1 : int'(value[2:0]);
+        return;
+      end
+      for (int p = 0; p < PARTITIONS; p++)
+        if (target == TARGET_BROADCAST || target == p)
+          staging_threshold[p * 4 + address] = value[14:0];
+    endfunction
+
+    function void apply_calibration(longint limit);
+      while (change_time.size() > 0 && change_time[0] <= limit) begin
+        for (int p = 0; p < PARTITIONS; p++)
+          if (change_target[0] == TARGET_BROADCAST || change_target[0] == p) begin
+            partitions[p].calibration[change_word[0]] = change_data[0];
+            partitions[p].known[change_word[0]] = 1;
+          end
+        void'(change_time.pop_front());
+        void'(change_target.pop_front());
+        void'(change_word.pop_front());
+        void'(change_data.pop_front());
+      end
+    endfunction
+
+    // HITS
+
+    // A hit as the unit takes it from its bus
+    function void push_hit(model_hit_t hit);
+      int position;
+      hit.arrival = arrival++;
+      if (hit.stamp < advanced) begin
+        apply_calibration(advanced);
+        process(hit);
+        return;
+      end
+      position = pending.size();
+      while (position > 0 && (pending[position-1].stamp > hit.stamp ||
+             (pending[position-1].stamp == hit.stamp && hit_bus(pending[position-1].column) > hit_bus(hit.column))))
+        position--;
+      pending.insert(position, hit);
+    endfunction
+
+    // Processes every hit stamped before limit, in release order
+    function void advance(longint limit);
+      while (pending.size() > 0 && pending[0].stamp < limit) begin
+        model_hit_t hit = pending.pop_front();
+        apply_calibration(hit.stamp);
+        process(hit);
+      end
+      apply_calibration(limit);
+      if (limit > advanced)
+        advanced = limit;
+      for (int p = 0; p < PARTITIONS; p++)
+        close_due(p, advanced);
+    endfunction
+
+    function void process(model_hit_t hit);
+      for (int p = 0; p < PARTITIONS; p++)
+        if (partitions[p].sees(hit.column))
+          process_partition(p, hit);
+    endfunction
+
+    function int entry_window(model_cluster entry);
+      return frames[entry.frame].window;
+    endfunction
+
+    function void close_due(int p, longint released);
+      model_partition part = partitions[p];
+      int i = 0;
+      while (i < part.entries.size())
+        if (released - part.entries[i].first > entry_window(part.entries[i])) begin
+          close_cluster(p, part.entries[i]);
+          part.entries.delete(i);
+        end else
+          i++;
+    endfunction
+
+    function void process_partition(int p, model_hit_t hit);
+      model_partition part = partitions[p];
+      model_cluster entry;
+      int frame;
+      int column = part.local_column(hit.column);
+      int energy;
+
+      if (part.released_any && hit.stamp < part.last_stamp) begin
+        late.add(hit.stamp);
+        frame = part.current_frame;
+      end else begin
+        part.last_stamp = hit.stamp;
+        part.released_any = 1;
+        frame = frame_of(hit.stamp);
+        part.current_frame = frame;
+      end
+      close_due(p, part.last_stamp);
+
+      if (!part.calibrated(hit.column, hit.row))
+        error($sformatf("stimulus: pixel (%0d,%0d) has no calibration in partition %0d", hit.column, hit.row, p));
+      energy = part.energy(hit.column, hit.row, hit.tot);
+
+      // join the oldest match
+      foreach (part.entries[i]) begin
+        longint age = hit.stamp - part.entries[i].first;
+        int column_distance = column - part.entries[i].max_column;
+        int row_distance = hit.row - part.entries[i].max_row;
+        if (column_distance < -1 || column_distance > 1 || row_distance < -1 || row_distance > 1)
+          continue;
+        if (age < 0 || age > entry_window(part.entries[i]))
+          continue;
+        entry = part.entries[i];
+        entry.sum = entry.sum + energy > SUM_MAX ? SUM_MAX : entry.sum + energy;
+        if (energy > entry.max_energy) begin
+          entry.max_energy = energy;
+          entry.max_column = column;
+          entry.max_row = hit.row;
+        end
+        return;
+      end
+
+      // open, evicting the oldest when full
+      if (part.entries.size() >= CLUSTER_ENTRIES) begin
+        evicted.add(hit.stamp);
+        close_cluster(p, part.entries[0]);
+        part.entries.delete(0);
+      end
+      entry = new();
+      entry.first = hit.stamp;
+      entry.frame = frame;
+      entry.sum = energy;
+      entry.max_column = column;
+      entry.max_row = hit.row;
+      entry.max_energy = energy;
+      part.entries.push_back(entry);
+    endfunction
+
+    function void close_cluster(int p, model_cluster entry);
+      model_frame frame = frames[entry.frame];
+      int bin;
+      if (entry.max_column < 1 || entry.max_column > 16)
+        return;
+      if (entry.sum < frame.threshold[p * 4])
+        return;
+      bin = 0;
+      for (int i = 1; i < 4; i++)
+        if (entry.sum >= frame.threshold[p * 4 + i])
+          bin++;
+      frame.increment(16 * p + entry.max_column - 1, entry.max_row, bin);
+    endfunction
+
+    // QUERIES FOR STIMULUS
+
+    // Energy of a pixel as each partition that sees it computes it; -1 where they differ or lack calibration
+    function int pixel_energy(int column, int row, int tot);
+      int value = -2;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        int own;
+        if (!partitions[p].sees(column))
+          continue;
+        if (!partitions[p].calibrated(column, row))
+          return -1;
+        own = partitions[p].energy(column, row, tot);
+        if (value != -2 && own != value)
+          return -1;
+        value = own;
+      end
+      return value;
+    endfunction
+
+    // The tot that gives the energy nearest to the one asked for
+    function int tot_for(int column, int row, int energy);
+      int best = 0;
+      int best_distance = 1 << 30;
+      for (int tot = 0; tot < 256; tot++) begin
+        int value = pixel_energy(column, row, tot);
+        int distance = value > energy ? value - energy : energy - value;
+        if (value >= 0 && distance < best_distance) begin
+          best = tot;
+          best_distance = distance;
+        end
+      end
+      return best;
+    endfunction
+
+    function int open_window();
+      return open_frame().window;
+    endfunction
+  endclass
+
+endpackage
