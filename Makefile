@@ -11,7 +11,9 @@ SYNTH_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(MEMORIES),$(S
 include tools/flow.mk
 
 .PHONY: all synth-partition floorplan-partition place-partition cts-partition grt-partition \
-  check-partition ci-partition ci clean-partition FORCE
+  route-partition final-partition views-partition picture-partition check-partition \
+  check-layout-partition test-layout-checks \
+  ci-partition ci clean-partition FORCE
 all: place-partition
 
 # CONTENT STAMPS
@@ -33,9 +35,13 @@ PARTITION_RESULTS := $(PARTITION)/results/ihp-sg13g2/cru_partition/base
 PARTITION_LOGS := $(PARTITION)/logs/ihp-sg13g2/cru_partition/base
 PARTITION_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PARTITION_CONFIG) PROJECT_DIR=$(PROJECT) WORK_HOME=$(PROJECT)/$(PARTITION) FLOW_VARIANT=base \
-  $(FLOW_TOOL_ARGS)
+  $(FLOW_TOOL_ARGS) $(PARTITION_TOOL_ARGS)
 PARTITION_DEF = ODB_FILE=$(PARTITION_RESULTS)/$(1).odb DEF_FILE=$(PROJECT)/$(2) \
   $(LAYOUT_TOOL) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(PARTITION)/$(basename $(notdir $(2))).def.log
+
+PARTITION_REPORT = $(PARTITION_FLOW) run RUN_SCRIPT=$(PROJECT)/scripts/report_placed_timing.tcl REPORT_STAGE=$(1) \
+  RUN_LOG_NAME_STEM=$(1)_timing > $(PARTITION)/$(1)_timing.rpt 2>&1 || (tail -20 $(PARTITION)/$(1)_timing.rpt; exit 1); \
+  grep -E "^(timing|clock):" $(PARTITION)/$(1)_timing.rpt | grep -v "timing: path"
 
 FLOORPLAN_SCRIPTS := flow/partition/floorplan.tcl flow/partition/pins.tcl flow/partition/macros.tcl \
   flow/partition/rows.tcl flow/partition/pdn.tcl flow/partition/post_pdn.tcl flow/common/tracks.tcl \
@@ -43,8 +49,9 @@ FLOORPLAN_SCRIPTS := flow/partition/floorplan.tcl flow/partition/pins.tcl flow/p
   flow/common/route_layers.tcl
 PLACE_SCRIPTS := flow/common/padding.tcl flow/partition/scan_stitch.tcl flow/common/scan_stitch.tcl \
   scripts/report_placed_timing.tcl
-CTS_SCRIPTS := flow/partition/post_cts.tcl
-GRT_SCRIPTS := flow/common/clock_layers.tcl
+CTS_SCRIPTS := flow/partition/pre_cts.tcl flow/partition/post_cts.tcl flow/partition/sram_clock.tcl
+GRT_SCRIPTS := flow/partition/pre_grt.tcl flow/common/padding.tcl flow/common/clock_layers.tcl tools/clock_trunks.tcl
+VIEW_SCRIPTS := flow/partition/views.tcl constraints/cru_partition.sdc
 
 $(PARTITION)/stamps/synth.sha256: $(PARTITION_SOURCES) $(PARTITION_SDC) tools/synth.tcl tools/flow.mk FORCE
 	$(content_stamp)
@@ -60,6 +67,15 @@ $(PARTITION)/stamps/cts.sha256: $(PARTITION)/stamps/place.sha256 $(CTS_SCRIPTS) 
 	$(content_stamp)
 
 $(PARTITION)/stamps/grt.sha256: $(PARTITION)/stamps/cts.sha256 $(GRT_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(PARTITION)/stamps/route.sha256: $(PARTITION)/stamps/grt.sha256 flow/partition/clock_repair.tcl FORCE
+	$(content_stamp)
+
+$(PARTITION)/stamps/final.sha256: $(PARTITION)/stamps/route.sha256 FORCE
+	$(content_stamp)
+
+$(PARTITION)/stamps/views.sha256: $(PARTITION)/stamps/final.sha256 $(VIEW_SCRIPTS) FORCE
 	$(content_stamp)
 
 synth-partition: $(PARTITION)/synth/cru_partition.v
@@ -84,11 +100,51 @@ cts-partition: $(PARTITION)/cts.def
 $(PARTITION)/cts.def: $(PARTITION)/stamps/cts.sha256 $(PARTITION)/place.def
 	$(PARTITION_FLOW) do-cts
 	$(call PARTITION_DEF,4_cts,$@)
+	$(call PARTITION_REPORT,4_cts)
 
 grt-partition: $(PARTITION)/grt.def
 $(PARTITION)/grt.def: $(PARTITION)/stamps/grt.sha256 $(PARTITION)/cts.def
 	$(PARTITION_FLOW) do-grt
 	$(call PARTITION_DEF,5_1_grt,$@)
+	$(call PARTITION_REPORT,5_1_grt)
+
+route-partition: $(PARTITION)/route.def
+$(PARTITION)/route.def: $(PARTITION)/stamps/route.sha256 $(PARTITION)/grt.def
+	$(PARTITION_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call PARTITION_DEF,5_route,$@)
+	$(call PARTITION_REPORT,5_route)
+
+# The final DEF is the one that the GDS is streamed from, with the memories'
+# layouts merged. The kit's pin purpose is datatype 2 with labels on 25, which
+# the stream already uses, so the GDS is taken as it is.
+final-partition: $(PARTITION)/final/cru_partition.gds
+$(PARTITION)/final/cru_partition.gds: $(PARTITION)/stamps/final.sha256 $(PARTITION)/route.def
+	$(PARTITION_FLOW) do-finish do-gds
+	mkdir -p $(PARTITION)/final
+	cp $(PARTITION_RESULTS)/6_final.def $(PARTITION)/final/cru_partition.def
+	cp $(PARTITION_RESULTS)/6_final.v $(PARTITION)/final/cru_partition.v
+	cp $(PARTITION_RESULTS)/6_final.gds $@
+
+# Timing views for the top, one corner a session, and the abstract.
+views-partition: $(PARTITION)/views/cru_partition.lef
+$(PARTITION)/views/cru_partition.lef: $(PARTITION)/stamps/views.sha256 $(PARTITION)/final/cru_partition.gds
+	mkdir -p $(PARTITION)/views
+	grep -v "set_driving_cell" $(PARTITION_SDC) > $(PARTITION)/views/cru_partition_views.sdc
+	for corner in slow typ fast; do \
+	  $(PARTITION_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/partition/views.tcl CORNERS=$$corner \
+	    VIEW_SDC=$(PROJECT)/$(PARTITION)/views/cru_partition_views.sdc VIEW_DIR=$(PROJECT)/$(PARTITION)/views \
+	    RUN_LOG_NAME_STEM=6_views_$$corner > $(PARTITION)/views/$$corner.log 2>&1 || (tail -20 $(PARTITION)/views/$$corner.log; exit 1); \
+	done
+	ls -l $(PARTITION)/views
+
+# The layout tool draws no pictures, so OpenROAD draws one from the DEF.
+picture-partition: doc/images/cru_partition.png
+doc/images/cru_partition.png: $(PARTITION)/final/cru_partition.gds flow/partition/picture.tcl
+	mkdir -p doc/images
+	PICTURE_DEF=$(PARTITION)/final/cru_partition.def PICTURE_FILE=$@ PICTURE_RESOLUTION=3.0 \
+	  PICTURE_LEFS="$(foreach m,$(MEMORIES),$(SRAM_DIR)/lef/$(m).lef)" QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash flow/partition/picture.tcl > $(PARTITION)/picture.log 2>&1 \
+	  || (tail -20 $(PARTITION)/picture.log; exit 1)
 
 # CHECKS
 check-partition: $(PARTITION)/place.def
@@ -96,6 +152,38 @@ check-partition: $(PARTITION)/place.def
 	  RUN_LOG_NAME_STEM=3_place_check > $(PARTITION)/check_placement.log 2>&1 || true
 	grep -E "^check" $(PARTITION)/check_placement.log
 	@grep -q "^check: PASS" $(PARTITION)/check_placement.log
+
+# Padding, clock layers, reserved tracks and utilization on the final layout.
+# LAYOUT_DEF names another layout to check.
+LAYOUT_DEF ?= $(PROJECT)/$(PARTITION)/final/cru_partition.def
+LAYOUT_REPORT ?= $(PARTITION)/check_layout.rpt
+check-layout-partition: $(PARTITION)/final/cru_partition.gds
+	$(PARTITION_FLOW) run RUN_SCRIPT=$(PROJECT)/scripts/check_layout.tcl CHECK_DEF=$(LAYOUT_DEF) \
+	  RUN_LOG_NAME_STEM=6_check_layout > $(LAYOUT_REPORT).log 2>&1 || (tail -20 $(LAYOUT_REPORT).log; exit 1)
+	grep "^layout:" $(LAYOUT_REPORT).log > $(LAYOUT_REPORT); true
+	grep -v "^layout: -" $(LAYOUT_REPORT)
+	tclsh scripts/layout_verdict.tcl $(LAYOUT_REPORT)
+
+# Each check must fail on a layout with its own fault, with a figure that
+# differs from the real layout's, and the verdict must fail on a report with
+# a section missing or a line it cannot read.
+LAYOUT_FAULTS := utilization padding clock-layers clock-spacing reserved-tracks
+test-layout-checks: $(PARTITION)/final/cru_partition.gds
+	mkdir -p $(PARTITION)/faults
+	for fault in $(LAYOUT_FAULTS); do \
+	  $(PARTITION_FLOW) run RUN_SCRIPT=$(PROJECT)/tests/cases/layout_faults.tcl FAULT=$$fault \
+	    FAULT_DEF=$(PROJECT)/$(PARTITION)/faults/$$fault.def RUN_LOG_NAME_STEM=fault_$$fault \
+	    > $(PARTITION)/faults/$$fault.log 2>&1 || (tail -20 $(PARTITION)/faults/$$fault.log; exit 1); \
+	  $(MAKE) --no-print-directory check-layout-partition LAYOUT_DEF=$(PROJECT)/$(PARTITION)/faults/$$fault.def \
+	    LAYOUT_REPORT=$(PARTITION)/faults/$$fault.rpt > /dev/null 2>&1 && { echo "$$fault: not found"; exit 1; }; \
+	  line=$$(grep "^layout: FAIL $$fault:" $(PARTITION)/faults/$$fault.rpt) || { echo "$$fault: not found"; exit 1; }; \
+	  grep -qxF "$$line" $(LAYOUT_REPORT) && { echo "$$fault: no change from the real layout"; exit 1; }; \
+	  echo "$$line"; \
+	done
+	grep -v "^layout: ok   padding:" $(LAYOUT_REPORT) > $(PARTITION)/faults/missing.rpt
+	! tclsh scripts/layout_verdict.tcl $(PARTITION)/faults/missing.rpt
+	sed '2i layout: padding looks fine' $(LAYOUT_REPORT) > $(PARTITION)/faults/unparsed.rpt
+	! tclsh scripts/layout_verdict.tcl $(PARTITION)/faults/unparsed.rpt
 
 ci-partition: place-partition check-partition
 
@@ -105,3 +193,5 @@ clean-partition:
 	rm -rf $(PARTITION)
 
 -include flow/top.mk
+
+include flow/checks.mk

@@ -8,7 +8,6 @@ include tools/top.mk
 FLOW_HOME ?= /opt/orfs/flow
 
 TOP := build/top
-TOP_CPUS ?= 8-11
 TOP_THREADS ?= 4
 PARTITION_VIEWS ?= build/partition/views
 TOP_SOURCES ?= rtl/cru_pkg.sv $(filter-out rtl/cru_pkg.sv,$(wildcard rtl/*.sv))
@@ -18,11 +17,11 @@ TOP_KEEP_MODULES := cru_hit_register cru_frame_control cru_command_decoder cru_a
 TOP_CONFIG := $(abspath flow/top/config.mk)
 TOP_RESULTS := $(TOP)/results/ihp-sg13g2/cru/base
 TOP_LOGS := $(TOP)/logs/ihp-sg13g2/cru/base
-TOP_FLOW = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) PROJECT_DIR=$(abspath .) WORK_HOME=$(abspath $(TOP)) FLOW_VARIANT=base \
   PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) $(FLOW_TOOL_ARGS) $(TOP_TOOL_ARGS) NUM_CORES=$(TOP_THREADS)
 TOP_DEF = ODB_FILE=$(abspath $(TOP_RESULTS))/$(1).odb DEF_FILE=$(abspath $(2)) \
-  taskset -c $(TOP_CPUS) $(LAYOUT_TOOL) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(TOP)/$(basename $(notdir $(2))).def.log
+  $(LAYOUT_TOOL) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(TOP)/$(basename $(notdir $(2))).def.log
 
 TOP_FLOORPLAN_SCRIPTS := flow/top/config.mk flow/top/floorplan.tcl flow/top/pins.tcl flow/top/partitions.tcl \
   flow/top/rows.tcl flow/top/pdn.tcl flow/top/post_pdn.tcl flow/top/strip_cells.tcl flow/common/tracks.tcl \
@@ -63,7 +62,7 @@ $(TOP)/synth/cru.v: $(TOP)/stamps/synth.sha256
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_KEEP_MODULES="$(TOP_KEEP_MODULES)" \
 	  SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_STAGES=$(TOP)/synth/stages \
 	  SYNTH_REPORTS=$(TOP)/synth/reports SYNTH_NETLIST=$@ \
-	  taskset -c $(TOP_CPUS) $(SYNTH_TOOL) tools/top_synth.tcl > $(TOP)/synth/synth.log 2>&1 || (tail -40 $(TOP)/synth/synth.log; exit 1)
+	  $(SYNTH_TOOL) tools/top_synth.tcl > $(TOP)/synth/synth.log 2>&1 || (tail -40 $(TOP)/synth/synth.log; exit 1)
 	grep -E "FLOW-040|FLOW-042|FLOW-046" $(TOP)/synth/synth.log | tee $(TOP)/synth/reports/summary.txt
 
 # LAYOUT

@@ -39,7 +39,10 @@ foreach inst [$block getInsts] {
 
 # UTILIZATION
 # Placed cell area over the core less the macros and their halos, clipped to
-# the core. The target is 48%, held within 2 points either way.
+# the core. The specification's 48% holds for the final layout; the clock
+# tree and the repairs after it add about 2 points (45.7% placed against
+# 47.7% final in the partition's first sign-off), so placement is held to
+# 46%, within 2 points either way.
 set cell_area 0.0
 foreach inst $cells {
   set master [$inst getMaster]
@@ -66,7 +69,7 @@ foreach box $keep_out_boxes {
 }
 set free_area [expr {double([$core dx]) * [$core dy] - $keep_out_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
-set target 48.0
+set target 46.0
 set tolerance 2.0
 set figures [format "utilization %.1f%% (%.0f um2 of cells over %.0f um2), target %.0f +- %.0f" $utilization \
   [expr {$cell_area / pow([ord::microns_to_dbu 1], 2)}] [expr {$free_area / pow([ord::microns_to_dbu 1], 2)}] \
@@ -292,17 +295,29 @@ if {[llength $lines]} {
   ::pass "constraints: no unconstrained endpoint"
 }
 
-# A constraint that matches nothing leaves a warning in the flow's logs.
+# A constraint that matches nothing leaves a warning in the flow's logs. The
+# source SDC is read only when the netlist is loaded, and later stages read
+# the flow's own copy, in which such a constraint is gone, so that log must
+# exist and show the read.
 set unmatched 0
-foreach log [glob -nocomplain $::env(LOG_DIR)/*.log] {
+set logs [glob -nocomplain $::env(LOG_DIR)/*.log]
+set load_log $::env(LOG_DIR)/1_synth.log
+if {$load_log ni $logs} {
+  ::fail "constraints: [file tail $load_log] is missing, so unmatched constraints cannot be counted"
+}
+foreach log $logs {
   set channel [open $log]
-  foreach line [split [read $channel] "\n"] {
-    if {[regexp {STA-036[0-9]|STA-0471} $line]} {
+  set text [read $channel]
+  close $channel
+  if {$log eq $load_log && ![regexp -line {^read_sdc .*1_2_yosys\.sdc$} $text]} {
+    ::fail "constraints: [file tail $log] does not show the constraints being read"
+  }
+  foreach line [split $text "\n"] {
+    if {[regexp {STA-036[0-9]|STA-047[0-9]} $line]} {
       if {$unmatched < 5} { puts "check: [file tail $log]: $line" }
       incr unmatched
     }
   }
-  close $channel
 }
 if {$unmatched} { ::fail "constraints: $unmatched constraints match nothing" } else {
   ::pass "constraints: every constraint matches"

@@ -11,18 +11,28 @@ if {[[ord::get_db_block] findNonDefaultRule clock_double] eq "NULL"} {
 
 # TRUNK NETS
 # Leaf nets, which reach register and memory clock pins, keep the normal rule
-# and layers. The layers of the trunk nets are set in route_layers.tcl.
-set trunks 0
+# and layers. The layers of the trunk nets are set in route_layers.tcl. The
+# memories' LEF marks their clock pins as signals, so any input of a block on
+# a clock net counts as a clock pin.
+set ::clock_trunks {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set leaf 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    set register [expr {[$master isBlock] || [$master findMTerm Q] ne "NULL"}]
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && $register} { set leaf 1; break }
+    set flop_clock [expr {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$master findMTerm Q] ne "NULL"}]
+    set block_input [expr {[$master isBlock] && [$iterm isInputSignal]}]
+    if {$flop_clock || $block_input} { set leaf 1; break }
   }
   if {$leaf} continue
   assign_ndr -ndr clock_double -net [$net getName]
-  incr trunks
+  lappend ::clock_trunks [$net getName]
 }
-puts "clock layers: $trunks clock nets above the leaf level on Metal4-Metal5 with rule clock_double"
+puts "clock layers: [llength $::clock_trunks] clock nets above the leaf level on Metal4-Metal5 with rule clock_double"
+
+# The router's clock layer range leaves out nets that drive clock gates, which
+# it takes for register clock pins. CLOCK_TRUNK_TCL gives every trunk its
+# layers by the router's own command.
+if {[info exists ::env(CLOCK_TRUNK_TCL)]} {
+  source $::env(CLOCK_TRUNK_TCL)
+}

@@ -56,13 +56,26 @@ export PRE_DETAIL_PLACE_TCL = $(COMMON_SCRIPTS)/padding.tcl
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(COMMON_SCRIPTS)/padding.tcl
+export PRE_CTS_TCL = $(PARTITION_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(PARTITION_SCRIPTS)/post_cts.tcl
 export CTS_CLUSTER_SIZE = 8
+# The memories lead the registers by 1.00 ns (0.85 to 1.15 ns). The branch is
+# balanced on placement estimates, which read the lead about 0.05 ns longer
+# than extraction after routing, so it aims that much further.
+export SRAM_CLOCK_SKEW = 1.05
 export HOLD_SLACK_MARGIN = 0.1
+# Sign-off read the hit bus into the merge 0.19 ns worse than the flow's own
+# extraction, so the repairs aim for 0.2 ns of setup slack.
+export SETUP_SLACK_MARGIN = 0.2
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(COMMON_SCRIPTS)/route_layers.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON_SCRIPTS)/clock_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PARTITION_SCRIPTS)/pre_grt.tcl
+export PRE_DETAIL_ROUTE_TCL = $(COMMON_SCRIPTS)/padding.tcl
+export POST_DETAIL_ROUTE_TCL = $(PARTITION_SCRIPTS)/clock_repair.tcl
+
+# FILL
+# Plain fill cells only: the kit's decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

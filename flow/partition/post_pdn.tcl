@@ -20,3 +20,18 @@ foreach net {VDD VSS} {
     }
   }
 }
+
+# SIDE MARGINS
+# Routing stays out of the strips between the core and the side edges. The
+# memories stand against the left core edge, and the router would otherwise
+# lead wires round them through that strip, along the die edge. The strips
+# end one track short of the core, so the corner pins on the first and last
+# tracks keep their spacing.
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set pitch [[[ord::get_db_tech] findLayer Metal4] getPitch]
+foreach name {Metal2 Metal3 Metal4 Metal5} {
+  set layer [[ord::get_db_tech] findLayer $name]
+  odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [expr {[$core xMin] - $pitch}] [$die yMax]
+  odb::dbObstruction_create $block $layer [expr {[$core xMax] + $pitch}] [$die yMin] [$die xMax] [$die yMax]
+}

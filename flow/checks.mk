@@ -1,0 +1,132 @@
+include tools/equivalence.mk
+include tools/simulation.mk
+
+.PHONY: ci signoff-ci-partition signoff-ci-top early-partition early-top equiv-partition equiv-top \
+  scan-partition scan-top xcheck-partition xcheck-top test-netlist-checks
+
+SIGNOFF = signoff
+SIGNOFF_JOBS ?= 4
+SIGNOFF_CI_OUT := build/signoff/ci
+# Mutants join the list once the testbench passes.
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+
+# NETLISTS
+# The checks below read the placed netlists until a level is routed. Each
+# level's CHECK_NETLIST names another.
+$(PARTITION)/place.v: $(PARTITION)/place.def
+	ODB_FILE=$(PROJECT)/$(PARTITION_RESULTS)/3_place.odb VERILOG_FILE=$(PROJECT)/$@ \
+	  $(LAYOUT_TOOL) -exit $(FLOW_HOME)/scripts/write_verilog.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+
+$(TOP)/place.v: $(TOP)/place.def
+	ODB_FILE=$(abspath $(TOP_RESULTS))/3_place.odb VERILOG_FILE=$(abspath $@) \
+	  $(LAYOUT_TOOL) -exit $(FLOW_HOME)/scripts/write_verilog.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+
+$(PARTITION)/final/cru_partition.v: $(PARTITION)/final/cru_partition.gds ;
+
+PARTITION_CHECK_NETLIST ?= $(PARTITION)/place.v
+PARTITION_FINAL_NETLIST ?= $(PARTITION)/final/cru_partition.v
+TOP_CHECK_NETLIST ?= $(TOP)/place.v
+
+# SIGN-OFF IN CI
+signoff-ci-partition:
+	mkdir -p $(SIGNOFF_CI_OUT)
+	$(SIGNOFF) run signoff/cru_partition.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_CI_OUT)/cru_partition > $(SIGNOFF_CI_OUT)/cru_partition.log 2>&1; \
+	  status=$$?; tail -25 $(SIGNOFF_CI_OUT)/cru_partition.log; exit $$status
+
+signoff-ci-top:
+	mkdir -p $(SIGNOFF_CI_OUT)
+	$(SIGNOFF) run signoff/cru.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_CI_OUT)/cru > $(SIGNOFF_CI_OUT)/cru.log 2>&1; \
+	  status=$$?; tail -25 $(SIGNOFF_CI_OUT)/cru.log; exit $$status
+
+# Constraints and taps of each placed level, before routing.
+early-partition: $(PARTITION)/place.def
+	mkdir -p $(SIGNOFF_CI_OUT)
+	$(SIGNOFF) run signoff/cru_partition.toml --early $(PARTITION)/place.def -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_CI_OUT)/cru_partition.early > $(SIGNOFF_CI_OUT)/cru_partition.early.log 2>&1; \
+	  status=$$?; tail -25 $(SIGNOFF_CI_OUT)/cru_partition.early.log; exit $$status
+
+early-top: $(TOP)/place.def
+	mkdir -p $(SIGNOFF_CI_OUT)
+	$(SIGNOFF) run signoff/cru.toml --early $(TOP)/place.def -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_CI_OUT)/cru.early > $(SIGNOFF_CI_OUT)/cru.early.log 2>&1; \
+	  status=$$?; tail -25 $(SIGNOFF_CI_OUT)/cru.early.log; exit $$status
+
+# EQUIVALENCE
+# Scan is stitched after placement, so scan_en is held low and the scan
+# outputs are left out of both designs. test_mode is static and low in
+# mission mode, and is held low as well: left free, the merge's reset
+# (rst_core_n & (accept_enable | test_mode), then the synchronizer's test
+# bypass) is logic that cancels ahead of a clear, which the checker refuses.
+PARTITION_EQUIV_DIR ?= $(PARTITION)/equiv
+PARTITION_EQUIV_HOLD := scan_en: 0$(comma) test_mode: 0
+equiv-partition: $(PARTITION_CHECK_NETLIST) $(PARTITION)/synth/cru_partition.v
+	$(call run_equivalence,$(PARTITION_EQUIV_DIR),cru_partition,$(PARTITION_SOURCES),$(PARTITION_CHECK_NETLIST),$(SYNTH_LIBS),clk_core,$(PARTITION_EQUIV_HOLD),scan_out,$(PARTITION)/synth/stages,)
+
+# The top's synthesized netlist, with the partitions compared at their pins.
+TOP_EQUIV_NETLIST ?= $(TOP)/synth/cru.v
+equiv-top: $(TOP_EQUIV_NETLIST)
+	$(call run_equivalence,$(TOP)/equiv,cru,$(TOP_SOURCES),$(TOP_EQUIV_NETLIST),$(firstword $(SYNTH_LIBS)),clk_core clk_link,,,$(TOP)/synth/stages,cru_partition)
+
+# SCAN SHIFT
+# Every chain shifts a random pattern with scan_en and test_mode high. The
+# lengths come from the stitching reports of the flow.
+PARTITION_STITCH_LOG = $(PARTITION_LOGS)/3_1_place_gp_skip_io.log
+TOP_STITCH_LOG = $(TOP_LOGS)/3_1_place_gp_skip_io.log
+PARTITION_SCAN_DIR ?= $(PARTITION)/scan
+scan-partition: $(PARTITION_CHECK_NETLIST)
+	mkdir -p $(PARTITION_SCAN_DIR)
+	tclsh tests/scan/chain_lengths.tcl $(PARTITION_SCAN_DIR)/lengths.args $(PARTITION_STITCH_LOG) $(PARTITION_CHECK_NETLIST)
+	$(call run_netlist_simulation,$(PARTITION_SCAN_DIR),cru_partition_scan_tb,rtl/cru_pkg.sv \
+	  tests/scan/cru_partition_scan_tb.sv $(PARTITION_CHECK_NETLIST),-f $(PARTITION_SCAN_DIR)/lengths.args,scan)
+
+scan-top: $(TOP_CHECK_NETLIST) $(PARTITION_FINAL_NETLIST)
+	mkdir -p $(TOP)/scan
+	tclsh tests/scan/chain_lengths.tcl $(TOP)/scan/lengths.args $(PARTITION_STITCH_LOG) $(PARTITION_FINAL_NETLIST) \
+	  $(TOP_STITCH_LOG) $(TOP_CHECK_NETLIST)
+	$(call run_netlist_simulation,$(TOP)/scan,cru_scan_tb,rtl/cru_pkg.sv tests/scan/cru_scan_tb.sv \
+	  $(TOP_CHECK_NETLIST) $(PARTITION_FINAL_NETLIST),-f $(TOP)/scan/lengths.args,scan)
+
+# RESET FROM X
+# Four-state runs from an unknown start through the resets at their minimum
+# length. No control output may be unknown after them.
+PARTITION_XCHECK_DIR ?= $(PARTITION)/xcheck
+xcheck-partition: $(PARTITION_FINAL_NETLIST)
+	$(call run_netlist_simulation,$(PARTITION_XCHECK_DIR),cru_partition_xcheck_tb,rtl/cru_pkg.sv \
+	  tests/xcheck/cru_partition_xcheck_tb.sv $(PARTITION_FINAL_NETLIST),,xcheck)
+
+xcheck-top: $(TOP_CHECK_NETLIST) $(PARTITION_FINAL_NETLIST)
+	$(call run_netlist_simulation,$(TOP)/xcheck,cru_xcheck_tb,rtl/cru_pkg.sv tests/xcheck/cru_xcheck_tb.sv \
+	  $(TOP_CHECK_NETLIST) $(PARTITION_FINAL_NETLIST),,xcheck)
+
+# FAULTS
+# Each netlist check must fail on a copy of the partition's netlist that
+# carries a fault of its kind: a chain cut, a chain one flop short and a
+# register that the reset misses.
+NETLIST_FAULTS := $(PARTITION)/netlist_faults
+test-netlist-checks: $(PARTITION)/place.v $(PARTITION_FINAL_NETLIST) $(PARTITION)/synth/cru_partition.v
+	rm -rf $(NETLIST_FAULTS)
+	mkdir -p $(NETLIST_FAULTS)
+	for fault in tie bypass; do \
+	  tclsh tests/cases/cut_scan_chain.tcl $$fault $(PARTITION)/place.v $(NETLIST_FAULTS)/$$fault.v || exit 1; \
+	  $(MAKE) --no-print-directory scan-partition PARTITION_CHECK_NETLIST=$(NETLIST_FAULTS)/$$fault.v \
+	    PARTITION_SCAN_DIR=$(NETLIST_FAULTS)/scan_$$fault > $(NETLIST_FAULTS)/scan_$$fault.log 2>&1 \
+	    && { echo "scan: $$fault not found"; exit 1; }; \
+	  grep -m 2 "^scan: chain [0-9]* shift" $(NETLIST_FAULTS)/scan_$$fault.log || { echo "scan: $$fault not found"; exit 1; }; \
+	done
+	tclsh tests/cases/cut_reset.tcl $(PARTITION_FINAL_NETLIST) $(NETLIST_FAULTS)/reset.v readout_valid
+	$(MAKE) --no-print-directory xcheck-partition PARTITION_FINAL_NETLIST=$(NETLIST_FAULTS)/reset.v \
+	  PARTITION_XCHECK_DIR=$(NETLIST_FAULTS)/xcheck > $(NETLIST_FAULTS)/xcheck.log 2>&1 \
+	  && { echo "xcheck: reset fault not found"; exit 1; }; \
+	  grep -m 2 "^xcheck: at" $(NETLIST_FAULTS)/xcheck.log || { echo "xcheck: reset fault not found"; exit 1; }
+	tclsh tests/cases/cut_reset.tcl $(PARTITION)/place.v $(NETLIST_FAULTS)/reset_place.v readout_valid
+	$(MAKE) --no-print-directory equiv-partition PARTITION_CHECK_NETLIST=$(NETLIST_FAULTS)/reset_place.v \
+	  PARTITION_EQUIV_DIR=$(NETLIST_FAULTS)/equiv > $(NETLIST_FAULTS)/equiv.log 2>&1 \
+	  && { echo "equivalence: reset fault not found"; exit 1; }; \
+	  grep "^equivalence: .* exit 1$$" $(NETLIST_FAULTS)/equiv.log || { echo "equivalence: reset fault not found"; exit 1; }
+
+# CONTINUOUS INTEGRATION
+# The partition is placed and checked first (ci-partition). The top is placed
+# on the partition's views, so CI takes the partition through routing as well.
+ci: signoff-ci-partition signoff-ci-top equiv-partition scan-partition early-partition equiv-top early-top

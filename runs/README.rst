@@ -1,0 +1,51 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Timing is at
+the slow corner for setup and at the fast corner for hold, from the flow's
+own estimates unless the stage says sign-off. Area is the standard-cell area
+without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 002 partition clock tree
+     - global route
+     - +0.633
+     - 0
+     - +0.100
+     - 0
+     - not run
+     - 379,752
+   * - 003 partition route
+     - final GDS
+     - +0.541
+     - 0
+     - +0.095
+     - 0
+     - 0 (router)
+     - 379,801
+   * - 004 partition sign-off
+     - sign-off, final GDS
+     - +0.339
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 379,801
+   * - 005 partition at 6 entries
+     - sign-off, final GDS
+     - +0.246
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 363,132

@@ -1,0 +1,346 @@
+# DESIGN
+# CHECK_DEF names the layout to check; the default is the final DEF.
+set layout [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$::env(PROJECT_DIR)/build/partition/final/cru_partition.def"}]
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
+read_def $layout
+puts "layout: checking [file tail $layout]"
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+set metal4 [$tech findLayer Metal4]
+set failures 0
+
+proc ::report {ok section message} {
+  upvar #0 failures failures
+  if {!$ok} { incr failures }
+  puts [format "layout: %-4s %s: %s" [expr {$ok ? "ok" : "FAIL"}] $section $message]
+}
+proc ::detail {message} { puts "layout: - $message" }
+proc ::um {value} { format %.3f [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}] }
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {[$master getType] in {CORE CORE_ANTENNACELL CORE_TIEHIGH CORE_TIELOW}} {
+    lappend cells $inst
+  }
+}
+
+# UTILIZATION
+# Placed standard-cell area, without fill, decap or tap cells, over the core
+# less the macros and their halos. The target is 48%, held within 2 points.
+set cell_area 0.0
+foreach inst $cells {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set keep_out_boxes {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend keep_out_boxes [list \
+    [expr {max([$core xMin], [$box xMin] - $halo)}] [expr {max([$core yMin], [$box yMin] - $halo)}] \
+    [expr {min([$core xMax], [$box xMax] + $halo)}] [expr {min([$core yMax], [$box yMax] + $halo)}]]
+}
+set keep_out_area 0.0
+set index 0
+foreach box $keep_out_boxes {
+  lassign $box x1 y1 x2 y2
+  set keep_out_area [expr {$keep_out_area + double($x2 - $x1) * ($y2 - $y1)}]
+  foreach other [lrange $keep_out_boxes [incr index] end] {
+    lassign $other u1 v1 u2 v2
+    set dx [expr {min($x2, $u2) - max($x1, $u1)}]
+    set dy [expr {min($y2, $v2) - max($y1, $v1)}]
+    if {$dx > 0 && $dy > 0} { set keep_out_area [expr {$keep_out_area - double($dx) * $dy}] }
+  }
+}
+set free_area [expr {double([$core dx]) * [$core dy] - $keep_out_area}]
+set utilization [expr {100.0 * $cell_area / $free_area}]
+::report [expr {abs($utilization - 48.0) <= 2.0}] utilization [format \
+  "%.1f%% (%d cells, %.0f um2 over %.0f um2 free of macros and %s um halos), target 48 +- 2" \
+  $utilization [llength $cells] [expr {$cell_area / $dbu / $dbu}] [expr {$free_area / $dbu / $dbu}] $::env(MACRO_HALO)]
+
+# PADDING
+# Scan flops, 4-input muxes, full adders and every cell with five or more
+# signal pins keep one free site on each side. Fill cells may stand there.
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set padded_masters {}
+foreach inst $cells {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[dict exists $padded_masters $name]} continue
+  set pins [lmap mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+    $mterm getName
+  }]
+  set padded [expr {[llength $pins] >= 5 || "SCE" in $pins || "SE" in $pins
+    || [string match *mux4* $name] || ("CI" in $pins && "CO" in $pins)}]
+  dict set padded_masters $name $padded
+}
+set rows {}
+foreach inst $cells {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set padded_count 0
+set crowded 0
+dict for {y row} $rows {
+  set row [lsort -integer -index 0 $row]
+  set last [expr {[llength $row] - 1}]
+  for {set i 0} {$i <= $last} {incr i} {
+    lassign [lindex $row $i] x1 x2 inst
+    if {![dict get $padded_masters [[$inst getMaster] getName]]} continue
+    incr padded_count
+    set neighbours {}
+    if {$i > 0} { lappend neighbours [list [expr {$x1 - [lindex $row $i-1 1]}] [lindex $row $i-1 2]] }
+    if {$i < $last} { lappend neighbours [list [expr {[lindex $row $i+1 0] - $x2}] [lindex $row $i+1 2]] }
+    set tight [lmap item $neighbours { if {[lindex $item 0] >= $site} continue; set item }]
+    if {[llength $tight]} {
+      lassign [lindex $tight 0] gap other
+      if {$crowded < 10} {
+        ::detail "[$inst getName] ([[$inst getMaster] getName]) at [::um $x1] [::um $y] is [::um $gap] um from [$other getName] ([[$other getMaster] getName])"
+      }
+      incr crowded
+    }
+  }
+}
+::report [expr {$padded_count > 0 && $crowded == 0}] padding \
+  "$crowded of $padded_count padded cells ([llength [lsearch -all [dict values $padded_masters] 1]] masters) lack a free site of [::um $site] um on a side"
+
+# CLOCK NETS
+# The clock network is traced from clk_core through buffers, inverters and
+# clock gates. A net that reaches a register or memory clock pin is a leaf;
+# every other clock net is a trunk. The cell LEF marks clock pins as signals,
+# so a register is known by its Q pin.
+set clock_nets {}
+set trunks {}
+set queue [list [[$block findBTerm clk_core] getNet]]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {[dict exists $clock_nets [$net getName]]} continue
+  dict set clock_nets [$net getName] 1
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [$master findMTerm Q] ne "NULL"} {
+      set leaf 1
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+    }
+  }
+  if {!$leaf} { lappend trunks $net }
+}
+
+# Shapes of a net's routing as {layer x1 y1 x2 y2 via}.
+proc ::net_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return $shapes }
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      set boxes [expr {$via eq "NULL" ? [[$shape getVia] getBoxes] : [$via getBoxes]}]
+      lassign [$shape getViaXY] x y
+      foreach box $boxes {
+        set layer [$box getTechLayer]
+        if {[$layer getType] ne "ROUTING"} continue
+        lappend shapes [list [$layer getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+          [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}] 1]
+      }
+    } else {
+      lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] 0]
+    }
+  }
+  return $shapes
+}
+
+# Wire within this reach of one of the net's pins is pin access, where a
+# trunk must come down to Metal1 and the router tapers its rule.
+set reach [ord::microns_to_dbu 3.0]
+proc ::near_pin {x1 y1 x2 y2 pins reach} {
+  foreach pin $pins {
+    lassign $pin u1 v1 u2 v2
+    if {$x1 >= $u1 - $reach && $x2 <= $u2 + $reach && $y1 >= $v1 - $reach && $y2 <= $v2 + $reach} { return 1 }
+  }
+  return 0
+}
+proc ::pin_boxes {net} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+# CLOCK LAYERS
+# Trunk wire lies on Metal4 and Metal5, with the double-spacing rule.
+set trunk_wire 0
+set stray_wire 0
+set stray_nets 0
+set access_stubs 0
+set unruled 0
+set trunk_shapes {}
+foreach net $trunks {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] ne "clock_double"} {
+    if {$unruled < 5} { ::detail "trunk [$net getName] has no double-spacing rule" }
+    incr unruled
+  }
+  set pins [::pin_boxes $net]
+  set strays 0
+  foreach shape [::net_shapes $net] {
+    lassign $shape layer x1 y1 x2 y2 via
+    set length [expr {max($x2 - $x1, $y2 - $y1)}]
+    if {$layer in {Metal4 Metal5}} {
+      if {!$via} { incr trunk_wire $length }
+      if {![::near_pin $x1 $y1 $x2 $y2 $pins $reach]} { lappend trunk_shapes [list [$net getName] {*}$shape] }
+    } elseif {[::near_pin $x1 $y1 $x2 $y2 $pins $reach]} {
+      if {!$via} { incr access_stubs }
+    } else {
+      if {$strays < 3} { ::detail "trunk [$net getName] has $layer wire at [::um $x1] [::um $y1] [::um $x2] [::um $y2]" }
+      incr strays
+      incr stray_wire $length
+    }
+  }
+  if {$strays} { incr stray_nets }
+}
+::report [expr {$trunk_wire > 0 && $stray_nets == 0 && $unruled == 0}] clock-layers [format \
+  "%d trunk nets of %d clock nets, %.0f um on Metal4 and Metal5, %.1f um elsewhere on %d nets, %d pin access stubs, %d without the rule" \
+  [llength $trunks] [dict size $clock_nets] [expr {double($trunk_wire) / $dbu}] [expr {double($stray_wire) / $dbu}] \
+  $stray_nets $access_stubs $unruled]
+
+# CLOCK SPACING
+# Every other shape on Metal4 and Metal5 keeps twice the layer's spacing from
+# trunk wire away from pins: other nets' wires and vias, supply wires and
+# vias, and the block's pins.
+set bin [ord::microns_to_dbu 20]
+set others {}
+proc ::add_other {owner layer x1 y1 x2 y2} {
+  upvar #0 others others bin bin
+  for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+    for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+      dict lappend others "$layer,$bx,$by" [list $owner $x1 $y1 $x2 $y2]
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set boxes [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}]
+        foreach shape $boxes {
+          set layer [[$shape getTechLayer] getName]
+          if {$layer in {Metal4 Metal5}} {
+            ::add_other [$net getName] $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+          }
+        }
+      }
+    }
+    continue
+  }
+  foreach shape [::net_shapes $net] {
+    lassign $shape layer x1 y1 x2 y2
+    if {$layer in {Metal4 Metal5}} { ::add_other [$net getName] $layer $x1 $y1 $x2 $y2 }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer in {Metal4 Metal5}} {
+        ::add_other [[$bterm getNet] getName] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+}
+set close 0
+set nearest ""
+foreach item $trunk_shapes {
+  lassign $item owner layer x1 y1 x2 y2
+  set need [expr {2 * [[$tech findLayer $layer] getSpacing]}]
+  set seen {}
+  for {set bx [expr {($x1 - $need) / $bin}]} {$bx <= ($x2 + $need) / $bin} {incr bx} {
+    for {set by [expr {($y1 - $need) / $bin}]} {$by <= ($y2 + $need) / $bin} {incr by} {
+      if {![dict exists $others "$layer,$bx,$by"]} continue
+      foreach other [dict get $others "$layer,$bx,$by"] {
+        lassign $other name u1 v1 u2 v2
+        if {$name eq $owner} continue
+        set dx [expr {max(0, max($u1 - $x2, $x1 - $u2))}]
+        set dy [expr {max(0, max($v1 - $y2, $y1 - $v2))}]
+        set gap [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
+        if {$gap < $need && ![dict exists $seen $other]} {
+          dict set seen $other 1
+          if {$close < 10} {
+            ::detail "trunk $owner on $layer at [::um $x1] [::um $y1] is [::um $gap] um from $name"
+          }
+          incr close
+        }
+      }
+    }
+  }
+}
+::report [expr {[llength $trunk_shapes] > 0 && $close == 0}] clock-spacing \
+  "[llength $trunk_shapes] trunk shapes on Metal4 and Metal5, $close closer than twice the spacing to another net"
+
+# RESERVED TRACKS
+# One Metal4 track in four, from x = RESERVED_TRACK_PHASE tracks, stays free
+# outside the macros: no shape may come nearer its centre line than half a
+# wire width plus the spacing.
+set pitch [$metal4 getPitch]
+set keep_out [expr {[$metal4 getWidth] / 2 + [$metal4 getSpacing]}]
+set phase $::env(RESERVED_TRACK_PHASE)
+set macro_boxes [lmap inst $macros { $inst getBBox }]
+proc ::on_reserved {x1 x2 pitch keep_out phase} {
+  set step [expr {4 * $pitch}]
+  set n [expr {int(floor(double($x1 - $keep_out - $phase * $pitch) / $step))}]
+  for {set track [expr {$phase * $pitch + $n * $step}]} {$track - $keep_out < $x2} {incr track $step} {
+    if {$track + $keep_out > $x1} { return 1 }
+  }
+  return 0
+}
+proc ::in_macro {x1 y1 x2 y2 boxes} {
+  foreach box $boxes {
+    if {$x1 >= [$box xMin] && $x2 <= [$box xMax] && $y1 >= [$box yMin] && $y2 <= [$box yMax]} { return 1 }
+  }
+  return 0
+}
+set checked 0
+set blocked 0
+foreach key [dict keys $others Metal4,*] {
+  foreach other [dict get $others $key] {
+    lassign $other owner x1 y1 x2 y2
+    set id "$owner,$x1,$y1,$x2,$y2"
+    if {[info exists counted($id)]} continue
+    set counted($id) 1
+    incr checked
+    if {[::in_macro $x1 $y1 $x2 $y2 $macro_boxes]} continue
+    if {[::on_reserved $x1 $x2 $pitch $keep_out $phase]} {
+      if {$blocked < 10} { ::detail "$owner on Metal4 at [::um $x1]..[::um $x2] [::um $y1]..[::um $y2]" }
+      incr blocked
+    }
+  }
+}
+::report [expr {$checked > 0 && $blocked == 0}] reserved-tracks \
+  "$checked Metal4 shapes, $blocked within [::um $keep_out] um of a reserved track outside the macros"
+
+puts "layout: [expr {$failures ? "FAIL" : "PASS"}]"

@@ -1,0 +1,106 @@
+# DESIGN
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
+read_def $::env(PROJECT_DIR)/build/partition/final/cru_partition.def
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set fault $::env(FAULT)
+
+proc ::add_wire {net layer x1 y1 x2 y2} {
+  set encoder [odb::dbWireEncoder]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    $encoder begin [odb::dbWire_create $net]
+  } else {
+    $encoder append $wire
+  }
+  $encoder newPath [[ord::get_db_tech] findLayer $layer] ROUTED
+  $encoder addPoint $x1 $y1
+  $encoder addPoint $x2 $y2
+  $encoder end
+}
+
+# A long Metal4 segment of a trunk net, as {net x y1 y2}.
+proc ::trunk_segment {} {
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne "clock_double"} continue
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "Metal4"} continue
+      if {[$shape yMax] - [$shape yMin] > [ord::microns_to_dbu 60]} {
+        return [list $net [expr {([$shape xMin] + [$shape xMax]) / 2}] [$shape yMin] [$shape yMax]]
+      }
+    }
+  }
+  error "no long trunk segment on Metal4"
+}
+
+proc ::signal_net {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] eq "NULL" && [$net getWire] ne "NULL"} { return $net }
+  }
+}
+
+# FAULT
+# Each fault is aimed at the layout check of the same name.
+switch $fault {
+  utilization {
+    # every single-strength buffer becomes a 16-strength one
+    set large [[ord::get_db] findMaster sg13g2_buf_16]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "sg13g2_buf_1"} { $inst swapMaster $large }
+    }
+  }
+  padding {
+    # the cell right of a padded flop moves up against it
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set rows {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] ne "CORE"} continue
+      dict lappend rows [[$inst getBBox] yMin] $inst
+    }
+    set moved ""
+    dict for {y insts} $rows {
+      set insts [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $insts]
+      foreach left [lrange $insts 0 end-1] right [lrange $insts 1 end] {
+        if {![string match sg13g2_sdfrbpq* [[$left getMaster] getName]]} continue
+        if {[[$right getBBox] xMin] - [[$left getBBox] xMax] < $site} continue
+        lassign [$right getLocation] x y
+        $right setLocation [[$left getBBox] xMax] $y
+        set moved [$right getName]
+        break
+      }
+      if {$moved ne ""} break
+    }
+    puts "fault: moved $moved"
+  }
+  clock-layers {
+    lassign [::trunk_segment] net x y1 y2
+    ::add_wire $net Metal2 $x [expr {$y1 + [ord::microns_to_dbu 20]}] $x [expr {$y1 + [ord::microns_to_dbu 40]}]
+    puts "fault: Metal2 wire on [$net getName]"
+  }
+  clock-spacing {
+    lassign [::trunk_segment] net x y1 y2
+    set offset [expr {[[$tech findLayer Metal4] getWidth] + [ord::microns_to_dbu 0.30]}]
+    set other [::signal_net]
+    ::add_wire $other Metal4 [expr {$x + $offset}] [expr {$y1 + [ord::microns_to_dbu 20]}] \
+      [expr {$x + $offset}] [expr {$y1 + [ord::microns_to_dbu 40]}]
+    puts "fault: [$other getName] beside [$net getName]"
+  }
+  reserved-tracks {
+    set pitch [[$tech findLayer Metal4] getPitch]
+    set x [expr {$::env(RESERVED_TRACK_PHASE) * $pitch + 400 * $pitch}]
+    set y [ord::microns_to_dbu 20]
+    set other [::signal_net]
+    ::add_wire $other Metal4 $x $y $x [expr {$y + [ord::microns_to_dbu 10]}]
+    puts "fault: [$other getName] on the reserved track at [ord::dbu_to_microns $x] um"
+  }
+  default {
+    error "unknown fault $fault"
+  }
+}
+write_def $::env(FAULT_DEF)

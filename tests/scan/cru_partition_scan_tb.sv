@@ -1,0 +1,97 @@
+`timescale 1ns/1ps
+module cru_partition_scan_tb;
+
+  import cru_pkg::*;
+
+  localparam int CHAINS = PARTITION_SCAN_CHAINS;
+  localparam real PERIOD = 40.0;               // scan shift at 25 MHz
+  localparam int EXTRA_SHIFTS = 64;
+
+  logic clk_core = 0;
+  logic rst_core_n = 1;
+  logic scan_en = 1;
+  logic test_mode = 1;
+  logic [CHAINS-1:0] scan_in = '0;
+  logic [CHAINS-1:0] scan_out;
+
+  logic [PARTITION_BUSES-1:0] hit_valid = '0;
+  logic [PARTITION_BUSES-1:0] hit_hold = '0;
+  logic [PARTITION_BUSES*HIT_BITS-1:0] hit_data = '0;
+  logic [TIME_BITS-1:0] frame_time = '0;
+  logic frame_close = 0;
+  logic frame_open = 0;
+  logic config_write = 0;
+  logic config_calibration = 0;
+  logic [8:0] config_address = '0;
+  logic [31:0] config_data = '0;
+  logic [WINDOW_BITS-1:0] config_window = '0;
+  logic readout_start = 0;
+  logic readout_frame = 0;
+  logic readout_ready = 0;
+  logic [PARTITION_BUSES-1:0] hit_ready;
+  logic readout_valid;
+  logic [4*COUNT_BITS-1:0] readout_data;
+  logic status_ready;
+  logic status_idle;
+  logic status_evicted;
+  logic status_late;
+  logic status_dropped;
+
+  // Ports by name, so that a port that the testbench lacks stops the build.
+  cru_partition dut (.*);
+
+  always #(PERIOD / 2) clk_core = ~clk_core;
+
+  // CHAIN LENGTHS
+  int lengths [CHAINS];
+  int longest;
+
+  // SHIFT AND COMPARE
+  // Bit n enters before rising edge n and must leave a chain of length L
+  // after rising edge n + L - 1. The flops start unknown, so a short chain
+  // shows the pattern too early and a long or broken one shows X or the
+  // wrong bit.
+  bit sent [CHAINS][$];
+  int errors [CHAINS];
+  int checked [CHAINS];
+
+  initial begin
+    longest = 0;
+    for (int k = 0; k < CHAINS; k++) begin
+      if (!$value$plusargs($sformatf("length%0d=%%d", k), lengths[k])) begin
+        $fatal(1, "scan: no +length%0d given", k);
+      end
+      if (lengths[k] < 1) $fatal(1, "scan: chain %0d has length %0d", k, lengths[k]);
+      if (lengths[k] > longest) longest = lengths[k];
+    end
+
+    for (int n = 0; n < longest + EXTRA_SHIFTS; n++) begin
+      @(negedge clk_core);
+      for (int k = 0; k < CHAINS; k++) begin
+        if (n >= lengths[k]) begin
+          if (scan_out[k] !== sent[k][n - lengths[k]]) begin
+            if (errors[k] < 3) begin
+              $display("scan: chain %0d shift %0d: scan_out %b, expected %b", k, n, scan_out[k],
+                sent[k][n - lengths[k]]);
+            end
+            errors[k]++;
+          end
+          checked[k]++;
+        end
+        sent[k].push_back(1'($urandom));
+        scan_in[k] = sent[k][n];
+      end
+    end
+
+    for (int k = 0; k < CHAINS; k++) begin
+      if (errors[k] != 0 || checked[k] == 0) begin
+        $error("scan: chain %0d of %0d flops: %0d of %0d bits wrong", k, lengths[k], errors[k], checked[k]);
+      end else begin
+        $display("scan: chain %0d of %0d flops: %0d bits through", k, lengths[k], checked[k]);
+      end
+    end
+    $display("scan: %s", errors.sum() == 0 ? "PASS" : "FAIL");
+    $finish;
+  end
+
+endmodule
