@@ -23,3 +23,14 @@ endef
 LAYOUT_TOOL = /usr/local/bin/laypnr
 LAYOUT_THREADS = 6
 FLOW_TOOL_ARGS = OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(LAYOUT_THREADS) PNR_TOOL=laypnr
+
+# The tree builder spends skew on slack unless -max_skew bounds it. The
+# partition's registers are held to 150 ps, because the memories' early clock
+# is measured from their mean arrival. A slew aim of 140 ps at the registers
+# lets the leaves use smaller buffers. CTS_ARGS replaces CTS_CLUSTER_SIZE, so
+# the leaf fanout is repeated here.
+PARTITION_CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -max_slew 0.14
+
+# Clock trunks that drive clock gates fall outside the router's clock layer
+# range, so the global route hook gives them their layers by net.
+PARTITION_TOOL_ARGS = CTS_ARGS="$(PARTITION_CTS_ARGS)" CLOCK_TRUNK_TCL=$(PROJECT)/tools/clock_trunks.tcl

@@ -1,0 +1,20 @@
+# NETLIST SIMULATION
+SIM_TOOL = poppy
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+NETLIST_MODELS = $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(foreach m,$(MEMORIES),$(KIT_MODELS)/sg13g2_sram/verilog/$(m).v) \
+  $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# Runs a testbench on a netlist in four states, with the kit's cell models
+# and no timing. Arguments: work folder, testbench top, sources, more
+# arguments, and the word that starts the testbench's report lines. A run
+# passes on exit 0 with "WORD: PASS" as its last line.
+define run_netlist_simulation
+mkdir -p $(1)
+$(SIM_TOOL) sim -nospecify --top $(2) $(3) $(NETLIST_MODELS) $(4) > $(1)/$(2).log 2>&1 \
+  || (grep "^$(5):" $(1)/$(2).log; tail -5 $(1)/$(2).log; exit 1)
+grep "^$(5):" $(1)/$(2).log
+tail -1 $(1)/$(2).log | grep -qx "$(5): PASS"
+endef
