@@ -12,7 +12,8 @@ package cru_model_pkg;
   localparam int SUM_MAX = 65535;
   localparam int COUNT_MAX = 65535;
   localparam int WINDOW_RESET = 4;
-  localparam int WRITE_GUARD = 40;           // core cycles between a register write and a frame close
+  localparam int WRITE_GUARD = 40;           // core cycles between a register write and a frame open
+  localparam int OPEN_GUARD = 8;             // core cycles after an open before its new settings surely hold
 
   // OPCODES AND TARGETS
   localparam int OPCODE_WRITE = 1;
@@ -129,6 +130,9 @@ package cru_model_pkg;
   class model_frame;
     int number;
     longint close_time;
+    longint open_time;
+    bit opened;
+    bit changed;                              // the open changed the settings of the frame's set
     int window;
     int threshold[16];                        // partition * 4 + index
     bit overrun;
@@ -137,6 +141,9 @@ package cru_model_pkg;
     function new(int number);
       this.number = number;
       close_time = -1;
+      open_time = -1;
+      opened = 0;
+      changed = 0;
       overrun = 0;
       foreach (counts[i])
         counts[i] = 0;
@@ -237,9 +244,11 @@ package cru_model_pkg;
     int epoch;
     int errors;
 
-    // settings and their staging copies
+    // staging copy and the two sets, one for each frame bit
     int staging_window;
     int staging_threshold[16];
+    int set_window[2];
+    int set_threshold[2][16];
     longint last_write;
 
     // command decoder
@@ -294,15 +303,18 @@ package cru_model_pkg;
       model_frame frame;
       apply_calibration(now);
       epoch++;
-      frames.delete();
-      frame = new(0);
-      frame.window = WINDOW_RESET;
-      for (int i = 0; i < 16; i++)
-        frame.threshold[i] = threshold_reset(i % 4);
-      frames.push_back(frame);
       staging_window = WINDOW_RESET;
       for (int i = 0; i < 16; i++)
         staging_threshold[i] = threshold_reset(i % 4);
+      for (int set = 0; set < 2; set++) begin
+        set_window[set] = staging_window;
+        set_threshold[set] = staging_threshold;
+      end
+      frames.delete();
+      frame = new(0);
+      frame.window = staging_window;
+      frame.threshold = staging_threshold;
+      frames.push_back(frame);
       last_write = -1000000;
       foreach (partitions[p])
         partitions[p].clear();
@@ -341,15 +353,33 @@ package cru_model_pkg;
       return number;
     endfunction
 
+    // Until it opens, a frame holds what its set holds
     function void close_frame(longint close_time);
       model_frame closing = open_frame();
       model_frame next = new(closing.number + 1);
-      if (close_time - last_write < WRITE_GUARD)
-        error($sformatf("stimulus: register write at %0d too close to the frame close at %0d", last_write, close_time));
       closing.close_time = close_time;
-      next.window = staging_window;
-      next.threshold = staging_threshold;
+      next.window = set_window[next.number % 2];
+      next.threshold = set_threshold[next.number % 2];
       frames.push_back(next);
+    endfunction
+
+    function void start_frame(longint now);
+      model_frame frame = open_frame();
+      int set = frame.number % 2;
+      if (frame.opened) begin
+        error($sformatf("bench: frame %0d opened twice", frame.number));
+        return;
+      end
+      if (now - last_write < WRITE_GUARD)
+        error($sformatf("stimulus: register write at %0d too close to the open of frame %0d at %0d",
+                        last_write, frame.number, now));
+      frame.changed = set_window[set] != staging_window || set_threshold[set] != staging_threshold;
+      set_window[set] = staging_window;
+      set_threshold[set] = staging_threshold;
+      frame.window = staging_window;
+      frame.threshold = staging_threshold;
+      frame.opened = 1;
+      frame.open_time = now;
     endfunction
 
     function void mark_overrun();
@@ -531,6 +561,12 @@ package cru_model_pkg;
         part.released_any = 1;
         frame = frame_of(hit.stamp);
         part.current_frame = frame;
+        if (!frames[frame].opened)
+          error($sformatf("stimulus: hit (%0d,%0d) stamped %0d is processed before its frame %0d opens",
+                          hit.column, hit.row, hit.stamp, frame));
+        else if (frames[frame].changed && hit.stamp < frames[frame].open_time + OPEN_GUARD)
+          error($sformatf("stimulus: hit (%0d,%0d) stamped %0d, before frame %0d took over its new settings",
+                          hit.column, hit.row, hit.stamp, frame));
       end
       close_due(p, part.last_stamp);
 
