@@ -29,7 +29,7 @@ runs (``+test=NAME``) that cover the case.
      - Entries close on the released time at the table input (R4). A full
        table with no match closes its oldest entry at once and counts it as
        evicted in the trailer.
-     - ``+test=directed`` (that sequence, evicted count checked)
+     - ``+test=cluster`` (that sequence, evicted count checked)
    * - R2
      - Partition 1 is backed up, so bus 8 holds a hit that partition 0 has
        already taken. A photon at t = 200 gives (15,10) on bus 7 and (16,10)
@@ -39,7 +39,7 @@ runs (``+test=NAME``) that cover the case.
      - high
      - The top shows each partition the next hit of each bus that it has not
        taken, with a hold flag, and the merge never releases past it.
-     - ``+test=backpressure`` (one partition back-pressured, clusters across
+     - ``+test=boundary`` (one partition back-pressured, clusters across
        the boundary, against the model)
    * - R3
      - (14,10) E = 5 and (15,10) E = 10 at t = 100, then (16,10) E = 20 at
@@ -59,7 +59,7 @@ runs (``+test=NAME``) that cover the case.
      - medium
      - Hits carry their timestamp down the pipeline, an idle merge sends a
        time marker, and the table closes on the time at its own input.
-     - ``+test=directed`` (that pair, and a chain spaced by W at each W)
+     - ``+test=cluster`` (that pair, and a chain spaced by W at each W)
    * - R5
      - A gain of boundary pixel (16,10) changes between the two partitions'
        handling of one hit, so they find different maxima. A threshold
@@ -69,7 +69,7 @@ runs (``+test=NAME``) that cover the case.
      - W and thresholds in two sets selected by the frame bit of each hit and
        entry. Calibration loads wait until the shutter is low and the
        partitions are idle.
-     - ``+test=commands``, ``+test=frames``
+     - ``+test=malformed``, ``+test=config``
    * - R6
      - Every cluster maximum in an even row (a slit). Bank 0 is updated every
        cycle and the readout got one cycle in nine. Read partition by
@@ -78,7 +78,7 @@ runs (``+test=NAME``) that cover the case.
      - All four partitions are read at once and the word order alternates
        row parity, so a bank needs one pixel per 23.5 cycles. The readout is
        forced after 16 refusals, one cycle in 17.
-     - ``+test=slit`` (full rate, drain time measured)
+     - ``+test=readout`` (full rate, drain time measured)
    * - R7
      - ``rst_core_n`` alone held for 3,000 cycles while bus 5 holds a hit
        stamped 100. A signed compare reads it as 1,086 cycles in the future,
@@ -86,7 +86,7 @@ runs (``+test=NAME``) that cover the case.
      - medium
      - Ages are unsigned, (frame_time - timestamp) mod 4096, so a stale hit is
        late at once.
-     - ``+test=core_reset`` (that reset, late count checked)
+     - ``+test=reset_core`` (that reset, late count checked)
    * - R8
      - W = 15 with single-pixel hits at one per cycle keeps 12 to 16 entries
        open, so 8 entries give 0.5 to 0.67 hits per cycle.
@@ -102,8 +102,8 @@ runs (``+test=NAME``) that cover the case.
      - Writes go to a staging copy, which is copied into the set of a
        frame when that frame opens (``frame_open`` at the first rise of
        ``shutter`` after a close or after reset).
-     - ``+test=frames`` (a write in each of several frames, each frame
-       checked against its own settings), ``+test=commands``
+     - ``+test=config`` (a write in each of several frames, each frame
+       checked against its own settings), ``+test=malformed``
    * - R10
      - Partitions 0 and 1 each have a full guard FIFO. Bus 7 shows partition
        0 a held late hit that waits for partition 1, and bus 8 shows partition
@@ -113,7 +113,7 @@ runs (``+test=NAME``) that cover the case.
      - high
      - A shown hit older than the last released hit takes no part in the
        merge. It is processed as late when it arrives.
-     - ``+test=backpressure`` (late hits on both guard buses of a boundary
+     - ``+test=boundary`` (late hits on both guard buses of a boundary
        under back-pressure)
    * - R11
      - A held hit becomes valid and is taken. In the cycle of the transfer it
@@ -122,7 +122,7 @@ runs (``+test=NAME``) that cover the case.
      - high
      - A shown hit takes part from its first appearance until it is a FIFO
        head, which covers the transfer cycle.
-     - ``+test=backpressure``, ``+test=directed`` (hold released with a
+     - ``+test=boundary``, ``+test=cluster`` (hold released with a
        younger head waiting)
    * - R12
      - Updates of bin 0 and bin 2 of one pixel in back-to-back cycles. The
@@ -132,7 +132,7 @@ runs (``+test=NAME``) that cover the case.
      - high
      - The whole 64-bit pixel word is forwarded between back-to-back updates
        of one pixel.
-     - ``+test=directed`` (same pixel, every pair of bins, back to back),
+     - ``+test=cluster`` (same pixel, every pair of bins, back to back),
        ``+test=workload``
    * - R13
      - After power-up, or a core reset in mid-frame, the histogram memories
@@ -140,7 +140,7 @@ runs (``+test=NAME``) that cover the case.
      - high
      - Every core reset is followed by a 512-cycle clear of both frames, and
        ``hit_ready`` stays low until it ends.
-     - ``+test=core_reset`` (first frame after reset, ``hit_ready`` during
+     - ``+test=reset_core`` (first frame after reset, ``hit_ready`` during
        the clear)
    * - R14
      - A core reset after 1,000 words of a readout frame. The link stopped
@@ -151,7 +151,7 @@ runs (``+test=NAME``) that cover the case.
      - The link domain counts frame words, pads an interrupted frame with
        zeros and flags it in the trailer. After a link reset it discards words
        until the next header.
-     - ``+test=core_reset``, ``+test=link_reset``, ``+test=reset_min``
+     - ``+test=reset_core``, ``+test=reset_link``, ``+test=reset_sweep``
 
 The budget checks that were recomputed and found to close are the partition
 pitch, channel and margins, the side column and its Metal4 room after the
