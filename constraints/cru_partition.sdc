@@ -40,7 +40,7 @@ set outside [at_mean_arrival clk_core]
 set budget [dict get {func 3.4 flow 3.4 shift 10.0} $mode]
 
 # TOP EDGE: HIT BUSES AND FRAME
-set top_inputs [get_ports {hit_valid[*] hit_hold[*] hit_data[*] frame_time[*] frame_close}]
+set top_inputs [get_ports {hit_valid[*] hit_hold[*] hit_data[*] frame_time[*] frame_close frame_open}]
 set_input_delay {*}$outside -max $budget $top_inputs
 set_input_delay {*}$outside -min 0.0 $top_inputs
 set_output_delay {*}$outside -max $budget [get_ports {hit_ready[*]}]

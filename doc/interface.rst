@@ -468,7 +468,9 @@ right guard; partition 0's bus 0 and partition 3's bus 9 never show a hit.
 The top shows each partition the oldest hit of each bus that the partition has
 not taken yet: with ``hit_valid`` when it may take it, with ``hit_hold`` while
 the hit waits for the other partition of a guard bus or still waits on the
-matrix bus. A shown hit is never withdrawn before it is taken. A guard bus
+matrix bus. A shown hit is never withdrawn before it is taken. On a guard bus
+one partition can take up to 12 hits that the other has not taken yet, and the
+next hit is then shown with ``hit_hold``. A guard bus
 keeps only hits of the column next to the partition (column bit 1 on bus 0,
 column bit 0 on bus 9), and takes the others without storing them.
 

@@ -38,8 +38,9 @@ logic in a strip along its bottom edge.
    * - Hit registers
      - top strip
      - core
-     - a 2-entry skid buffer with registered ready for each of the 32 buses,
-       and the shown hit of each bus for each partition
+     - a skid buffer with registered ready for each of the 32 buses (2
+       entries, 12 on a guard bus), and the shown hit of each bus for each
+       partition
    * - Frame registers
      - top strip
      - core
@@ -121,7 +122,10 @@ Pipeline
 A hit enters the top strip and is registered in the skid buffer of its bus. The
 top shows it to the partition that owns the bus and, for a guard bus, to the
 neighbour as well. A guard bus keeps its hit until both partitions have taken
-it.
+it. Partitions 0 and 3 have a boundary on one side only and run ahead of their
+neighbours under full load. The buffer of a guard bus therefore holds 12
+entries, so that one partition can take up to 12 hits more than the other
+before it waits on a held hit.
 
 In the partition, the hit waits in its input FIFO. The merge releases the
 oldest FIFO head once ``frame_time`` has passed its timestamp by W. A bus whose

@@ -89,6 +89,7 @@ module cru
   logic [PARTITIONS-1:0][PARTITION_BUSES-1:0]            partition_hit_ready;
   logic [PARTITIONS-1:0][TIME_BITS-1:0]                  partition_frame_time;
   logic [PARTITIONS-1:0]                                 partition_frame_close;
+  logic [PARTITIONS-1:0]                                 partition_frame_open;
   logic [PARTITIONS-1:0]                                 config_write;
   logic [PARTITIONS-1:0]                                 config_calibration;
   logic [PARTITIONS-1:0][8:0]                            config_address;
@@ -108,6 +109,8 @@ module cru
   // HIT REGISTERS
   // Bus 8p+j is bus j+1 of partition p. Bus 8p+7 is also bus 0 of partition
   // p+1, and bus 8p bus 9 of partition p-1.
+  localparam int GUARD_DEPTH = 12;           // hits one partition can take ahead of the other
+
   logic             partitions_ready;
   logic [BUSES-1:0] bus_empty;
   logic             hits_empty;
@@ -122,7 +125,10 @@ module cru
       localparam int NEIGHBOUR = RIGHT_EDGE ? OWNER + 1 : OWNER - 1;
       localparam int GUARD_BUS = RIGHT_EDGE ? 0 : PARTITION_BUSES - 1;
 
-      cru_hit_register #(.CONSUMERS(2)) u_hit_register (
+      cru_hit_register #(
+        .CONSUMERS   (2),
+        .GUARD_DEPTH (GUARD_DEPTH)
+      ) u_hit_register (
         .clk_core        (clk_core),
         .rst_n           (core_rst_n),
         .port_rst_n      (core_port_rst_n),
@@ -186,6 +192,7 @@ module cru
     .frame_time            (frame_time),
     .status_ready          (status_ready),
     .partition_frame_time  (partition_frame_time),
+    .partition_frame_open  (partition_frame_open),
     .partition_frame_close (partition_frame_close),
     .partitions_ready      (partitions_ready),
     .window                (window),
@@ -353,6 +360,7 @@ module cru
     .hit_ready          (partition_hit_ready[0]),
     .frame_time         (partition_frame_time[0]),
     .frame_close        (partition_frame_close[0]),
+    .frame_open         (partition_frame_open[0]),
     .config_write       (config_write[0]),
     .config_calibration (config_calibration[0]),
     .config_address     (config_address[0]),
@@ -383,6 +391,7 @@ module cru
     .hit_ready          (partition_hit_ready[1]),
     .frame_time         (partition_frame_time[1]),
     .frame_close        (partition_frame_close[1]),
+    .frame_open         (partition_frame_open[1]),
     .config_write       (config_write[1]),
     .config_calibration (config_calibration[1]),
     .config_address     (config_address[1]),
@@ -413,6 +422,7 @@ module cru
     .hit_ready          (partition_hit_ready[2]),
     .frame_time         (partition_frame_time[2]),
     .frame_close        (partition_frame_close[2]),
+    .frame_open         (partition_frame_open[2]),
     .config_write       (config_write[2]),
     .config_calibration (config_calibration[2]),
     .config_address     (config_address[2]),
@@ -443,6 +453,7 @@ module cru
     .hit_ready          (partition_hit_ready[3]),
     .frame_time         (partition_frame_time[3]),
     .frame_close        (partition_frame_close[3]),
+    .frame_open         (partition_frame_open[3]),
     .config_write       (config_write[3]),
     .config_calibration (config_calibration[3]),
     .config_address     (config_address[3]),

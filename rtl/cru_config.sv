@@ -114,7 +114,7 @@ module cru_config
   // WINDOW
   // A top write lands one cycle after the pop, at the end of the cycle in
   // which a partition write of the same pop shows its pulse, so that both
-  // meet frame_close the same way.
+  // meet frame_open the same way.
   logic                   window_write;
   logic [WINDOW_BITS-1:0] window_value;
   logic [WINDOW_BITS-1:0] window_next;

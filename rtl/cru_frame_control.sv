@@ -12,6 +12,7 @@ module cru_frame_control
   // PARTITIONS
   input  logic [PARTITIONS-1:0]                    status_ready,
   output logic [PARTITIONS-1:0][TIME_BITS-1:0]     partition_frame_time,
+  output logic [PARTITIONS-1:0]                    partition_frame_open,
   output logic [PARTITIONS-1:0]                    partition_frame_close,
   output logic                                     partitions_ready,
 
@@ -60,24 +61,40 @@ module cru_frame_control
     end
   end
 
-  // CLOSE DECISION
-  // A fall while a readout is pending or running is ignored and flagged.
-  // Falls before the partitions have cleared their memories start nothing.
+  // OPEN AND CLOSE DECISIONS
+  // A frame opens when shutter is seen high with no frame open and the
+  // partitions ready, which covers a rise after a close and a shutter that
+  // is already high when the clear after reset ends. A fall while a readout
+  // is pending or running is ignored and flagged, and the frame stays open.
   logic shutter_fall;
   logic busy;
+  logic frame_active;                                  // a frame is open
+  logic open;
   logic close;
+  logic opening;
   logic closing;
 
   assign shutter_fall = shutter_last & ~shutter_open;
-  assign close = shutter_fall & partitions_ready & ~busy;
+  assign open = shutter_open & partitions_ready & ~frame_active;
+  assign close = shutter_fall & frame_active & ~busy;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
+      partition_frame_open <= '0;
       partition_frame_close <= '0;
+      opening <= 1'b0;
       closing <= 1'b0;
+      frame_active <= 1'b0;
     end else begin
+      partition_frame_open <= {PARTITIONS{open}};
       partition_frame_close <= {PARTITIONS{close}};
+      opening <= open;
       closing <= close;
+      if (open) begin
+        frame_active <= 1'b1;
+      end else if (close) begin
+        frame_active <= 1'b0;
+      end
     end
   end
 
@@ -86,8 +103,8 @@ module cru_frame_control
   end
 
   // FRAME STATE
-  // The take-over happens at the end of the frame_close cycle, where the
-  // partitions take config_window.
+  // The window of the open frame is taken at the end of the frame_open
+  // cycle, where the partitions take config_window.
   logic                   frame_bit;
   logic [15:0]            frame_number;
   logic [WINDOW_BITS-1:0] frame_window;
@@ -111,6 +128,10 @@ module cru_frame_control
     end else begin
       readout_go <= 1'b0;
 
+      if (opening) begin
+        frame_window <= window;
+      end
+
       if (shutter_fall && busy) begin
         overrun <= 1'b1;
       end
@@ -127,7 +148,6 @@ module cru_frame_control
         closed_overrun <= overrun;
         frame_bit <= ~frame_bit;
         frame_number <= frame_number + 16'd1;
-        frame_window <= window;
         overrun <= 1'b0;
         // With the go and start registers behind it, this count puts
         // readout_start 14 + 2W cycles after frame_close, and 16 + 2W

@@ -9,6 +9,7 @@ module cru_hit_path (
   output logic [9:0]           hit_ready,
   input  logic [11:0]          frame_time,
   input  logic                 frame_close,
+  input  logic                 frame_open,
   input  logic                 config_write,
   input  logic                 config_calibration,
   input  logic [8:0]           config_address,
@@ -78,6 +79,7 @@ module cru_hit_path (
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_n),
     .frame_close    (frame_close),
+    .frame_open     (frame_open),
     .config_write   (config_write),
     .config_address (config_address[1:0]),
     .config_data    (config_data[THRESHOLD_BITS-1:0]),
@@ -87,6 +89,11 @@ module cru_hit_path (
   );
 
   // MERGE
+  // The merge starts only once the partition takes hits. A hit that waits on
+  // a matrix bus through a core reset is shown a few cycles after the
+  // release, and a merge running before then would send markers past it,
+  // which closes the cluster of every such hit at once.
+  logic                 merge_enable;
   logic                 release_advance;
   logic                 release_valid;
   logic                 release_hit;
@@ -97,10 +104,19 @@ module cru_hit_path (
   logic [ROW_BITS-1:0]  release_row;
   logic [TOT_BITS-1:0]  release_tot;
 
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      merge_enable <= 1'b0;
+    end else begin
+      merge_enable <= accept_enable;
+    end
+  end
+
   cru_merge u_merge (
     .clk_core           (clk_core),
     .rst_core_n         (rst_core_n),
     .test_mode          (test_mode),
+    .enable             (merge_enable),
     .frame_time         (frame_time),
     .frame_close        (frame_close),
     .window_set         (window_set),

@@ -1,8 +1,9 @@
-// One matrix hit bus: port register, 2-entry skid buffer and the hits shown to its partitions.
+// One matrix hit bus: port register, skid buffer and the hits shown to its partitions.
 module cru_hit_register
   import cru_pkg::*;
 #(
-  parameter int CONSUMERS = 1                                // 2 on a guard bus
+  parameter int CONSUMERS = 1,                               // 2 on a guard bus
+  parameter int GUARD_DEPTH = 2                              // buffer entries on a guard bus
 ) (
   input  logic                                 clk_core,
   input  logic                                 rst_n,
@@ -60,59 +61,21 @@ module cru_hit_register
   assign pending = bus_valid & bus_accepted;
   assign waiting = bus_valid & ~bus_accepted;
 
-  // SKID BUFFER STATE
-  logic [1:0]                 entry_valid;
-  logic [HIT_BITS-1:0]        head_data;
-  logic [HIT_BITS-1:0]        second_data;
-  logic [CONSUMERS-1:0]       head_taken;
-  logic [CONSUMERS-1:0]       take;
+  // BUFFER CONTROL
+  logic store;          // the pending hit enters the buffer
+  logic full_next;      // no free entry next cycle
+  logic buffer_empty;
+  logic hold_source;
+  logic pending_next;
+  logic ready_next;
 
-  // RELEASE AND REFILL
-  logic [CONSUMERS-1:0] head_taken_now;
-  logic                 release_head;
-  logic                 kept_head;
-  logic                 kept_second;
-  logic                 store;
-  logic                 hold_source;
-  logic [1:0]           entry_valid_next;
-  logic                 head_load;
-  logic                 second_load;
-  logic [HIT_BITS-1:0]  head_source;
-  logic                 pending_next;
-  logic                 ready_next;
+  assign bus_enable = ~pending | store;
+  assign hold_source = waiting | (pending & ~store);
 
-  always_comb begin
-    // A consumer takes its shown hit in order, so its taken flags form a prefix.
-    head_taken_now = head_taken | (take & ~head_taken);
-    release_head = entry_valid[0] & (&head_taken_now);
-
-    kept_head = release_head ? entry_valid[1] : entry_valid[0];
-    kept_second = release_head ? 1'b0 : entry_valid[1];
-
-    store = pending & ~kept_second;
-    bus_enable = ~pending | store;
-    hold_source = waiting | (pending & ~store);
-
-    entry_valid_next[0] = kept_head | store;
-    entry_valid_next[1] = kept_second | (store & kept_head);
-
-    head_source = (release_head & entry_valid[1]) ? second_data : bus_data;
-
-    // Count a hit as arriving whenever ready was high, because hit_valid
-    // itself must not reach the ready flop.
-    pending_next = bus_enable ? hit_ready : 1'b1;
-    ready_next = accept & ~(entry_valid_next[1] & pending_next);
-  end
-
-  assign second_load = store & kept_head;
-
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_valid <= '0;
-    end else begin
-      entry_valid <= entry_valid_next;
-    end
-  end
+  // Count a hit as arriving whenever ready was high, because hit_valid
+  // itself must not reach the ready flop.
+  assign pending_next = bus_enable ? hit_ready : 1'b1;
+  assign ready_next = accept & ~(full_next & pending_next);
 
   always_ff @(posedge clk_core or negedge port_rst_n) begin
     if (!port_rst_n) begin
@@ -122,151 +85,203 @@ module cru_hit_register
     end
   end
 
-  // ENTRY DATA
-  logic head_clk;
-  logic second_clk;
+  assign empty = ~bus_valid & buffer_empty;
 
-  cru_clock_gate u_head_gate (
-    .clk         (clk_core),
-    .enable      (head_load),
-    .test_enable (test_mode),
-    .gated_clk   (head_clk)
-  );
-
-  cru_clock_gate u_second_gate (
-    .clk         (clk_core),
-    .enable      (second_load),
-    .test_enable (test_mode),
-    .gated_clk   (second_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    head_data <= head_source;
-  end
-
-  always_ff @(posedge second_clk) begin
-    second_data <= bus_data;
-  end
-
-  assign empty = ~bus_valid & ~entry_valid[0];
-
-  // SHOWN HITS
   if (CONSUMERS == 1) begin : g_single
 
+    // TWO-ENTRY SKID BUFFER
     // The head entry drives the partition directly. With the buffer empty it
     // shows the hit waiting on the matrix bus, marked as held.
-    logic hold;
+    logic [1:0]          entry_valid;
+    logic [1:0]          entry_valid_next;
+    logic [HIT_BITS-1:0] head_data;
+    logic [HIT_BITS-1:0] second_data;
+    logic [HIT_BITS-1:0] head_source;
+    logic                take;
+    logic                kept_head;
+    logic                kept_second;
+    logic                head_load;
+    logic                second_load;
+    logic                hold;
 
-    assign head_taken = 1'b0;
-    assign head_load = (release_head & entry_valid[1]) | (~kept_head & bus_valid);
+    assign take = entry_valid[0] & partition_ready;
+    assign kept_head = take ? entry_valid[1] : entry_valid[0];
+    assign kept_second = take ? 1'b0 : entry_valid[1];
+
+    assign store = pending & ~kept_second;
+    assign entry_valid_next[0] = kept_head | store;
+    assign entry_valid_next[1] = kept_second | (store & kept_head);
+    assign full_next = entry_valid_next[1];
+    assign buffer_empty = ~entry_valid[0];
+
+    assign head_source = (take & entry_valid[1]) ? second_data : bus_data;
+    assign head_load = (take & entry_valid[1]) | (~kept_head & bus_valid);
+    assign second_load = store & kept_head;
 
     always_ff @(posedge clk_core or negedge rst_n) begin
       if (!rst_n) begin
+        entry_valid <= '0;
         hold <= 1'b0;
       end else begin
+        entry_valid <= entry_valid_next;
         hold <= ~entry_valid_next[0] & hold_source;
       end
     end
 
-    assign take = entry_valid[0] & partition_ready;
+    logic head_clk;
+    logic second_clk;
+
+    cru_clock_gate u_head_gate (
+      .clk         (clk_core),
+      .enable      (head_load),
+      .test_enable (test_mode),
+      .gated_clk   (head_clk)
+    );
+
+    cru_clock_gate u_second_gate (
+      .clk         (clk_core),
+      .enable      (second_load),
+      .test_enable (test_mode),
+      .gated_clk   (second_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_data <= head_source;
+    end
+
+    always_ff @(posedge second_clk) begin
+      second_data <= bus_data;
+    end
+
     assign partition_valid = entry_valid[0];
     assign partition_hold = hold;
     assign partition_data = head_data;
 
   end else begin : g_shared
 
-    // Each partition has its own copy of the oldest hit that it has not
-    // taken. An entry leaves the buffer only when both have taken it.
-    logic [CONSUMERS-1:0]               shown_valid;
-    logic [CONSUMERS-1:0]               shown_hold;
-    logic [CONSUMERS-1:0][HIT_BITS-1:0] shown_data;
-    logic [CONSUMERS-1:0]               shown_valid_next;
-    logic [CONSUMERS-1:0]               shown_hold_next;
-    logic [CONSUMERS-1:0]               second_taken;
-    logic [CONSUMERS-1:0]               second_taken_now;
-    logic [CONSUMERS-1:0]               head_taken_next;
-    logic [CONSUMERS-1:0]               second_taken_next;
-    logic [HIT_BITS-1:0]                head_data_next;
-    logic [HIT_BITS-1:0]                second_data_next;
+    // SHARED BUFFER
+    // A ring of GUARD_DEPTH entries with one read pointer for each partition.
+    // An entry is freed once both partitions have taken it, so one partition
+    // can run up to GUARD_DEPTH hits ahead of the other.
+    localparam int INDEX_BITS = $clog2(GUARD_DEPTH);
+    localparam int OCCUPANCY_BITS = $clog2(GUARD_DEPTH + 1);
 
-    assign head_load = (release_head & entry_valid[1]) | (store & ~kept_head);
+    typedef logic [INDEX_BITS-1:0] index_t;
+    typedef logic [OCCUPANCY_BITS-1:0] count_t;
 
-    // TAKEN FLAGS
-    // New entries start untaken. A release moves the second entry's flags to the head.
-    assign second_taken_now = second_taken | (take & head_taken);
+    function automatic index_t advance(input index_t pointer);
+      return pointer == index_t'(GUARD_DEPTH - 1) ? '0 : pointer + 1'b1;
+    endfunction
 
-    always_comb begin
-      head_taken_next = '0;
-      second_taken_next = '0;
-      if (kept_head) begin
-        head_taken_next = release_head ? second_taken_now : head_taken_now;
-      end
-      if (kept_second) begin
-        second_taken_next = second_taken_now;
-      end
+    logic [HIT_BITS-1:0]  entry [GUARD_DEPTH];
+    index_t               write_pointer;
+    count_t               count;
+    count_t               count_next;
+    logic                 release_oldest;
+    count_t               unread [CONSUMERS];   // stored entries not yet taken
+    logic [CONSUMERS-1:0] take;
+    logic [CONSUMERS-1:0] lagging;              // has not taken the oldest entry
+
+    assign take = partition_valid & partition_ready;
+
+    for (genvar c = 0; c < CONSUMERS; c++) begin : g_lagging
+      assign lagging[c] = unread[c] == count;
     end
+
+    assign release_oldest = (count != '0) & ~|(lagging & ~take);
+    assign store = pending & ((count != count_t'(GUARD_DEPTH)) | release_oldest);
+    assign count_next = count + count_t'(store) - count_t'(release_oldest);
+    assign full_next = count_next == count_t'(GUARD_DEPTH);
+    assign buffer_empty = count == '0;
 
     always_ff @(posedge clk_core or negedge rst_n) begin
       if (!rst_n) begin
-        head_taken <= '0;
-        second_taken <= '0;
+        write_pointer <= '0;
+        count <= '0;
       end else begin
-        head_taken <= head_taken_next;
-        second_taken <= second_taken_next;
+        if (store) begin
+          write_pointer <= advance(write_pointer);
+        end
+        count <= count_next;
       end
     end
 
-    // SHOWN COPIES
-    assign head_data_next = head_load ? head_source : head_data;
-    assign second_data_next = second_load ? bus_data : second_data;
+    // ENTRY DATA
+    for (genvar e = 0; e < GUARD_DEPTH; e++) begin : g_entry
+      logic                entry_clk;
+      logic [HIT_BITS-1:0] stored;
 
+      cru_clock_gate u_entry_gate (
+        .clk         (clk_core),
+        .enable      (store && write_pointer == index_t'(e)),
+        .test_enable (test_mode),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        stored <= bus_data;
+      end
+
+      assign entry[e] = stored;
+    end
+
+    // SHOWN COPIES
+    // Each partition has its own register holding the oldest hit that it has
+    // not taken. After a take it loads the entry behind that hit, or the port
+    // register when it has taken every stored entry. The pointer kept is the
+    // one to the entry behind, so that the entry select comes from flops.
     for (genvar c = 0; c < CONSUMERS; c++) begin : g_consumer
 
-      logic                at_head;
-      logic                at_second;
+      index_t              behind_pointer;
+      count_t              unread_next;
+      logic                shown_valid;
+      logic                shown_hold;
+      logic                shown_valid_next;
+      logic                shown_hold_next;
+      logic                from_buffer;
+      logic                shown_load;
       logic                shown_clk;
       logic [HIT_BITS-1:0] copy;
 
-      assign at_head = entry_valid_next[0] & ~head_taken_next[c];
-      assign at_second = entry_valid_next[1] & head_taken_next[c] & ~second_taken_next[c];
-      assign shown_valid_next[c] = at_head | at_second;
-      assign shown_hold_next[c] = ~shown_valid_next[c] & hold_source;
+      assign unread_next = unread[c] + count_t'(store) - count_t'(take[c]);
+      assign shown_valid_next = unread_next != '0;
+      assign shown_hold_next = ~shown_valid_next & hold_source;
 
       always_ff @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
-          shown_valid[c] <= 1'b0;
-          shown_hold[c] <= 1'b0;
+          behind_pointer <= index_t'(1);
+          unread[c] <= '0;
+          shown_valid <= 1'b0;
+          shown_hold <= 1'b0;
         end else begin
-          shown_valid[c] <= shown_valid_next[c];
-          shown_hold[c] <= shown_hold_next[c];
+          if (take[c]) begin
+            behind_pointer <= advance(behind_pointer);
+          end
+          unread[c] <= unread_next;
+          shown_valid <= shown_valid_next;
+          shown_hold <= shown_hold_next;
         end
       end
 
+      assign from_buffer = take[c] & (unread[c] > count_t'(1));
+      assign shown_load = (take[c] | ~shown_valid) & (shown_valid_next | shown_hold_next);
+
       cru_clock_gate u_shown_gate (
         .clk         (clk_core),
-        .enable      (shown_valid_next[c] | shown_hold_next[c]),
+        .enable      (shown_load),
         .test_enable (test_mode),
         .gated_clk   (shown_clk)
       );
 
       always_ff @(posedge shown_clk) begin
-        if (at_head) begin
-          copy <= head_data_next;
-        end else if (at_second) begin
-          copy <= second_data_next;
-        end else begin
-          copy <= bus_data;
-        end
+        copy <= from_buffer ? entry[behind_pointer] : bus_data;
       end
 
-      assign shown_data[c] = copy;
+      assign partition_valid[c] = shown_valid;
+      assign partition_hold[c] = shown_hold;
+      assign partition_data[c] = copy;
 
     end
-
-    assign take = shown_valid & partition_ready;
-    assign partition_valid = shown_valid;
-    assign partition_hold = shown_hold;
-    assign partition_data = shown_data;
 
   end
 

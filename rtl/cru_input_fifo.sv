@@ -17,7 +17,7 @@ module cru_input_fifo #(
   // MERGE
   input  logic                          pop,
   output logic                          push,
-  output logic                          present,   // port shows a hit of a kept column
+  output logic                          present,   // port shows a hit, kept or not
   output logic                          has_one,
   output logic                          has_two,
   output logic [cru_pkg::HIT_BITS-1:0]  head,
@@ -45,7 +45,11 @@ module cru_input_fifo #(
   end
 
   assign push = hit_valid & hit_ready & keep;
-  assign present = (hit_valid | hit_hold) & keep;
+
+  // A guard hit of the other column still takes part in the merge. It is the
+  // only bound on the kept hits queued behind it on the bus, which stay out
+  // of sight until the partition has taken it.
+  assign present = hit_valid | hit_hold;
 
   // OCCUPANCY
   assign count_next = count + {2'b00, push} - {2'b00, pop};

@@ -3,6 +3,7 @@ module cru_merge (
   input  logic                                                          clk_core,
   input  logic                                                          rst_core_n,
   input  logic                                                          test_mode,
+  input  logic                                                          enable,
   input  logic [cru_pkg::TIME_BITS-1:0]                                 frame_time,
   input  logic                                                          frame_close,
   input  logic [1:0][cru_pkg::WINDOW_BITS-1:0]                          window_set,
@@ -172,7 +173,7 @@ module cru_merge (
       candidate_valid <= '0;
       candidate_fifo <= '0;
     end else begin
-      started <= 1'b1;
+      started <= enable;
       merge_time <= frame_time;
       candidate_valid <= valid_next;
       candidate_fifo <= fifo_next;

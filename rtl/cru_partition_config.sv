@@ -3,6 +3,7 @@ module cru_partition_config (
   input  logic                                          clk_core,
   input  logic                                          rst_core_n,
   input  logic                                          frame_close,
+  input  logic                                          frame_open,
   input  logic                                          config_write,
   input  logic [1:0]                                    config_address,
   input  logic [cru_pkg::THRESHOLD_BITS-1:0]            config_data,
@@ -17,7 +18,7 @@ module cru_partition_config (
   localparam logic [3:0][THRESHOLD_BITS-1:0] THRESHOLD_RESET = {15'd1024, 15'd512, 15'd256, 15'd64};
 
   logic [3:0][THRESHOLD_BITS-1:0] staging;
-  logic                           open_frame;   // set that the open frame uses
+  logic                           open_frame;   // set of the open frame, or of the next one between frames
   logic [WINDOW_BITS-1:0]         window_taken;
 
   // STAGING COPIES
@@ -57,7 +58,7 @@ module cru_partition_config (
       if (!rst_core_n) begin
         window <= WINDOW_RESET;
         threshold <= THRESHOLD_RESET;
-      end else if (frame_close && open_frame != 1'(f)) begin
+      end else if (frame_open && open_frame == 1'(f)) begin
         window <= window_taken;
         threshold <= staging;
       end

@@ -51,7 +51,7 @@ for {set j 1} {$j <= 8} {incr j} {
 set last_track [expr {round($width / $pitch) - 4}]
 ::place_row [::bus_ports 9] [expr {$last_track - 39}] 1 $top
 
-set frame_ports [concat [::bus_bits "frame_time\[%d\]" 12] frame_close]
+set frame_ports [concat [::bus_bits "frame_time\[%d\]" 12] frame_close frame_open]
 set centre [expr {4 * 110 * $column_scale}]
 ::place_row $frame_ports [expr {round($centre / $pitch) - 13}] $stride $top
 
