@@ -5,9 +5,10 @@ The plan was reviewed before design work by reviewers who had no part in it and
 were given only the requirements and the plan. They worked concrete cases
 through it and recomputed its budgets. Each finding below held for the plan and
 is fixed in the Maseru-CRU specification and the Maseru-CRU interface, except
-R3, which is defined instead. R1 to R8 come from the first pass and R9 to R14
-from a second pass over the revised plan. The last column names the testbench
-runs (``+test=NAME``) that cover the case.
+R3, which is defined instead, and the rows marked open. R1 to R8 come from the
+first pass and R9 to R14 from a second pass over the revised plan. R15 to R22
+come from the review of the later architecture changes described below. The
+last column names the testbench runs (``+test=NAME``) that cover the case.
 
 .. list-table::
    :header-rows: 1
@@ -152,6 +153,124 @@ runs (``+test=NAME``) that cover the case.
        zeros and flags it in the trailer. After a link reset it discards words
        until the next header.
      - ``+test=reset_core``, ``+test=reset_link``, ``+test=reset_sweep``
+   * - R15
+     - THRESHOLD0 is written to 1000 during frame 0, and frame 0 closes at core
+       cycle 2848. A single hit of sum 203 at (37,10), stamped 50 cycles after
+       the close, belongs to frame 1. It is binned at cycle 2914 against the
+       set of frame bit 1, which still holds THRESHOLD0 = 64, and counted.
+       Frame 1 opens at cycle 3150 and its set takes THRESHOLD0 = 1000, so the
+       same hit stamped inside frame 1 is dropped. Frame 1 reads a count of 1
+       at (37,10) bin 0 under settings that drop it. Clusters in that gap also
+       join and close with the W of the last frame that used the set.
+     - medium
+     - Open. Hits stamped between a close and the next ``frame_open`` must
+       either be defined out (dropped at release and counted) or be given the
+       settings of the frame that they join. The model treats such hits as a
+       stimulus error, although the interface allows them.
+     - ``+test=config``, once it sends hits between frames
+   * - R16
+     - Frame 0 closes and frame 1 opens. During frame 0's readout the shutter
+       falls at cycle 3022, which is an overrun, so frame 1 stays open. A
+       calibration load for word 20 of partition 0 is applied at cycle 3054
+       with the frame still open, because the load gate looks at the
+       registered shutter and not at the frame state. Hits of frame 1 before
+       and after the load are calibrated with different gains. A load aimed at
+       one partition makes the two copies of a boundary pixel disagree inside
+       the frame. The same gate also lets loads in between a close and the
+       next open, where the hits of R15 are processed.
+     - medium
+     - Open. Apply loads only while no frame is open and every partition is
+       idle.
+     - ``+test=overrun``, once it sends a load after the ignored fall
+   * - R17
+     - W = 4. From T, partitions 0 and 1 each get 56 backlog hits stamped T to
+       T+7 on their own buses (top buses 0 to 6 and 9 to 15). Bus 7 then
+       carries 16 hits of column 14 stamped T+20 followed by (15,3) stamped
+       T+15, and bus 8 carries 16 hits of column 17 stamped T+20 followed by
+       (16,3) stamped T+15. Partition 1 drops the column 14 hits and partition
+       0 the column 17 hits, so each leads on one bus by 12 and is shown the
+       T+15 hit with ``hit_hold``. Neither held hit is late, since neither
+       partition has released anything after T+7. Partition 0 holds its FIFO
+       of bus 7 at T+20 behind the held (16,3), and partition 1 its FIFO of
+       bus 8 behind the held (15,3). Neither merge releases for about 4,100
+       cycles, until the ages wrap, and frame 0 then reads 33 wrong counts,
+       26 late hits and 22 dropped updates. With 2-entry buffers the same
+       case needs only 6 hits on each bus, so the 12-entry buffer lengthens
+       the case but did not bring it in. The fix of R10 misses it because
+       the dropped hits that pass the held hit on its bus are never released.
+     - high
+     - Open. A shown hit older than the last hit that its partition took from
+       the same bus, kept or dropped, is out of bus order and should take no
+       part, like a late hit.
+     - ``+test=boundary``, once it sends this case
+   * - R18
+     - The specification sizes the top strip for 132,000 um2 at 48% (21 rows,
+       die 1995.84 um). The synthesized top has 380,200 um2 of standard cells,
+       of which the six 12-entry buffers take 175,500 um2 and the 26 2-entry
+       buffers 125,600 um2. Placed, the strip above the partitions holds
+       14,900 cells and 386,700 um2, about 73% of its area, the die is
+       2165.94 um high, and the buffer of bus 7 lies at x = 249 to 651 um,
+       up to 520 um from its columns at 770 to 880 um. At 48% the strip would
+       need 229 um, or 61 rows. The partition's top edge also has 304 pins
+       now, with ``frame_open``, against 303 in the pin table.
+     - medium
+     - Open. Derive the strips, the die height and the pin table again from
+       the placed figures, and decide between a 61-row strip and a denser one
+       with its padding measured.
+     - top layout check, after the strips are derived again
+   * - R19
+     - At W = 7 the window-7 run measures 2.998 hits per cycle against 3.000,
+       but its traffic offers at most ``CLUSTER_ENTRIES`` photons in 8 cycles
+       to each partition, which is the expected figure by construction. With
+       that cap removed the unit takes 3.989 hits per cycle at W = 7 and the
+       evicted count saturates at 1023. The table does not stall at 0.75 as
+       planned. It evicts, so at one photon per cycle in a partition a photon
+       whose last hit comes 7 cycles after its first counts twice, as in R1.
+     - medium
+     - Specification corrected (Throughput): above min(1, 6 / (W + 1)) the
+       table evicts and counts, it does not stall. The window-7 run is still
+       to measure evictions with the cap removed.
+     - ``+test=window7``
+   * - R20
+     - The latency table of the specification still totals 14 + 2W and
+       leaves out the request register of the histogram. A single hit stamped
+       one count before the close and taken at the top edge in that cycle
+       reaches its macro write 16, 18, 21, 22, 24, 26 and 28 cycles later for
+       W = 1 to 7, so W = 3 needs 15 + 2W. The limit holds with one cycle to
+       spare there. An update is dropped only when it leaves the request
+       register after ``readout_start``, so writes up to 4 cycles after the
+       start still count. Six clusters that close together in one partition
+       at the end of a frame still count at W = 4, the last one leaving
+       binning one cycle before ``readout_start``.
+     - low
+     - Specification corrected: the latency table lists the request register
+       (15 + 2W) with the measured figures, and the drop is decided at the
+       request register.
+     - ``+test=window7`` (a readout start one cycle early fails there and
+       nowhere else)
+   * - R21
+     - The throughput figure counts transfers at the hit ports. Over the
+       3000-cycle window of seed 1 it is 4.007 while the four merges release
+       exactly 4.000 hits per cycle, so the figure passes the limit of 4.0
+       only through the fill of the buffers. A single lost release cycle with
+       no fill in the window fails it. The choice of 12 entries over 11 rests
+       on this, because both lost no release cycle and differed in the figure
+       only (4.004 against 3.995).
+     - low
+     - Open. Measure released hits, or ports over a window that starts and
+       ends at the same buffer fill.
+     - ``+test=workload``
+   * - R22
+     - A threshold write whose last word is taken at the command port a few
+       link cycles before a shutter rise. The interface places the boundary
+       at the cycle of ``frame_open``, which is not a top port, so the frame
+       that the write applies to cannot be told from the ports. The testbench
+       had to assume 40 core cycles before the open and 8 after it.
+     - low
+     - Interface corrected (Registers): a write whose last word is taken 40
+       or more core cycles before the rise applies to the opening frame, one
+       taken after the rise to the next, and either in between.
+     - ``+test=config``
 
 The budget checks that were recomputed and found to close are the partition
 pitch, channel and margins, the side column and its Metal4 room after the
@@ -159,6 +278,18 @@ reserved tracks, the pins on each edge, the partition size at 48%, the 3.4 ns
 and 5.6 ns port budgets, the macros' read path and input hold with the early
 macro clock, and the 14 + 2W latency. The Maseru-CRU specification derives
 each of them.
+
+The second review round covered the six architecture changes made after the
+first review: settings taken over at ``frame_open``, dropped-column guard hits
+in the merge, the 12-entry buffers of the shared buses, the merge start after
+the memory clear, 6 cluster-table entries and the histogram request register.
+It found R15 to R22. We checked and found to close a write in the cycle of
+``frame_open`` at the partitions and in the top, a shutter rise during an
+overrun, a core reset while the shutter is high, the hold flag and the
+transfer cycle with the 12-entry buffer, the late-hit case of R10 with a lead
+of 12, the readout start at 16 + 2W after the close and the partition's pin
+count. R19, R20 and R22 are settled in the documents; the others are open
+until their fixes and tests land.
 
 Later work that changes the architecture is reviewed in the same way and added
 to this table.

@@ -194,6 +194,12 @@ made while a frame is open applies from the frame after it. Every write stays
 in force for all later frames until it is written again. A frame in flight
 keeps its own settings to its last cluster.
 
+At the ports, a register write whose last command word is taken 40 or more
+``clk_core`` cycles before the rise of ``shutter`` that opens a frame applies
+to that frame, and a write whose last word is taken after that rise applies
+from the next frame on. Within the 40 cycles either may happen, because the
+command stream crosses from ``clk_link`` to ``clk_core``.
+
 .. list-table::
    :header-rows: 1
 

@@ -176,12 +176,19 @@ contention:
      - 1
    * - Close, ownership, bin
      - 2, plus the wait for the close (at most W)
+   * - Histogram request register
+     - 1
    * - Histogram read, forward and increment, write
      - 3
    * - Total
-     - 14 + 2W
+     - 15 + 2W
 
-The limit is 16 + 2W, so the budget leaves 2 cycles. The readout of a frame
+The limit is 16 + 2W, so the budget leaves 1 cycle. The request register was
+added ahead of the banks because the path from the close queue through binning
+to the bank arbitration took about 7.2 ns. The latency measured from the top
+edge to the memory write was 16, 18, 21, 22, 24, 26 and 28 cycles for W = 1
+to 7, within 15 + 2W in every case. An update of a frame whose readout has
+started is recognized, and dropped, at the request register. The readout of a frame
 starts 16 + 2W cycles after its close, which is why the last update of a hit
 that arrived on time always lands before the readout starts.
 
@@ -313,9 +320,16 @@ it.
 
 An entry stays open for W + 1 cycles of released time after its first hit. A
 table of ``CLUSTER_ENTRIES`` entries therefore sustains single-pixel hits at
-min(1, CLUSTER_ENTRIES / (W + 1)) per cycle. With 8 entries that is one hit per
-cycle for every W from 1 to 7. At 6 entries and W = 7 it falls to 0.75.
-Clusters of several hits hold fewer entries per hit.
+min(1, CLUSTER_ENTRIES / (W + 1)) per cycle without eviction. With the 6
+entries of this design that is one hit per cycle for W up to 5, and 0.86 and
+0.75 at W = 6 and 7. Clusters of several hits hold fewer entries per hit.
+
+Above that rate the table does not stall the merge. A hit that joins no open
+cluster while all entries are open evicts the oldest cluster, which is binned
+at once and counted in the trailer's evicted count, so the merge keeps its
+one hit per cycle. A photon whose hits span more than the time that the
+evicted cluster had is then counted as two clusters. The evicted count tells
+the user that the hit rate has passed what the window allows.
 
 Readout. The link sends one 32-bit word each 12.5 ns. A pixel is two words,
 and the word order visits each of the eight banks once in eight pixels, so a

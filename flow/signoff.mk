@@ -1,0 +1,41 @@
+# FULL SIGN-OFF
+# Every level from its sources to GDS, then the sign-off command on the
+# partition and on the top, one whole run at a time, then the project's own
+# checks on the final layouts and netlists. Each step runs even when an
+# earlier one failed, and the target fails at the end if any did, so that one
+# run lists all the work left.
+.PHONY: signoff signoff-partition signoff-top signoff-own-checks
+
+SIGNOFF_OUT := build/signoff
+SIGNOFF_STEPS := signoff-partition signoff-top check-layout-partition check-layout-top \
+  scan-final-partition scan-final-top xcheck-partition xcheck-final-top flat-final-top
+
+signoff-partition: $(PARTITION)/final/cru_partition.gds $(PARTITION)/views/cru_partition.lef
+	mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/cru_partition.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_OUT)/cru_partition.log 2>&1; \
+	  status=$$?; tail -45 $(SIGNOFF_OUT)/cru_partition.log; exit $$status
+
+signoff-top: $(TOP)/final/cru.gds signoff-partition
+	mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/cru.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_OUT)/cru.log 2>&1; \
+	  status=$$?; tail -45 $(SIGNOFF_OUT)/cru.log; exit $$status
+
+scan-final-partition: $(PARTITION)/final/cru_partition.gds
+	$(MAKE) --no-print-directory scan-partition PARTITION_CHECK_NETLIST=$(PARTITION)/final/cru_partition.v
+
+scan-final-top: $(TOP)/final/cru.gds
+	$(MAKE) --no-print-directory scan-top TOP_CHECK_NETLIST=$(TOP)/final/cru.v
+
+xcheck-final-top: $(TOP)/final/cru.gds
+	$(MAKE) --no-print-directory xcheck-top TOP_CHECK_NETLIST=$(TOP)/final/cru.v
+
+flat-final-top: signoff-top
+	$(MAKE) --no-print-directory flat-top FLAT_TOP_RUN=$(SIGNOFF_OUT)/cru FLAT_PARTITION_RUN=$(SIGNOFF_OUT)/cru_partition
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
