@@ -163,10 +163,13 @@ last column names the testbench runs (``+test=NAME``) that cover the case.
        at (37,10) bin 0 under settings that drop it. Clusters in that gap also
        join and close with the W of the last frame that used the set.
      - medium
-     - Open. Hits stamped between a close and the next ``frame_open`` must
-       either be defined out (dropped at release and counted) or be given the
-       settings of the frame that they join. The model treats such hits as a
-       stimulus error, although the interface allows them.
+     - At each accepted ``frame_close`` the partitions also copy the staging
+       settings into the set of the next frame bit, whose previous frame has
+       been read out by then, and ``frame_open`` copies them again. Hits
+       between frames use the settings staged at the close, and the frame
+       those staged at its open (interface, Registers). The top needs no
+       second copy, because it reads its W only at the close. The model
+       still treats such hits as a stimulus error.
      - ``+test=config``, once it sends hits between frames
    * - R16
      - Frame 0 closes and frame 1 opens. During frame 0's readout the shutter
@@ -179,8 +182,10 @@ last column names the testbench runs (``+test=NAME``) that cover the case.
        the frame. The same gate also lets loads in between a close and the
        next open, where the hits of R15 are processed.
      - medium
-     - Open. Apply loads only while no frame is open and every partition is
-       idle.
+     - The load gate of the top also waits for the frame state of the
+       frame control, so a load is applied only while no frame is open,
+       ``shutter`` is low and every partition is idle. After the ignored fall
+       of that case the load is applied at cycle 9101, after frame 1 closes.
      - ``+test=overrun``, once it sends a load after the ignored fall
    * - R17
      - W = 4. From T, partitions 0 and 1 each get 56 backlog hits stamped T to
@@ -199,9 +204,14 @@ last column names the testbench runs (``+test=NAME``) that cover the case.
        the case but did not bring it in. The fix of R10 misses it because
        the dropped hits that pass the held hit on its bus are never released.
      - high
-     - Open. A shown hit older than the last hit that its partition took from
-       the same bus, kept or dropped, is out of bus order and should take no
-       part, like a late hit.
+     - Each input FIFO keeps the stamp of the last hit taken from its port,
+       kept or dropped. A shown hit older than it takes no part in the merge,
+       which is decided as the candidate is registered and stays out of the
+       select loop. It is processed when it arrives, and counted as late if
+       it is older than the last released hit. In that case both merges now
+       drain within 200 cycles, and the two T+15 hits are late in both
+       partitions (4 late hits), since each lies behind T+20 hits in one
+       partition's own FIFO.
      - ``+test=boundary``, once it sends this case
    * - R18
      - The specification sizes the top strip for 132,000 um2 at 48% (21 rows,
@@ -288,8 +298,9 @@ It found R15 to R22. We checked and found to close a write in the cycle of
 overrun, a core reset while the shutter is high, the hold flag and the
 transfer cycle with the 12-entry buffer, the late-hit case of R10 with a lead
 of 12, the readout start at 16 + 2W after the close and the partition's pin
-count. R19, R20 and R22 are settled in the documents; the others are open
-until their fixes and tests land.
+count. R15 to R17 are fixed in the RTL and R19, R20 and R22 are settled in
+the documents. The others are open until their fixes and tests land, and the
+testbench runs named for R15 to R17 do not yet send their cases.
 
 Later work that changes the architecture is reviewed in the same way and added
 to this table.

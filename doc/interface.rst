@@ -132,8 +132,12 @@ reaches the window W, calibrated to an energy and joined into clusters.
   shown hit, which is never released from there, so nothing younger is
   released before it. On equal ages the lower partition bus wins, bus 0
   being the left guard. A shown hit older than the last released hit takes
-  no part, so that late hits cannot stall the merge. The W that a head waits
-  for is the W of the frame that the head belongs to (see Frames).
+  no part, so that late hits cannot stall the merge. Nor does a shown hit
+  older than the last hit that the partition took from the same bus, kept or
+  dropped, because it is out of order on its bus and the other partition of
+  a guard bus may be waiting for the younger hits taken ahead of it. The W
+  that a head waits for is the W of the frame that the head belongs to (see
+  Frames).
 - **Shown hits.** A shown hit takes part from the first cycle in which it is
   shown until it is the head of its FIFO, including the cycle in which it is
   taken.
@@ -188,11 +192,16 @@ Registers
 ---------
 
 Registers are written by command packets. A write goes to the staging copy,
-which is taken over as the setting of a frame when that frame opens. A write
-made while no frame is open therefore applies to the next frame, and a write
-made while a frame is open applies from the frame after it. Every write stays
-in force for all later frames until it is written again. A frame in flight
-keeps its own settings to its last cluster.
+which is copied into the settings of the next frame at each accepted close
+(``frame_close``) and again when that frame opens (``frame_open``). Hits
+stamped between a close and the next open are therefore joined, closed and
+binned with the settings staged at the close, and the hits of the frame
+itself with those staged at its open. A cluster of hits from between the
+frames that is still open or not yet binned at the open may take either. A
+write made while no frame is open applies to the next frame, and a write made
+while a frame is open applies from the frame after it. Every write stays in
+force for all later frames until it is written again. A frame in flight keeps
+its own settings to its last cluster.
 
 At the ports, a register write whose last command word is taken 40 or more
 ``clk_core`` cycles before the rise of ``shutter`` that opens a frame applies
@@ -288,7 +297,9 @@ bits 14:8 set. A malformed packet has no effect and is counted once. It runs
 to the next header, so a run of data words where a header is expected, or
 data words after a malformed header, count as one malformed packet. A header
 that cuts a packet short starts a new packet. A calibration load waits, and holds
-the stream behind it, until ``shutter`` is low and every partition is idle.
+the stream behind it, until no frame is open, ``shutter`` is low and every
+partition is idle. A frame is open from its open to its accepted close, so
+after an overrun the load waits for the shutter fall that closes the frame.
 
 Readout frame
 -------------

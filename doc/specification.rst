@@ -133,8 +133,13 @@ FIFO is empty but which shows a hit takes part with the shown hit, so that the
 merge never releases anything younger than a hit still upstream. A shown hit
 takes part from its first appearance until it is a FIFO head, which covers the
 cycle in which it moves into the FIFO. A shown hit older than the last released
-hit takes no part. It is late and will be processed when it arrives. The
-oldest-of-ten select and the FIFO pop form a single-cycle loop.
+hit takes no part. It is late and will be processed when it arrives. Nor does a
+shown hit older than the last hit taken from its own bus, kept or dropped. On a
+guard bus both partitions can otherwise wait on each other, each holding a FIFO
+of younger hits behind the held hit that the other has still to take. Each
+FIFO keeps the stamp of its last taken hit, and both tests are made as the
+candidate is registered, outside the loop. The oldest-of-ten select and the
+FIFO pop form a single-cycle loop.
 
 The released hit reads the gain and offset of its pixel from the calibration
 memory, and the energy is formed in two further stages. Each hit carries its
@@ -224,8 +229,8 @@ right. Pixel (local column c, row r) is in word c * 16 + r[4:1], in bits 15:0
 when r[0] is 0 and in bits 31:16 when r[0] is 1. Each half is
 {gain[7:0], offset[7:0]}. Words 0 to 287 are used. A calibration load writes
 one word and takes the read slot of that cycle, which holds the merge for one
-cycle. Loads are applied only while ``shutter`` is low and every partition is
-idle, so the two copies of a boundary pixel always agree while hits are in
+cycle. Loads are applied only while no frame is open, ``shutter`` is low and
+every partition is idle, so the two copies of a boundary pixel always agree while hits are in
 flight.
 
 Histogram memories. The bank is the row parity r[0] of the maximum pixel. In
@@ -276,7 +281,10 @@ Settings. WINDOW and THRESHOLD0 to THRESHOLD3 each have a staging copy and two
 sets, one for each frame bit. A command writes the staging copy. When a frame
 opens (the first rise of ``shutter`` after the previous close, or after reset
 once the unit is ready), the top pulses ``frame_open`` and the staging copy is
-copied into the set of the opening frame. A write made between frames
+copied into the set of the opening frame. The same copy is also made at each
+accepted close into the set of the next frame bit, so that hits stamped between
+a close and the next open are processed with the settings staged at the close.
+A write made between frames
 therefore applies to the next frame, a write made during a frame applies from
 the frame after it, and every write stays in force until it is written again.
 A rise of ``shutter`` during an overrun, while the frame is still open, opens

@@ -179,6 +179,7 @@ module cru
   // FRAME CONTROL
   logic [WINDOW_BITS-1:0] window;
   logic                   shutter_open;
+  logic                   frame_active;
   logic                   readout_go;
   logic                   readout_done;
   logic                   closed_frame_bit;
@@ -197,6 +198,7 @@ module cru
     .partitions_ready      (partitions_ready),
     .window                (window),
     .shutter_open          (shutter_open),
+    .frame_active          (frame_active),
     .readout_go            (readout_go),
     .readout_done          (readout_done),
     .closed_frame_bit      (closed_frame_bit),
@@ -272,6 +274,7 @@ module cru
     .operation          (operation_out),
     .operation_pop      (operation_pop),
     .shutter_open       (shutter_open),
+    .frame_active       (frame_active),
     .status_idle        (status_idle),
     .hits_empty         (hits_empty),
     .config_write       (config_write),

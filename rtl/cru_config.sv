@@ -13,6 +13,7 @@ module cru_config
 
   // QUIET CONDITION FOR CALIBRATION LOADS
   input  logic                                     shutter_open,     // registered shutter
+  input  logic                                     frame_active,
   input  logic [PARTITIONS-1:0]                    status_idle,
   input  logic                                     hits_empty,
 
@@ -44,6 +45,8 @@ module cru_config
   // QUIET CONDITION
   // The partitions report idle a cycle or two after taking a hit, so the
   // condition must hold for four cycles in a row before a load is issued.
+  // A frame stays open through an ignored shutter fall, so the frame state
+  // is checked as well as the shutter.
   logic [PARTITIONS-1:0] idle;
   logic                  hits_empty_seen;
   logic [1:0]            quiet_cycles;
@@ -57,7 +60,7 @@ module cru_config
     end else begin
       idle <= status_idle;
       hits_empty_seen <= hits_empty;
-      if (shutter_open || !(&idle) || !hits_empty_seen) begin
+      if (shutter_open || frame_active || !(&idle) || !hits_empty_seen) begin
         quiet_cycles <= '0;
       end else if (!quiet) begin
         quiet_cycles <= quiet_cycles + 2'd1;

@@ -19,6 +19,7 @@ module cru_frame_control
   // SETTINGS
   input  logic [WINDOW_BITS-1:0]                   window,           // staging value
   output logic                                     shutter_open,
+  output logic                                     frame_active,     // from frame_open to the accepted close
 
   // READOUT
   output logic                                     readout_go,
@@ -68,7 +69,6 @@ module cru_frame_control
   // is pending or running is ignored and flagged, and the frame stays open.
   logic shutter_fall;
   logic busy;
-  logic frame_active;                                  // a frame is open
   logic open;
   logic close;
   logic opening;

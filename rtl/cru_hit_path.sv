@@ -48,6 +48,8 @@ module cru_hit_path (
   logic [N-1:0][HIT_BITS-1:0]  head;
   logic [N-1:0][TIME_BITS-1:0] second_timestamp;
   logic [N-1:0][TIME_BITS-1:0] port_timestamp;
+  logic [N-1:0]                taken_known;
+  logic [N-1:0][TIME_BITS-1:0] taken_timestamp;
 
   for (genvar j = 0; j < N; j++) begin : g_bus
     cru_input_fifo #(
@@ -68,7 +70,9 @@ module cru_hit_path (
       .has_one          (has_one[j]),
       .has_two          (has_two[j]),
       .head             (head[j]),
-      .second_timestamp (second_timestamp[j])
+      .second_timestamp (second_timestamp[j]),
+      .taken_known      (taken_known[j]),
+      .taken_timestamp  (taken_timestamp[j])
     );
 
     assign port_timestamp[j] = hit_data[HIT_BITS*j + TIME_LSB +: TIME_BITS];
@@ -127,6 +131,8 @@ module cru_hit_path (
     .head               (head),
     .second_timestamp   (second_timestamp),
     .port_timestamp     (port_timestamp),
+    .taken_known        (taken_known),
+    .taken_timestamp    (taken_timestamp),
     .pop                (pop),
     .release_advance    (release_advance),
     .release_valid      (release_valid),

@@ -21,7 +21,9 @@ module cru_input_fifo #(
   output logic                          has_one,
   output logic                          has_two,
   output logic [cru_pkg::HIT_BITS-1:0]  head,
-  output logic [cru_pkg::TIME_BITS-1:0] second_timestamp
+  output logic [cru_pkg::TIME_BITS-1:0] second_timestamp,
+  output logic                          taken_known,
+  output logic [cru_pkg::TIME_BITS-1:0] taken_timestamp   // last hit taken from the port, kept or not
 );
 
   import cru_pkg::*;
@@ -102,5 +104,30 @@ module cru_input_fifo #(
   assign second_timestamp = entry[second_pointer][TIME_LSB +: TIME_BITS];
   assign has_one = count != 3'd0;
   assign has_two = count > 3'd1;
+
+  // LAST TAKEN HIT
+  logic take;
+  logic taken_clock;
+
+  assign take = hit_valid & hit_ready;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      taken_known <= 1'b0;
+    end else if (take) begin
+      taken_known <= 1'b1;
+    end
+  end
+
+  cru_clock_gate u_taken_gate (
+    .clk         (clk_core),
+    .enable      (take),
+    .test_enable (test_mode),
+    .gated_clk   (taken_clock)
+  );
+
+  always_ff @(posedge taken_clock) begin
+    taken_timestamp <= hit_data[TIME_LSB +: TIME_BITS];
+  end
 
 endmodule

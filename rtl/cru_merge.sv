@@ -16,6 +16,8 @@ module cru_merge (
   input  logic [cru_pkg::PARTITION_BUSES-1:0][cru_pkg::HIT_BITS-1:0]    head,
   input  logic [cru_pkg::PARTITION_BUSES-1:0][cru_pkg::TIME_BITS-1:0]   second_timestamp,
   input  logic [cru_pkg::PARTITION_BUSES-1:0][cru_pkg::TIME_BITS-1:0]   port_timestamp,
+  input  logic [cru_pkg::PARTITION_BUSES-1:0]                           taken_known,
+  input  logic [cru_pkg::PARTITION_BUSES-1:0][cru_pkg::TIME_BITS-1:0]   taken_timestamp,
   output logic [cru_pkg::PARTITION_BUSES-1:0]                           pop,
 
   // RELEASE STAGE
@@ -139,6 +141,8 @@ module cru_merge (
     time_t popped_stamp;
     logic  port_unwrapped;
     logic  port_late;
+    logic  taken_unwrapped;
+    logic  port_behind;
     logic  shown;
     logic  stay_valid;
     logic  stay_fifo;
@@ -150,9 +154,15 @@ module cru_merge (
     assign popped_stamp = has_two[i] ? second_timestamp[i] : port_stamp;
 
     // Late hits that the top still shows take no part, so they cannot block.
+    // Nor does a shown hit older than the last hit taken from its own bus.
+    // On a guard bus the other partition may wait for this partition to
+    // release the younger hits that were taken ahead of it, and the shown
+    // hit would hold them back.
     assign port_unwrapped = port_stamp <= frame_time;
     assign port_late = ~((last_time <= port_stamp) ^ last_unwrapped ^ port_unwrapped);
-    assign shown = present[i] & ~(last_known & port_late);
+    assign taken_unwrapped = taken_timestamp[i] <= frame_time;
+    assign port_behind = ~((taken_timestamp[i] <= port_stamp) ^ taken_unwrapped ^ port_unwrapped);
+    assign shown = present[i] & ~(last_known & port_late) & ~(taken_known[i] & port_behind);
 
     assign stay_valid = has_one[i] | push[i] | shown;
     assign stay_fifo = has_one[i] | push[i];

@@ -40,6 +40,12 @@ module cru_partition_config (
   end
 
   // FRAME SETS
+  // Between frames the set of the next frame bit serves the hits stamped
+  // after the close, so it takes the staging copy at the close as well as
+  // at the open. Its previous frame has been read out by then, because a
+  // close is accepted only after the readout before it has finished.
+  logic [1:0] set_load;
+
   assign window_taken = (config_window == '0) ? 3'd1 : config_window;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -54,11 +60,13 @@ module cru_partition_config (
     logic [WINDOW_BITS-1:0]         window;
     logic [3:0][THRESHOLD_BITS-1:0] threshold;
 
+    assign set_load[f] = (frame_open && open_frame == 1'(f)) || (frame_close && open_frame != 1'(f));
+
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) begin
         window <= WINDOW_RESET;
         threshold <= THRESHOLD_RESET;
-      end else if (frame_open && open_frame == 1'(f)) begin
+      end else if (set_load[f]) begin
         window <= window_taken;
         threshold <= staging;
       end
