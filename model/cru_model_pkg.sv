@@ -253,6 +253,7 @@ package cru_model_pkg;
 
     // command decoder
     bit collecting;
+    bit discarding;                           // rest of a malformed packet, up to the next header
     int packet_opcode;
     int packet_target;
     int packet_address;
@@ -289,6 +290,7 @@ package cru_model_pkg;
       errors = 0;
       hold_commands = 0;
       collecting = 0;
+      discarding = 0;
       core_reset(0);
     endfunction
 
@@ -330,6 +332,7 @@ package cru_model_pkg;
 
     function void link_reset();
       collecting = 0;
+      discarding = 0;
       packet_data.delete();
     endfunction
 
@@ -396,36 +399,39 @@ package cru_model_pkg;
       return 0;
     endfunction
 
-    // Each command word as the unit accepts it, at core cycle now
+    // Each command word as the unit accepts it, at core cycle now. The data words
+    // behind a malformed header belong to it, and a run of data words where a header
+    // is expected counts once. A load with bad bytes still ends at its fourth data word.
     function void command_word(bit [15:0] word, longint now);
       if (word[15]) begin
         if (collecting)
           malformed.add(now);
+        collecting = 0;
+        discarding = 0;
         packet_opcode = word[14:12];
         packet_target = word[11:9];
         packet_address = word[8:0];
         packet_data.delete();
-        if (packet_opcode == OPCODE_WRITE || packet_opcode == OPCODE_CALIBRATION) begin
-          collecting = 1;
-          packet_needed = packet_opcode == OPCODE_WRITE ? 1 : 4;
-        end else begin
-          collecting = 0;
+        if (!valid_packet(packet_opcode, packet_target, packet_address)) begin
           malformed.add(now);
+          discarding = 1;
+          return;
         end
+        collecting = 1;
+        packet_needed = packet_opcode == OPCODE_WRITE ? 1 : 4;
         return;
       end
+      if (discarding)
+        return;
       if (!collecting) begin
         malformed.add(now);
+        discarding = 1;
         return;
       end
       packet_data.push_back(word);
       if (packet_data.size() < packet_needed)
         return;
       collecting = 0;
-      if (!valid_packet(packet_opcode, packet_target, packet_address)) begin
-        malformed.add(now);
-        return;
-      end
       if (packet_opcode == OPCODE_WRITE) begin
         effect(OPCODE_WRITE, packet_target, packet_address, {17'b0, packet_data[0][14:0]}, now);
         return;
