@@ -28,7 +28,9 @@ endef
 
 # PARTITION
 PARTITION := build/partition
-PARTITION_SOURCES ?= rtl/cru_pkg.sv $(filter-out rtl/cru_pkg.sv rtl/cru.sv,$(wildcard rtl/*.sv))
+# The partition's sources are the ones that its design file lists, so that a
+# change of the top's own RTL does not rebuild it.
+PARTITION_SOURCES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/cru_partition.json'))['files']))")
 PARTITION_SDC := constraints/cru_partition.sdc
 PARTITION_CONFIG := $(PROJECT)/flow/partition/config.mk
 PARTITION_RESULTS := $(PARTITION)/results/ihp-sg13g2/cru_partition/base
@@ -157,8 +159,10 @@ check-partition: $(PARTITION)/place.def
 # LAYOUT_DEF names another layout to check.
 LAYOUT_DEF ?= $(PROJECT)/$(PARTITION)/final/cru_partition.def
 LAYOUT_REPORT ?= $(PARTITION)/check_layout.rpt
+PARTITION_UTILIZATION := 48
 check-layout-partition: $(PARTITION)/final/cru_partition.gds
 	$(PARTITION_FLOW) run RUN_SCRIPT=$(PROJECT)/scripts/check_layout.tcl CHECK_DEF=$(LAYOUT_DEF) \
+	  UTILIZATION_TARGET=$(PARTITION_UTILIZATION) \
 	  RUN_LOG_NAME_STEM=6_check_layout > $(LAYOUT_REPORT).log 2>&1 || (tail -20 $(LAYOUT_REPORT).log; exit 1)
 	grep "^layout:" $(LAYOUT_REPORT).log > $(LAYOUT_REPORT); true
 	grep -v "^layout: -" $(LAYOUT_REPORT)
@@ -195,3 +199,4 @@ clean-partition:
 -include flow/top.mk
 
 include flow/checks.mk
+include flow/signoff.mk

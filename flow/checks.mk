@@ -2,7 +2,7 @@ include tools/equivalence.mk
 include tools/simulation.mk
 
 .PHONY: ci signoff-ci-partition signoff-ci-top early-partition early-top equiv-partition equiv-top \
-  scan-partition scan-top xcheck-partition xcheck-top test-netlist-checks
+  scan-partition scan-top xcheck-partition xcheck-top test-netlist-checks flat-top
 
 SIGNOFF = signoff
 SIGNOFF_JOBS ?= 4
@@ -130,3 +130,25 @@ test-netlist-checks: $(PARTITION)/place.v $(PARTITION_FINAL_NETLIST) $(PARTITION
 # The partition is placed and checked first (ci-partition). The top is placed
 # on the partition's views, so CI takes the partition through routing as well.
 ci: signoff-ci-partition signoff-ci-top equiv-partition scan-partition early-partition equiv-top early-top
+
+# FLAT TIMING
+# Both levels' routed netlists as sign-off exported them, with sign-off's
+# parasitics of each level, every partition copy by its instance path. Each
+# mode runs in a session of its own. Any negative slack fails the check.
+FLAT_TOP_RUN ?= build/signoff/cru_timing
+FLAT_PARTITION_RUN ?= build/signoff/cru_partition_timing
+FLAT_SPEF = $(1)/parasitics/$(if $(filter slow,$(2)),slow_1p08V_125C,fast_1p32V_m40C).spef
+flat-top:
+	mkdir -p $(TOP)/flat
+	for mode in func shift; do \
+	  env FLAT_MODE=$$mode FLAT_SDC=$(TOP_SDC) FLOW_HOME=$(FLOW_HOME) \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_RUN)/layout/final.v \
+	    FLAT_TOP_SPEF_SLOW=$(call FLAT_SPEF,$(FLAT_TOP_RUN),slow) FLAT_TOP_SPEF_FAST=$(call FLAT_SPEF,$(FLAT_TOP_RUN),fast) \
+	    FLAT_PARTITION_SPEF_SLOW=$(call FLAT_SPEF,$(FLAT_PARTITION_RUN),slow) \
+	    FLAT_PARTITION_SPEF_FAST=$(call FLAT_SPEF,$(FLAT_PARTITION_RUN),fast) \
+	    $(LAYOUT_TOOL) -exit -threads $(LAYOUT_THREADS) scripts/flat_timing.tcl > $(TOP)/flat/$$mode.log 2>&1 \
+	    || { tail -20 $(TOP)/flat/$$mode.log; exit 1; }; \
+	done
+	grep -h "^flat:" $(TOP)/flat/func.log $(TOP)/flat/shift.log > $(TOP)/flat/summary.txt; cat $(TOP)/flat/summary.txt
+	test $$(grep -c "^flat: .* tns " $(TOP)/flat/summary.txt) -eq 6
+	! grep -q "^flat: .* -[0-9.]* ns" $(TOP)/flat/summary.txt

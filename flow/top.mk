@@ -8,7 +8,7 @@ include tools/top.mk
 FLOW_HOME ?= /opt/orfs/flow
 
 TOP := build/top
-TOP_THREADS ?= 4
+TOP_THREADS ?= 6
 PARTITION_VIEWS ?= build/partition/views
 TOP_SOURCES ?= rtl/cru_pkg.sv $(filter-out rtl/cru_pkg.sv,$(wildcard rtl/*.sv))
 TOP_SDC := constraints/cru.sdc
@@ -25,13 +25,16 @@ TOP_DEF = ODB_FILE=$(abspath $(TOP_RESULTS))/$(1).odb DEF_FILE=$(abspath $(2)) \
 
 TOP_FLOORPLAN_SCRIPTS := flow/top/config.mk flow/top/floorplan.tcl flow/top/pins.tcl flow/top/partitions.tcl \
   flow/top/rows.tcl flow/top/pdn.tcl flow/top/post_pdn.tcl flow/top/strip_cells.tcl flow/common/tracks.tcl \
-  flow/common/scan_swap.tcl flow/common/reserved_tracks.tcl flow/common/check_reserved_tracks.tcl flow/common/route_layers.tcl
+  flow/common/scan_swap.tcl flow/common/reserved_tracks.tcl flow/common/check_reserved_tracks.tcl flow/common/route_layers.tcl \
+  flow/top/route_layers.tcl
 TOP_CTS_SCRIPTS := flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/post_cts.tcl tools/top.mk
-TOP_GRT_SCRIPTS := flow/common/clock_layers.tcl tools/clock_trunks.tcl
+TOP_GRT_SCRIPTS := flow/top/pre_grt.tcl flow/top/pin_diodes.tcl flow/common/padding.tcl flow/common/clock_layers.tcl \
+  tools/clock_trunks.tcl
+TOP_ROUTE_SCRIPTS := flow/common/padding.tcl flow/top/post_drt.tcl flow/partition/clock_repair.tcl
 TOP_PLACE_SCRIPTS := flow/common/padding.tcl flow/top/port_buffers.tcl flow/top/release_strips.tcl \
   flow/top/place_repair.tcl flow/top/scan_stitch.tcl scripts/report_placed_timing.tcl flow/top/report_clocks.tcl
 
-.PHONY: synth-top floorplan-top place-top cts-top grt-top picture-top clean-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top check-layout-top picture-top clean-top
 
 $(TOP)/stamps/synth.sha256: $(TOP_SOURCES) $(TOP_SDC) tools/top_synth.tcl \
     $(PARTITION_VIEWS)/cru_partition.lef $(PARTITION_VIEWS)/cru_partition_slow.lib FORCE
@@ -48,6 +51,12 @@ $(TOP)/stamps/cts.sha256: $(TOP)/stamps/place.sha256 $(TOP_CTS_SCRIPTS) FORCE
 	$(content_stamp)
 
 $(TOP)/stamps/grt.sha256: $(TOP)/stamps/cts.sha256 $(TOP_GRT_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(TOP)/stamps/route.sha256: $(TOP)/stamps/grt.sha256 $(TOP_ROUTE_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(TOP)/stamps/final.sha256: $(TOP)/stamps/route.sha256 $(PARTITION)/final/cru_partition.gds FORCE
 	$(content_stamp)
 
 # SYNTHESIS
@@ -99,14 +108,45 @@ $(TOP)/grt.def: $(TOP)/stamps/grt.sha256 $(TOP)/cts.def
 	  RUN_LOG_NAME_STEM=5_1_grt_timing > $(TOP)/grt_timing.rpt 2>&1 || (tail -20 $(TOP)/grt_timing.rpt; exit 1)
 	grep -E "^(timing|clock):" $(TOP)/grt_timing.rpt | grep -v "timing: path"
 
+route-top: $(TOP)/route.def
+$(TOP)/route.def: $(TOP)/stamps/route.sha256 $(TOP)/grt.def
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call TOP_DEF,5_route,$@)
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath scripts/report_placed_timing.tcl) REPORT_STAGE=5_route \
+	  RUN_LOG_NAME_STEM=5_route_timing > $(TOP)/route_timing.rpt 2>&1 || (tail -20 $(TOP)/route_timing.rpt; exit 1)
+	grep -E "^(timing|clock):" $(TOP)/route_timing.rpt | grep -v "timing: path"
+
+# The final DEF is the one that the GDS is streamed from. The partitions'
+# layout, which holds the memories', is merged into it.
+final-top: $(TOP)/final/cru.gds
+$(TOP)/final/cru.gds: $(TOP)/stamps/final.sha256 $(TOP)/route.def
+	$(TOP_FLOW) do-finish do-gds
+	mkdir -p $(TOP)/final
+	cp $(TOP_RESULTS)/6_final.def $(TOP)/final/cru.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP)/final/cru.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP)/final/cru.spef
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+# CHECKS
+# Padding, clock layers, reserved tracks and utilization on the final layout,
+# by the partition's own script.
+check-layout-top: $(TOP)/final/cru.gds
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath scripts/check_layout.tcl) CHECK_DEF=$(abspath $(TOP)/final/cru.def) \
+	  RUN_LOG_NAME_STEM=6_check_layout > $(TOP)/check_layout.rpt.log 2>&1 || (tail -20 $(TOP)/check_layout.rpt.log; exit 1)
+	grep "^layout:" $(TOP)/check_layout.rpt.log > $(TOP)/check_layout.rpt; true
+	grep -v "^layout: -" $(TOP)/check_layout.rpt
+	tclsh scripts/layout_verdict.tcl $(TOP)/check_layout.rpt
+
 # PICTURE
 # The layout tool draws no pictures, so OpenROAD draws one from the DEF.
 TOP_PICTURE = QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) \
   PICTURE_DEF=$(abspath $(1)) PICTURE_FILE=$(abspath $(2)) \
   openroad -exit -no_init -no_splash flow/top/picture.tcl > $(TOP)/picture.log 2>&1 || (tail -20 $(TOP)/picture.log; exit 1)
 
-picture-top:
-	$(call TOP_PICTURE,$(TOP)/place.def,$(TOP)/place.png)
+picture-top: doc/images/cru.png
+doc/images/cru.png: $(TOP)/final/cru.gds flow/top/picture.tcl
+	mkdir -p doc/images
+	$(call TOP_PICTURE,$(TOP)/final/cru.def,$@)
 
 clean-top:
-	rm -rf $(TOP)/results $(TOP)/logs $(TOP)/reports $(TOP)/objects $(TOP)/synth $(TOP)/stamps $(TOP)/*.def
+	rm -rf $(TOP)/results $(TOP)/logs $(TOP)/reports $(TOP)/objects $(TOP)/synth $(TOP)/stamps $(TOP)/final $(TOP)/*.def

@@ -49,3 +49,27 @@ without fill.
      - 0
      - 0
      - 363,132
+   * - 007 top congestion
+     - global route
+     - +0.742
+     - 0
+     - +0.093
+     - 2 tracks
+     - not run
+     - 548,181
+   * - 008 top route and sign-off
+     - sign-off timing, final GDS
+     - +1.092
+     - 0
+     - +0.033
+     - 2 tracks
+     - DECKS_RESULT
+     - 548,181
+   * - 009 top flat timing
+     - flat timing, final GDS
+     - +0.565
+     - 0
+     - +0.037
+     -
+     -
+     -

@@ -11,7 +11,8 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+set halo_um [expr {[info exists ::env(MACRO_HALO)] ? $::env(MACRO_HALO) : 0}]
+set halo [ord::microns_to_dbu $halo_um]
 set metal4 [$tech findLayer Metal4]
 set failures 0
 
@@ -36,7 +37,8 @@ foreach inst [$block getInsts] {
 
 # UTILIZATION
 # Placed standard-cell area, without fill, decap or tap cells, over the core
-# less the macros and their halos. The target is 48%, held within 2 points.
+# less the macros and their halos, held within 2 points of the level's
+# target. Only the partition has one.
 set cell_area 0.0
 foreach inst $cells {
   set master [$inst getMaster]
@@ -63,9 +65,14 @@ foreach box $keep_out_boxes {
 }
 set free_area [expr {double([$core dx]) * [$core dy] - $keep_out_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
-::report [expr {abs($utilization - 48.0) <= 2.0}] utilization [format \
-  "%.1f%% (%d cells, %.0f um2 over %.0f um2 free of macros and %s um halos), target 48 +- 2" \
-  $utilization [llength $cells] [expr {$cell_area / $dbu / $dbu}] [expr {$free_area / $dbu / $dbu}] $::env(MACRO_HALO)]
+set measured [format "%.1f%% (%d cells, %.0f um2 over %.0f um2 free of macros and %s um halos)" \
+  $utilization [llength $cells] [expr {$cell_area / $dbu / $dbu}] [expr {$free_area / $dbu / $dbu}] $halo_um]
+if {[info exists ::env(UTILIZATION_TARGET)]} {
+  ::report [expr {abs($utilization - $::env(UTILIZATION_TARGET)) <= 2.0}] utilization \
+    "$measured, target $::env(UTILIZATION_TARGET) +- 2"
+} else {
+  ::report 1 utilization "$measured, no target at this level"
+}
 
 # PADDING
 # Scan flops, 4-input muxes, full adders and every cell with five or more
@@ -115,13 +122,17 @@ dict for {y row} $rows {
   "$crowded of $padded_count padded cells ([llength [lsearch -all [dict values $padded_masters] 1]] masters) lack a free site of [::um $site] um on a side"
 
 # CLOCK NETS
-# The clock network is traced from clk_core through buffers, inverters and
-# clock gates. A net that reaches a register or memory clock pin is a leaf;
+# The clock network is traced from each clock port through buffers, inverters
+# and clock gates. A net that reaches a register or memory clock pin is a leaf;
 # every other clock net is a trunk. The cell LEF marks clock pins as signals,
 # so a register is known by its Q pin.
 set clock_nets {}
 set trunks {}
-set queue [list [[$block findBTerm clk_core] getNet]]
+set queue {}
+foreach port {clk_core clk_link} {
+  set bterm [$block findBTerm $port]
+  if {$bterm ne "NULL"} { lappend queue [$bterm getNet] }
+}
 while {[llength $queue]} {
   set queue [lassign $queue net]
   if {[dict exists $clock_nets [$net getName]]} continue

@@ -33,3 +33,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_command_fifo.read_gray", "u_command_fifo.write_gray", "u_readout_fifo.read_gray", "u_readout_fifo.write_gray",
+  "u_frame_control.partitions_ready"]
+modes = ["func"]
+reason = "Gray pointers of the command and readout FIFOs, and the partitions' ready status, each through cru_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_link_n"]
+modes = ["func"]
+reason = "each reset is asserted without a clock and released through cru_reset_sync in every domain that it reaches"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_command_fifo.g_entry[*].entry", "u_readout_fifo.g_entry[*].entry"]
+modes = ["func"]
+reason = "FIFO words, read only at entries that the synchronized write pointer has passed"

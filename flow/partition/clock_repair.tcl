@@ -50,9 +50,13 @@ foreach name {VDD VSS} {
 # The router keeps the double-spacing rule of clock trunks to signal wires
 # but only the normal spacing to the supply via stacks. Trunks that pass a
 # stack too closely are routed again around temporary obstructions, one
-# spacing wider than the stack, which are removed afterwards.
+# spacing wider than the stack, which are removed afterwards. A caller can
+# widen them by more spacings (::clock_repair_widen) and stretch them up and
+# down (::clock_repair_stretch, in database units).
 set nets {}
 set keep_outs {}
+set widen [expr {[info exists ::clock_repair_widen] ? $::clock_repair_widen : 1}]
+set stretch [expr {[info exists ::clock_repair_stretch] ? $::clock_repair_stretch : 0}]
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
   if {$rule eq "NULL" || [$rule getName] ne "clock_double"} continue
@@ -75,9 +79,9 @@ foreach net [$block getNets] {
       set dy [expr {max(0, max($v1 - $y2, $y1 - $v2))}]
       if {$dx * $dx + $dy * $dy < $need * $need} {
         dict set nets [$net getName] $net
-        set grow [$layer getSpacing]
-        lappend keep_outs [list $layer [expr {$u1 - $grow}] [expr {$v1 - $grow}] \
-          [expr {$u2 + $grow}] [expr {$v2 + $grow}]]
+        set grow [expr {$widen * [$layer getSpacing]}]
+        lappend keep_outs [list $layer [expr {$u1 - $grow}] [expr {$v1 - $grow - $stretch}] \
+          [expr {$u2 + $grow}] [expr {$v2 + $grow + $stretch}]]
       }
     }
   }

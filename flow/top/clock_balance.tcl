@@ -20,10 +20,10 @@ proc ::tap_of {iterm taps} {
   for {set depth 0} {$depth < 20} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} { return "" }
-    if {[$net getName] in $taps} { return [$net getName] }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return "" }
     set inst [$driver getInst]
+    if {[$inst getName] in $taps} { return [$inst getName] }
     set iterm [$inst findITerm CLK]
     if {$iterm eq "NULL"} { set iterm [$inst findITerm A] }
     if {$iterm eq "NULL"} { return "" }
@@ -53,8 +53,12 @@ set target [expr {$partition_sum / 4}]
 
 # One stage of the chain is a trunk buffer with the short wire to the next.
 # Stacked stages come out a little faster, so a second pass tops them up.
+# Each stage stands one row further into the strip than the last. Piled at
+# the tap, the top strip's stages filled the mouth of the centre channel,
+# where their trunks on Metal4 overflowed the few vertical tracks.
 set stage_delay 0.15
 set master [[ord::get_db] findMaster sg13g2_buf_16]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 for {set pass 0} {$pass < 3} {incr pass} {
   set added 0
   dict for {tap mean} [::tap_means $taps] {
@@ -67,9 +71,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
       set input [[$tap_inst findITerm A] getNet]
       set name [format "%s_delay_%d_%d" $tap $pass $stage]
       set inst [odb::dbInst_create $block $master $name]
-      $inst setLocation $x $y
+      $inst setLocation $x [expr {$y + ($pass * 4 + $stage + 1) * $row_height}]
       $inst setPlacementStatus PLACED
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       $net setSigType CLOCK
       [$tap_inst findITerm A] disconnect
       [$inst findITerm A] connect $input

@@ -25,14 +25,16 @@ set channel_x [expr {round(($::env(PARTITION_X0) + 1.5 * $::env(PARTITION_PITCH)
 set strip_row [expr {($partition_bottom / $row_height - 2) * $row_height}]
 set top_row [expr {($partition_top / $row_height + 2) * $row_height}]
 
-# Makes a clock net of its own for a new buffer's output.
+# Makes a clock net of its own for a new buffer's output. The net takes the
+# buffer's name with _net, since a netlist reader refuses a cell and a wire of
+# one name.
 proc ::trunk_buffer {name master x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
   return $output
@@ -105,7 +107,7 @@ $clock_net setSigType CLOCK
 # TREES
 # The tree builder takes the taps, clk_link and every net behind a clock
 # gate, which it would otherwise leave without a tree.
-set tree_nets [list clk_core_top_gates clk_core_top_registers clk_core_bottom_gates clk_core_bottom_registers \
+set tree_nets [list clk_core_top_gates_net clk_core_top_registers_net clk_core_bottom_gates_net clk_core_bottom_registers_net \
   [[[$block findBTerm clk_link] getNet] getName]]
 foreach inst [$block getInsts] {
   set gated [$inst findITerm GCLK]

@@ -29,7 +29,10 @@ export ADDITIONAL_TYP_LIBS = $(PARTITION_VIEWS)/cru_partition_typ.lib
 # with their vias and stay clear of the partition.
 export DIE_WIDTH = 3520
 export ROW_HEIGHT = 3.78
-export TOP_STRIP_ROWS = 38
+# The top strip took six rows more once the shared buses got their 12-entry
+# buffers (16,400 cells). At 38 rows the diodes at the partitions' top pins
+# could only be legalized by pushing a flop 2 mm into the centre channel.
+export TOP_STRIP_ROWS = 44
 export BOTTOM_STRIP_ROWS = 30
 export PARTITION_ROW_GAP = 4.2
 export PARTITION_HEIGHT := $(shell awk '/^ *SIZE / { print $$4; exit }' $(ADDITIONAL_LEFS) 2>/dev/null)
@@ -53,10 +56,14 @@ export TAPCELL_TCL = $(TOP_SCRIPTS)/rows.tcl
 # STRIPS
 # Cells are held to a strip by their instance path. The hit registers and the
 # frame control's port and partition registers go to the top strip; the
-# command, configuration, readout and reset logic to the bottom strip.
+# command, configuration, readout and reset logic to the bottom strip, in its
+# middle 2000 um near the serializer pins. The cells on each partition's own
+# bottom-edge nets are held under its pin field, within the margin of it.
 export TOP_STRIP_CELLS = g_bus* u_frame_control.shutter_open* u_frame_control.shutter_last* \
   u_frame_control.time_sampled* u_frame_control.partition_frame_*
 export BOTTOM_STRIP_CELLS = u_*
+export BOTTOM_STRIP_WIDTH = 2000
+export PORT_REGION_MARGIN = 60
 
 # POWER
 export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
@@ -89,5 +96,14 @@ export HOLD_SLACK_MARGIN = 0.1
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export FASTROUTE_TCL = $(COMMON_SCRIPTS)/route_layers.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON_SCRIPTS)/clock_layers.tcl
+export FASTROUTE_TCL = $(TOP_SCRIPTS)/route_layers.tcl
+export TOP_METAL3_ADJUSTMENT = 0.25
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/pre_grt.tcl
+export PRE_DETAIL_ROUTE_TCL = $(COMMON_SCRIPTS)/padding.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_SCRIPTS)/post_drt.tcl
+
+# FILL AND STREAM
+# Plain fill cells only: the kit's decap cells break rule M1.b. The
+# partition's layout already holds the memories' layouts.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/partition/final/cru_partition.gds

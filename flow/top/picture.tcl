@@ -16,4 +16,4 @@ foreach net [$block getNets] {
 foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }
-save_image -resolution 2.5 $::env(PICTURE_FILE)
+save_image -resolution 4.0 $::env(PICTURE_FILE)

@@ -3,6 +3,33 @@
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 
 set block [ord::get_db_block]
+
+# Removes a net that nothing reads, with the cells that drive only it, back
+# to the tie. Synthesis buffers the tied scan outputs, and a buffer left on
+# the old net keeps the port's name, so the written netlist would drive the
+# port twice.
+proc ::remove_unread {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} return
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+    foreach pin [[$iterm getInst] getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [$pin getNet] ne $net} return
+    }
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend inputs [$pin getNet] }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    ::remove_unread $input
+  }
+}
+
 set band [ord::microns_to_dbu 20]
 
 # CLOCK OF EACH FLOP
@@ -113,17 +140,7 @@ dict for {clock chains} $domains {
     set out_term [$block findBTerm "scan_out\[$chain\]"]
     set old_net [$out_term getNet]
     $out_term disconnect
-    if {$old_net ne "NULL"} {
-      foreach iterm [$old_net getITerms] {
-        set driver [$iterm getInst]
-        if {[[$driver getMaster] getName] in {sg13g2_tielo sg13g2_tiehi} && [llength [$old_net getITerms]] == 1} {
-          odb::dbInst_destroy $driver
-        }
-      }
-      if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-        odb::dbNet_destroy $old_net
-      }
-    }
+    ::remove_unread $old_net
     $out_term connect $previous
     utl::info FLW 41 "scan chain $chain ($clock) has [llength $order] flops,\
       from [[lindex $order 0 0] getName] to [[lindex $order end 0] getName]"

@@ -1,0 +1,5 @@
+# Repairs in the global route step legalize their new cells, so the padding
+# must be set again in this session.
+source $::env(PROJECT_DIR)/flow/common/padding.tcl
+source $::env(PROJECT_DIR)/flow/top/pin_diodes.tcl
+source $::env(PROJECT_DIR)/flow/common/clock_layers.tcl
