@@ -293,9 +293,11 @@ A packet is malformed when its opcode, target or address is not listed above
 (calibration loads may target 0 to 4, register writes of the top only target
 5), when a data word comes where a header is expected, when a header comes
 before the last data word (a truncated packet), or when a calibration byte has
-bits 14:8 set. A malformed packet has no effect and is counted once. It runs
-to the next header, so a run of data words where a header is expected, or
-data words after a malformed header, count as one malformed packet. A header
+bits 14:8 set. A malformed packet has no effect and is counted once. A
+malformed header takes every data word up to the next header, and a run of
+data words where a header is expected counts as one malformed packet. A
+calibration load with a bad byte ends at its fourth data word like a good
+one, so data words after it start a new malformed run. A header
 that cuts a packet short starts a new packet. A calibration load waits, and holds
 the stream behind it, until no frame is open, ``shutter`` is low and every
 partition is idle. A frame is open from its open to its accepted close, so
