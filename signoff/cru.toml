@@ -53,3 +53,10 @@ scheme = "qualified"
 from = ["u_command_fifo.g_entry[*].entry", "u_readout_fifo.g_entry[*].entry"]
 modes = ["func"]
 reason = "FIFO words, read only at entries that the synchronized write pointer has passed"
+
+# DECKS
+# The extra rules of the kit's deck take over an hour on the 7.7 mm2 die, and
+# a release leaves them out above 10,000 cells; the partitions pass them on
+# their own.
+[decks]
+extra_rules = false

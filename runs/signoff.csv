@@ -1,0 +1,15 @@
+name,figure,value
+cru_partition,bench_frame_drain_ns,51520.3
+cru_partition,bench_hits_per_cycle,4
+cru_partition,cell_area_um2,374282
+cru_partition,core_area_um2,1.593e+06
+cru_partition,die_area_um2,1.60665e+06
+cru_partition,excepted_endpoints,0
+cru_partition,exceptions,4
+cru_partition,hold_slack_ns,0.070093
+cru_partition,period_ns,8.5
+cru_partition,power_mw,20.6863
+cru_partition,setup_slack_ns,0.42851
+cru_partition,synth_cells,14754
+cru_partition,timed_endpoints,15812
+cru_partition,wire_length_um,1.33715e+06
