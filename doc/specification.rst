@@ -831,7 +831,30 @@ track.
 RTL freeze
 ----------
 
-RTL freeze has not yet been declared. At freeze we fix ``CLUSTER_ENTRIES``,
-take the partition outline from the cell area of the frozen netlist by the
-formula above, and derive the die height from it. The outline then joins the
-sign-off limits. Until then the sizes in this document are estimates.
+RTL freeze is declared on the RTL of commit 008b042 (``rtl/`` has not changed
+since). From here on an RTL change needs a reason from a report, a review or
+a failing test. ``CLUSTER_ENTRIES`` is 6.
+
+The outline follows from the frozen netlist by the formula of the section
+Partition height, with the flow's halo of 20 um. The final partition layout
+at 1890.00 um holds A_cells = 374,282 um2 of standard cells over 760,849 um2
+free of macros and halos, which is 49.2%. At 48% the free area must be
+779,754 um2, so the core grows by 18,905 um2, or 22.34 um over the core width
+of 846.24 um, which is 6 rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline at RTL freeze
+     - Value
+   * - Partition
+     - 850.08 x 1912.68 um (506 rows, 48.0%)
+   * - Die
+     - 3520 x 2211.30 um (the strips and clearances of the routed top, 298.62
+       um, on top of the partition)
+
+The layouts signed off so far are at the earlier height of 1890.00 um
+(49.2%, inside the 2 points that the layout check allows). The strips are
+sized by the routed top rather than by the 48% rule of the section Die
+height, because the top's own logic grew with the shared-bus buffers; the
+design review keeps this open.

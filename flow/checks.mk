@@ -7,8 +7,9 @@ include tools/simulation.mk
 SIGNOFF = signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_CI_OUT := build/signoff/ci
-# Mutants join the list once the testbench passes.
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+# The testbench passes and the RTL is frozen, so mutants and coverage run
+# in CI as well.
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # NETLISTS
 # The checks below read the placed netlists until a level is routed. Each

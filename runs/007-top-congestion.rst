@@ -20,7 +20,8 @@ pin fields of ``u_partition_1`` (x = 1476 to 1605 um) and ``u_partition_2``
 (x = 2356 to 2484 um). The partitions block Metal1 to Metal5, so the 113 um
 strip is the only horizontal path between the four pin fields and the
 serializer pins at the centre. We counted the nets across vertical cuts of
-the strip from the placed cells:
+the strip from the placed cells of the previous netlist, which overflowed
+the same way (1,106 tracks on 925 edges on the current views):
 
 * The bottom strip was one region over the whole die width, and the placer
   spread its logic evenly along it, at 25 to 33% density everywhere. The

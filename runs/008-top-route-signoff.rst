@@ -5,12 +5,12 @@ The top was taken from global route (run 007) through detailed routing, fill
 (``sg13g2_fill_1`` and ``sg13g2_fill_2`` only), the final report and the GDS
 merge. The merged GDS holds the four partitions' layout, which already
 contains the memories' layouts. The partition was rebuilt first from the
-committed RTL with ``frame_open`` (14,759 synthesized cells, 3,450
-registers), and the top was built on its views (14,950 synthesized cells,
-6,001 registers, with the 12-entry buffers on the six shared buses). The
-rebuilt partition passes ``make check-layout-partition`` at 49.2%
-utilization, and its own sign-off slack run gave +0.429 ns of setup and
-+0.070 ns of hold.
+committed RTL with ``frame_open`` and the later merge fixes (14,759
+synthesized cells, 3,450 registers), and the top was built on its views
+(14,950 synthesized cells, 6,001 registers, with the 12-entry buffers on the
+six shared buses). The rebuilt partition passes ``make
+check-layout-partition`` at 49.2% utilization, and its own sign-off slack
+run gave +0.429 ns of setup and +0.070 ns of hold.
 
 Before global routing, ``flow/top/pin_diodes.tcl`` puts an
 ``sg13g2_antennanp`` just outside each partition input pin (1,400) and
@@ -157,7 +157,25 @@ GDS (118 million polygons, 17 minutes) and reported no marker. It counts the
 gates inside the partitions, which neither sign-off's antenna check nor the
 router's can see.
 
-DECKS_RESULTS
+Decks. The first LVS run stopped on the partitions, whose rebuilt GDS had
+no clean sign-off yet (``error inside/cru_partition: nothing shows that this
+macro is clean``). The partition's decks were run on its GDS first and
+passed, and LVS of the top then passed with the partitions as black boxes
+checked by that run:
+
+.. code-block:: text
+
+   cru_partition:  PASS  lvs  11 of 11 items passed, 261 s
+   cru_partition:  PASS  drc   3 of 3 items passed, 892 s
+   cru:            PASS  lvs  10 of 10 items passed, 361 s
+           note: black boxes, not checked inside: cru_partition (passed in .../cru_partition_decks/report.json)
+
+DRC of the top was still running when this record was written: with the
+extra rules on the merged layout of 7.7 mm2, the first of six extra decks
+took 38 minutes. Its verdict will stand in
+``build/signoff/cru_decks/report.json``. The router's checker and
+sign-off's routing check found no violation, and the partitions' own DRC
+passed.
 
 Open
 ----
@@ -170,5 +188,8 @@ Open
 * The top strip is at 44 rows by the legalization, not by the
   specification's sizing rule of 48% over the die width. The die height is
   still an estimate until RTL freeze.
+* DRC of the top had not finished (see Decks).
 * Not run here: the function checks (bench, gatesim, mutants, coverage,
-  power, ir, levels), which need the whole run.
+  levels), which need the whole run. Levels needs a whole run of the
+  partition that says PASS on the same GDS and RTL, and power and IR drop
+  count the partitions only once that run gives their power.

@@ -63,7 +63,7 @@ without fill.
      - 0
      - +0.033
      - 2 tracks
-     - DECKS_RESULT
+     - 0 (router), deck running
      - 548,181
    * - 009 top flat timing
      - flat timing, final GDS
