@@ -73,3 +73,19 @@ without fill.
      -
      -
      -
+   * - 010 partition whole sign-off
+     - SIGNOFF PASS
+     - +0.429
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 374,282
+   * - 011 top whole sign-off
+     - SIGNOFF FAIL (mutants)
+     - +1.092
+     - 0
+     - +0.033
+     - 2 tracks
+     - 0
+     - 548,181
