@@ -1,12 +1,13 @@
 Whole sign-off of the top
 =========================
 
-The whole sign-off of ``cru`` was run once on the routed top of run 008
+The whole sign-off of ``cru`` was run three times on the routed top of run 008
 (3520 x 2188.62 um, 22,959 placed cells of its own) and the signed-off
 partition of run 010, with ``-j 10`` and ``--record``. The kit's extra DRC
 rules were left out at this level (``[decks] extra_rules = false``), as a
 release does above 10,000 cells; the partitions pass them in their own run.
-The run took 21 minutes.
+Each run took about 21 minutes. The first, on commit 80e1125, is shown
+below.
 
 .. code-block:: text
 
@@ -55,3 +56,26 @@ buffer), partition 0's idle status, the time bit of a token parked in the
 calibration skid register, and a write condition of a histogram bank. The
 bench's hot-pixel and late-hit cases did not reach them; they stay listed in
 ``signoff/pending`` until tests that show them at the ports are written.
+
+Two cases were then added to the bench from the specification: a late hit
+held on the matrix bus through a link reset while its partition drains a
+backlog, which must not stall the merge, and a calibration load issued while
+hits still wait in partition 0's FIFOs, which must wait until every
+partition is idle. They catch the survivors in the merge's late-hit rule and
+in partition 0's idle status. The second run (commit 94d01eb) passed the
+mutant bar and failed only on the pending row that still listed it. With the
+row removed, the third run (commit e5eeb55) passed:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 552 s
+   PASS  drc          3 of 3 items passed, 633 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS cru: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Mutants caught in the third run: 26 of 30 and 18 of 20. The remaining
+survivors of the main draw are a bank's write condition, the time bit of a
+token parked in the calibration skid register (which no run fills in
+partition 0), and two terms of the single-bus hit registers that change
+only how early ``hit_ready`` falls.

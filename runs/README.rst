@@ -82,7 +82,7 @@ without fill.
      - 0
      - 374,282
    * - 011 top whole sign-off
-     - SIGNOFF FAIL (mutants)
+     - SIGNOFF PASS (third run)
      - +1.092
      - 0
      - +0.033
