@@ -23,11 +23,11 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/lib/$(m)_typ_1p
 export CORNERS = slow fast
 
 # FLOORPLAN
-# The height of 500 rows gives 48% utilization of the rows outside the macro
+# The height of 506 rows gives 48% utilization of the rows outside the macro
 # halos. The core stands four tracks in from the sides and one row in from the
 # top and bottom, so that no rail or strap of the block reaches its edge.
-export DIE_AREA = 0 0 850.08 1890.00
-export CORE_AREA = 1.92 3.78 848.16 1886.22
+export DIE_AREA = 0 0 850.08 1912.68
+export CORE_AREA = 1.92 3.78 848.16 1908.90
 export MAKE_TRACKS = $(COMMON_SCRIPTS)/tracks.tcl
 export MACRO_HALO = 20
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
