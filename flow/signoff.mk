@@ -7,17 +7,19 @@
 .PHONY: signoff signoff-partition signoff-top signoff-own-checks
 
 SIGNOFF_OUT := build/signoff
+# Each whole run writes its figures to runs/signoff.csv.
+SIGNOFF_RECORD ?= --record
 SIGNOFF_STEPS := signoff-partition signoff-top check-layout-partition check-layout-top \
   scan-final-partition scan-final-top xcheck-partition xcheck-final-top flat-final-top
 
 signoff-partition: $(PARTITION)/final/cru_partition.gds $(PARTITION)/views/cru_partition.lef
 	mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF) run signoff/cru_partition.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_OUT)/cru_partition.log 2>&1; \
+	$(SIGNOFF) run signoff/cru_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(SIGNOFF_OUT)/cru_partition.log 2>&1; \
 	  status=$$?; tail -45 $(SIGNOFF_OUT)/cru_partition.log; exit $$status
 
 signoff-top: $(TOP)/final/cru.gds signoff-partition
 	mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF) run signoff/cru.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_OUT)/cru.log 2>&1; \
+	$(SIGNOFF) run signoff/cru.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(SIGNOFF_OUT)/cru.log 2>&1; \
 	  status=$$?; tail -45 $(SIGNOFF_OUT)/cru.log; exit $$status
 
 scan-final-partition: $(PARTITION)/final/cru_partition.gds
