@@ -4,7 +4,7 @@
 # checks on the final layouts and netlists. Each step runs even when an
 # earlier one failed, and the target fails at the end if any did, so that one
 # run lists all the work left.
-.PHONY: signoff signoff-partition signoff-top signoff-own-checks
+.PHONY: signoff signoff-partition signoff-top scan-final-partition scan-final-top xcheck-final-top flat-final-top
 
 SIGNOFF_OUT := build/signoff
 # Each whole run writes its figures to runs/signoff.csv.
@@ -17,7 +17,10 @@ signoff-partition: $(PARTITION)/final/cru_partition.gds $(PARTITION)/views/cru_p
 	$(SIGNOFF) run signoff/cru_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(SIGNOFF_OUT)/cru_partition.log 2>&1; \
 	  status=$$?; tail -45 $(SIGNOFF_OUT)/cru_partition.log; exit $$status
 
-signoff-top: $(TOP)/final/cru.gds signoff-partition
+# The top's levels check reads the partition's last whole run, and the flat
+# timing reads both runs' netlists and parasitics. Each step names its files,
+# not the step that wrote them, so that no run is repeated.
+signoff-top: $(TOP)/final/cru.gds $(SIGNOFF_OUT)/cru_partition/report.json
 	mkdir -p $(SIGNOFF_OUT)
 	$(SIGNOFF) run signoff/cru.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(SIGNOFF_OUT)/cru.log 2>&1; \
 	  status=$$?; tail -45 $(SIGNOFF_OUT)/cru.log; exit $$status
@@ -31,8 +34,11 @@ scan-final-top: $(TOP)/final/cru.gds
 xcheck-final-top: $(TOP)/final/cru.gds
 	$(MAKE) --no-print-directory xcheck-top TOP_CHECK_NETLIST=$(TOP)/final/cru.v
 
-flat-final-top: signoff-top
+flat-final-top: $(SIGNOFF_OUT)/cru/report.json $(SIGNOFF_OUT)/cru_partition/report.json
 	$(MAKE) --no-print-directory flat-top FLAT_TOP_RUN=$(SIGNOFF_OUT)/cru FLAT_PARTITION_RUN=$(SIGNOFF_OUT)/cru_partition
+
+$(SIGNOFF_OUT)/cru_partition/report.json $(SIGNOFF_OUT)/cru/report.json:
+	@echo "signoff: $@ is missing, so the step that reads it cannot run"; exit 1
 
 signoff:
 	@failed=""; \
