@@ -52,7 +52,9 @@ foreach name {VDD VSS} {
 # stack too closely are routed again around temporary obstructions, one
 # spacing wider than the stack, which are removed afterwards. A caller can
 # widen them by more spacings (::clock_repair_widen) and stretch them up and
-# down (::clock_repair_stretch, in database units).
+# down (::clock_repair_stretch, in database units), keep them for its next
+# round (::clock_repair_keep, which then lists them) or only count the trunks
+# (::clock_repair_count).
 set nets {}
 set keep_outs {}
 set widen [expr {[info exists ::clock_repair_widen] ? $::clock_repair_widen : 1}]
@@ -88,7 +90,8 @@ foreach net [$block getNets] {
 }
 puts "clock repair: [dict size $nets] trunks to route again, [llength $keep_outs] keep-outs"
 
-if {[dict size $nets]} {
+set keep [info exists ::clock_repair_keep]
+if {[dict size $nets] && ![info exists ::clock_repair_count]} {
   set obstructions {}
   foreach keep_out [lsort -unique $keep_outs] {
     lassign $keep_out layer x1 y1 x2 y2
@@ -100,7 +103,11 @@ if {[dict size $nets]} {
   }
   global_route -end_incremental
   detailed_route -droute_end_iter 64 -verbose 0
-  foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
+  if {$keep} {
+    lappend ::clock_repair_keep {*}$obstructions
+  } else {
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
   }
 }
