@@ -224,10 +224,13 @@ last column names the testbench runs (``+test=NAME``) that cover the case.
        need 229 um, or 61 rows. The partition's top edge also has 304 pins
        now, with ``frame_open``, against 303 in the pin table.
      - medium
-     - Open. Derive the strips, the die height and the pin table again from
-       the placed figures, and decide between a 61-row strip and a denser one
-       with its padding measured.
-     - top layout check, after the strips are derived again
+     - Specification corrected (Die height, Pins). The strips and the die
+       height are derived from the placed top. The top strip stays at 44
+       rows and 74%, since 48% is the partitions' target and the denser
+       strip keeps its padding, routes clean and meets timing, while 61 rows
+       would make the die 64 um higher. The pin table counts 304 pins.
+     - top layout check (padding) and the whole sign-off of the top (run
+       record 012)
    * - R19
      - At W = 7 the window-7 run measures 2.998 hits per cycle against 3.000,
        but its traffic offers at most ``CLUSTER_ENTRIES`` photons in 8 cycles

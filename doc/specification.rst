@@ -680,12 +680,21 @@ the cell area of the frozen netlist, by the same formula.
 Die height
 ~~~~~~~~~~
 
-The die height is the partition height plus the two strips, with one row of
-clearance at each strip edge for the partition pins and the port pins. The
-strips are sized by the same rule at 48% over the full die width. The top's
-own logic of about 10,000 cells is about 240,000 um2 at the partition's
-average cell size. The hit registers hold most of the flops, so we put about
-132,000 um2 in the top strip and 108,000 um2 in the bottom strip.
+The die height is the partition height plus the two strips, one row of
+clearance at each die edge, and a gap of at least 4.2 um between each strip
+and the partitions, so that the TopMetal1 straps of the strips reach their
+last rail with vias and stay clear of the partitions.
+
+The plan sized both strips at 48% over the die width from an estimate of the
+top's own logic, about 240,000 um2, which gave a die of about 3520 x 1996 um.
+The frozen top holds about 540,000 um2 of standard cells after layout,
+because the six shared buses have 12-entry buffers and every partition input
+has an antenna diode. At 48% the top strip would need 61 rows. We place it in
+44 rows at 74% instead. The 48% target is the partitions', and at 74% the
+strip keeps its padding, routes without violations and meets timing with
+more than 1 ns to spare, while the die stays 64 um lower. The bottom strip
+keeps its logic in the middle 2000 um near the link pins and under each
+partition's pin field.
 
 .. list-table::
    :header-rows: 1
@@ -693,33 +702,42 @@ average cell size. The hit registers hold most of the flops, so we put about
    * - Band, from the bottom
      - Rows
      - Height (um)
+     - Cells (um2)
    * - Clearance at the bottom edge
      - 1
      - 3.78
-   * - Bottom strip, 108,000 / (0.48 x 3520) = 63.9 um
-     - 17
-     - 64.26
-   * - Clearance
-     - 1
-     - 3.78
+     -
+   * - Bottom strip
+     - 30
+     - 113.40
+     - 110,600
+   * - Gap
+     -
+     - 4.20
+     -
    * - Partitions
-     - 486
-     - 1837.08
-   * - Clearance
-     - 1
-     - 3.78
-   * - Top strip, 132,000 / (0.48 x 3520) = 78.1 um
-     - 21
-     - 79.38
+     - 506
+     - 1912.68
+     -
+   * - Gap, to the next row
+     -
+     - 7.14
+     -
+   * - Top strip
+     - 44
+     - 166.32
+     - 430,400 (74%)
    * - Clearance at the top edge
      - 1
      - 3.78
+     -
    * - Die
-     - 528
-     - 1995.84
+     - 585
+     - 2211.30
+     -
 
-The die is thus about 3520 x 1996 um (estimate). The partitions sit at
-y = 71.82 um.
+The partitions sit at y = 121.38 um. The cell areas are those of the final
+top layout at the outline of RTL freeze (run record 012).
 
 Side column
 ~~~~~~~~~~~
@@ -754,7 +772,7 @@ bus's pins lie under its matrix columns.
      - Free Metal4 tracks
      - Use
    * - Partition top
-     - 303
+     - 304
      - 850.08
      - 1327
      - 23%
@@ -780,7 +798,7 @@ bus's pins lie under its matrix columns.
      - 2%
 
 The partition's top edge has 10 buses x (26 data + valid + hold + ready), plus
-``frame_time`` (12) and ``frame_close``, which is 303 pins. The die's top edge
+``frame_time`` (12), ``frame_close`` and ``frame_open``, which is 304 pins. The die's top edge
 has 32 x (26 data + valid + ready), plus ``shutter`` and ``frame_time``, which is
 909 pins, 28 for each 110 um bus.
 
@@ -853,8 +871,7 @@ of 846.24 um, which is 6 rows.
      - 3520 x 2211.30 um (the strips and clearances of the routed top, 298.62
        um, on top of the partition)
 
-The layouts signed off so far are at the earlier height of 1890.00 um
-(49.2%, inside the 2 points that the layout check allows). The strips are
-sized by the routed top rather than by the 48% rule of the section Die
-height, because the top's own logic grew with the shared-bus buffers; the
-design review keeps this open.
+The layouts are built at this outline. The final partition layout holds
+374,583 um2 of standard cells over 780,042 um2 free of macros and halos,
+which is 48.0% (run record 012). The strips are sized as the section Die
+height describes.
