@@ -93,6 +93,15 @@ Every valid/ready port transfers one item at a rising edge where both are
 high. A source holds its item and its valid until the transfer. ``hit_ready``,
 ``command_ready`` and ``readout_valid`` are driven from flip-flops.
 
+A matrix bus refuses a hit only while it is full: its skid buffer holds two
+hits that its partition has not taken (12 on a guard bus, where a hit stays
+until both partitions have taken it) and its port register holds one more.
+Because ``hit_ready`` is registered, the bus counts every ready cycle as one
+that may have brought a hit. After a cycle in which ``hit_ready`` was high and
+no hit was offered, ``hit_ready`` is therefore never low in two cycles in a
+row until the bus takes its next hit. This holds outside resets and the
+memory clear after a core reset.
+
 Hit word
 --------
 
