@@ -168,9 +168,11 @@ last column names the testbench runs (``+test=NAME``) that cover the case.
        been read out by then, and ``frame_open`` copies them again. Hits
        between frames use the settings staged at the close, and the frame
        those staged at its open (interface, Registers). The top needs no
-       second copy, because it reads its W only at the close. The model
-       still treats such hits as a stimulus error.
-     - ``+test=config``, once it sends hits between frames
+       second copy, because it reads its W only at the close. The reference
+       model scores such hits by the same rule.
+     - ``+test=config`` (W and THRESHOLD0 written in the open frame, hits
+       between frames before and after a second write, and a hit after the
+       open)
    * - R16
      - Frame 0 closes and frame 1 opens. During frame 0's readout the shutter
        falls at cycle 3022, which is an overrun, so frame 1 stays open. A
@@ -186,7 +188,8 @@ last column names the testbench runs (``+test=NAME``) that cover the case.
        frame control, so a load is applied only while no frame is open,
        ``shutter`` is low and every partition is idle. After the ignored fall
        of that case the load is applied at cycle 9101, after frame 1 closes.
-     - ``+test=overrun``, once it sends a load after the ignored fall
+     - ``+test=overrun`` (a load after the ignored fall between two hits of
+       the open frame on one pixel, and a hit after the next open)
    * - R17
      - W = 4. From T, partitions 0 and 1 each get 56 backlog hits stamped T to
        T+7 on their own buses (top buses 0 to 6 and 9 to 15). Bus 7 then
@@ -212,7 +215,8 @@ last column names the testbench runs (``+test=NAME``) that cover the case.
        drain within 200 cycles, and the two T+15 hits are late in both
        partitions (4 late hits), since each lies behind T+20 hits in one
        partition's own FIFO.
-     - ``+test=boundary``, once it sends this case
+     - ``+test=boundary`` (that case against the model, 4 late hits and no
+       dropped update)
    * - R18
      - The specification sizes the top strip for 132,000 um2 at 48% (21 rows,
        die 1995.84 um). The synthesized top has 380,200 um2 of standard cells,
@@ -241,9 +245,11 @@ last column names the testbench runs (``+test=NAME``) that cover the case.
        whose last hit comes 7 cycles after its first counts twice, as in R1.
      - medium
      - Specification corrected (Throughput): above min(1, 6 / (W + 1)) the
-       table evicts and counts, it does not stall. The window-7 run is still
-       to measure evictions with the cap removed.
-     - ``+test=window7``
+       table evicts and counts, it does not stall. With the cap removed for
+       220 cycles the window-7 run now measures 3.990 hits per cycle and 854
+       evictions of 878 hits.
+     - ``+test=window7`` (rate with and without the cap, evicted count
+       against the model and a lower bound)
    * - R20
      - The latency table of the specification still totals 14 + 2W and
        leaves out the request register of the histogram. A single hit stamped
@@ -301,9 +307,9 @@ It found R15 to R22. We checked and found to close a write in the cycle of
 overrun, a core reset while the shutter is high, the hold flag and the
 transfer cycle with the 12-entry buffer, the late-hit case of R10 with a lead
 of 12, the readout start at 16 + 2W after the close and the partition's pin
-count. R15 to R17 are fixed in the RTL and R19, R20 and R22 are settled in
-the documents. The others are open until their fixes and tests land, and the
-testbench runs named for R15 to R17 do not yet send their cases.
+count. R15 to R17 are fixed in the RTL, and R19, R20 and R22 are settled in
+the documents. The runs named for R15 to R17 and R19 send their cases and pass
+on the frozen RTL. R18 and R21 are still open.
 
 Later work that changes the architecture is reviewed in the same way and added
 to this table.

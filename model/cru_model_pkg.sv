@@ -14,6 +14,7 @@ package cru_model_pkg;
   localparam int WINDOW_RESET = 4;
   localparam int WRITE_GUARD = 40;           // core cycles between a register write and a frame open
   localparam int OPEN_GUARD = 8;             // core cycles after an open before its new settings surely hold
+  localparam int BETWEEN_GUARD = 40;         // core cycles from a hit between frames to an open that changes its settings
 
   // OPCODES AND TARGETS
   localparam int OPCODE_WRITE = 1;
@@ -135,6 +136,10 @@ package cru_model_pkg;
     bit changed;                              // the open changed the settings of the frame's set
     int window;
     int threshold[16];                        // partition * 4 + index
+    int between_window;                       // staged at the previous close, for hits before the open
+    int between_threshold[16];
+    bit between_uncertain;                    // a register write came too close to that close
+    longint last_between;                     // latest hit before the open
     bit overrun;
     int unsigned counts[COLUMNS * ROWS * BINS];
 
@@ -144,6 +149,8 @@ package cru_model_pkg;
       open_time = -1;
       opened = 0;
       changed = 0;
+      between_uncertain = 0;
+      last_between = -1000000;
       overrun = 0;
       foreach (counts[i])
         counts[i] = 0;
@@ -190,6 +197,7 @@ package cru_model_pkg;
     int max_column;                           // local column, 0 to 17
     int max_row;
     int max_energy;
+    bit between;                              // opened before its frame did
   endclass
 
   class model_partition;
@@ -316,6 +324,8 @@ package cru_model_pkg;
       frame = new(0);
       frame.window = staging_window;
       frame.threshold = staging_threshold;
+      frame.between_window = staging_window;
+      frame.between_threshold = staging_threshold;
       frames.push_back(frame);
       last_write = -1000000;
       foreach (partitions[p])
@@ -356,13 +366,20 @@ package cru_model_pkg;
       return number;
     endfunction
 
-    // Until it opens, a frame holds what its set holds
+    // The set of the next frame takes the staging copy at the close, and the
+    // frame holds those settings until it opens
     function void close_frame(longint close_time);
       model_frame closing = open_frame();
       model_frame next = new(closing.number + 1);
+      int set = next.number % 2;
       closing.close_time = close_time;
-      next.window = set_window[next.number % 2];
-      next.threshold = set_threshold[next.number % 2];
+      set_window[set] = staging_window;
+      set_threshold[set] = staging_threshold;
+      next.window = staging_window;
+      next.threshold = staging_threshold;
+      next.between_window = staging_window;
+      next.between_threshold = staging_threshold;
+      next.between_uncertain = close_time - last_write < WRITE_GUARD;
       frames.push_back(next);
     endfunction
 
@@ -377,6 +394,9 @@ package cru_model_pkg;
         error($sformatf("stimulus: register write at %0d too close to the open of frame %0d at %0d",
                         last_write, frame.number, now));
       frame.changed = set_window[set] != staging_window || set_threshold[set] != staging_threshold;
+      if (frame.changed && now - frame.last_between < BETWEEN_GUARD)
+        error($sformatf("stimulus: hit between frames at %0d too close to the open of frame %0d at %0d",
+                        frame.last_between, frame.number, now));
       set_window[set] = staging_window;
       set_threshold[set] = staging_threshold;
       frame.window = staging_window;
@@ -538,7 +558,8 @@ package cru_model_pkg;
     endfunction
 
     function int entry_window(model_cluster entry);
-      return frames[entry.frame].window;
+      model_frame frame = frames[entry.frame];
+      return entry.between ? frame.between_window : frame.window;
     endfunction
 
     function void close_due(int p, longint released);
@@ -555,9 +576,12 @@ package cru_model_pkg;
     function void process_partition(int p, model_hit_t hit);
       model_partition part = partitions[p];
       model_cluster entry;
+      model_frame settings;
       int frame;
       int column = part.local_column(hit.column);
       int energy;
+      longint entered = hit.offered > hit.stamp ? hit.offered : hit.stamp;
+      bit between;
 
       if (part.released_any && hit.stamp < part.last_stamp) begin
         late.add(hit.stamp);
@@ -567,13 +591,23 @@ package cru_model_pkg;
         part.released_any = 1;
         frame = frame_of(hit.stamp);
         part.current_frame = frame;
-        if (!frames[frame].opened)
-          error($sformatf("stimulus: hit (%0d,%0d) stamped %0d is processed before its frame %0d opens",
-                          hit.column, hit.row, hit.stamp, frame));
-        else if (frames[frame].changed && hit.stamp < frames[frame].open_time + OPEN_GUARD)
-          error($sformatf("stimulus: hit (%0d,%0d) stamped %0d, before frame %0d took over its new settings",
-                          hit.column, hit.row, hit.stamp, frame));
       end
+
+      // settings staged at the close serve the hits that come before the open
+      settings = frames[frame];
+      between = !settings.opened || entered < settings.open_time;
+      if (between) begin
+        if (entered > settings.last_between)
+          settings.last_between = entered;
+        if (settings.between_uncertain)
+          error($sformatf("stimulus: hit (%0d,%0d) stamped %0d between frames, after a register write too close to the close",
+                          hit.column, hit.row, hit.stamp));
+        else if (settings.opened && settings.changed && entered >= settings.open_time - BETWEEN_GUARD)
+          error($sformatf("stimulus: hit (%0d,%0d) stamped %0d, too close to the open of frame %0d, which changed its settings",
+                          hit.column, hit.row, hit.stamp, frame));
+      end else if (settings.changed && hit.stamp < settings.open_time + OPEN_GUARD)
+        error($sformatf("stimulus: hit (%0d,%0d) stamped %0d, before frame %0d took over its new settings",
+                        hit.column, hit.row, hit.stamp, frame));
       close_due(p, part.last_stamp);
 
       if (!part.calibrated(hit.column, hit.row))
@@ -612,19 +646,21 @@ package cru_model_pkg;
       entry.max_column = column;
       entry.max_row = hit.row;
       entry.max_energy = energy;
+      entry.between = between;
       part.entries.push_back(entry);
     endfunction
 
     function void close_cluster(int p, model_cluster entry);
       model_frame frame = frames[entry.frame];
+      int threshold[16] = entry.between ? frame.between_threshold : frame.threshold;
       int bin;
       if (entry.max_column < 1 || entry.max_column > 16)
         return;
-      if (entry.sum < frame.threshold[p * 4])
+      if (entry.sum < threshold[p * 4])
         return;
       bin = 0;
       for (int i = 1; i < 4; i++)
-        if (entry.sum >= frame.threshold[p * 4 + i])
+        if (entry.sum >= threshold[p * 4 + i])
           bin++;
       frame.increment(16 * p + entry.max_column - 1, entry.max_row, bin);
     endfunction
