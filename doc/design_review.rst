@@ -307,9 +307,9 @@ It found R15 to R22. We checked and found to close a write in the cycle of
 overrun, a core reset while the shutter is high, the hold flag and the
 transfer cycle with the 12-entry buffer, the late-hit case of R10 with a lead
 of 12, the readout start at 16 + 2W after the close and the partition's pin
-count. R15 to R17 are fixed in the RTL, and R19, R20 and R22 are settled in
-the documents. The runs named for R15 to R17 and R19 send their cases and pass
-on the frozen RTL. R18 and R21 are still open.
+count. R15 to R17 are fixed in the RTL, and R18, R19, R20 and R22 are
+settled in the documents. The runs named for R15 to R17 and R19 send their
+cases and pass on the frozen RTL. R21 is still open.
 
 Later work that changes the architecture is reviewed in the same way and added
 to this table.
