@@ -89,3 +89,11 @@ without fill.
      - 2 tracks
      - 0
      - 548,181
+   * - 012 outline of RTL freeze, make signoff
+     - SIGNOFF PASS at both levels, own checks pass
+     - +1.312 (top), +0.478 (partition)
+     - 0
+     - +0.038 (top), +0.088 (partition)
+     - 0
+     - 0
+     - 551,817 (top), 374,583 (partition)
