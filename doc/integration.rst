@@ -6,10 +6,54 @@ Maseru-CRU is one block of the readout chip, as wide as the pixel matrix
 The hit buses, ``shutter`` and ``frame_time`` enter on its top edge in matrix
 column order. Clocks, resets, the command and readout streams and the scan
 ports are on its bottom edge. The ports are listed in the Maseru-CRU interface.
-The height is an estimate of about 1996 um until RTL freeze (see the Maseru-CRU
+The outline was fixed at RTL freeze: 3520 x 2211.30 um (see the Maseru-CRU
 specification, section Floorplan).
 
-These notes give what the chip must provide and what it may rely on.
+These notes give what the chip must provide and what it may rely on. Figures
+come from the last whole sign-off run named in the README, and the hand-off
+views are built from the same databases.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Outline
+     - 3520 x 2211.30 um, origin at the lower left corner
+   * - Partitions
+     - ``u_partition_0`` to ``u_partition_3`` at x = 15.36 + 879.36p um,
+       y = 121.38 um, each 850.08 x 1912.68 um, with channels of 29.28 um
+   * - Signal pins
+     - Metal4, 0.20 x 1.00 um, on the 0.48 um Metal4 track grid, none on a
+       reserved track
+   * - Top edge (y = 2211.30 um)
+     - hit bus b (``hit_valid[b]``, ``hit_ready[b]``, ``hit_data[26b+25:26b]``)
+       within x = 110b to 110b + 110 um, under matrix columns 2b and 2b + 1;
+       ``shutter`` and ``frame_time`` at the centre, x = 1756 to 1764 um
+   * - Bottom edge (y = 0)
+     - ``rst_core_n``, ``rst_link_n``, ``test_mode``, ``scan_en`` at x = 1718
+       to 1721 um, ``clk_core`` at x = 1760.16 um, ``command_*`` at x = 1848
+       to 1865 um, ``clk_link`` at x = 1900.32 um, ``readout_*`` at x = 1939
+       to 1970 um, and the 20 scan inputs and outputs in pairs under the
+       partitions' own scan pins
+
+Each bus's 28 pins lie within its 110 um, so the matrix's end-of-column logic
+connects straight down. The exact pin boxes are in the hand-off LEF.
+
+Keep-outs
+---------
+
+- Nothing of the chip may be placed or routed inside the outline on Metal1 to
+  Metal5, apart from the reserved Metal4 tracks below.
+- TopMetal1 and TopMetal2 inside the outline carry the block's own straps.
+  The chip connects to the TopMetal2 straps and routes nothing else there.
+- The block needs no halo of its own beyond the outline. Its outermost cell
+  rows are one row (3.78 um) inside the top and bottom edges, and its
+  outermost shapes are the pins on the edges.
+
 
 Reserved Metal4 tracks
 ----------------------
@@ -121,20 +165,75 @@ that mean arrival, within the skew the chip allows itself.
      - 5.6 ns
      - 6.525 ns from the register's clock
 
-The hand-off Liberty view carries the insertion delay from each clock pin to
-the port registers, so the chip can balance its tree against it. The hit
-registers are in the top strip, fed from the trunk that rises in the channel
-between ``u_partition_1`` and ``u_partition_2``. The link port registers are
-in the bottom strip.
+In shift both clocks run at 40 ns, and every port, the scan ports included,
+has 25% of the period (10 ns) outside the block. In functional mode
+``scan_en`` and the scan ports have 50% of their clock's period outside. The
+resets and ``test_mode`` are not timed to an edge: their paths inside the
+block are bounded to half the core period (4.25 ns in functional mode, 20 ns
+in shift) and have no hold check. ``test_mode`` is static and must be held
+for a whole scan test.
 
-The scan ports and ``test_mode`` are timed at 40 ns in shift. ``test_mode``
-is static and must be held during a whole scan test.
+Clock entries
+-------------
+
+``clk_core`` enters at the bottom centre and ``clk_link`` to its right. The
+``clk_core`` tree runs along the bottom strip to each partition's clock pin and
+up the channel between ``u_partition_1`` and ``u_partition_2`` to the hit
+registers in the top strip. The ``clk_link`` tree stays in the bottom strip,
+where the link port registers are.
+
+The insertion delay below is the mean clock arrival at the port registers, from
+the clock pin, and the skew is the spread of those arrivals, both as the
+sign-off clocks check measures them on the routed block with extracted
+parasitics. The chip's tree should deliver its matching edge at the mean
+arrival. The hand-off Liberty views carry the same delays in their timing arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - Corner
+     - Insertion delay (mean)
+     - Skew
+   * - ``clk_core``
+     - 915
+     - slow, 1.08 V, 125 C
+     - 2.135 ns
+     - 0.168 ns
+   * - ``clk_core``
+     - 915
+     - typical, 1.20 V, 25 C
+     - 1.400 ns
+     - 0.105 ns
+   * - ``clk_core``
+     - 915
+     - fast, 1.32 V, -40 C
+     - 0.986 ns
+     - 0.069 ns
+   * - ``clk_link``
+     - 85
+     - slow
+     - 0.937 ns
+     - 0.432 ns
+   * - ``clk_link``
+     - 85
+     - typical
+     - 0.597 ns
+     - 0.273 ns
+   * - ``clk_link``
+     - 85
+     - fast
+     - 0.402 ns
+     - 0.182 ns
 
 Resets and clocks
 -----------------
 
-Each reset is asynchronous and active low. Its minimum length is derived in
-the Maseru-CRU specification, section Resets. Both clocks must run while either reset is low,
+Each reset is asynchronous and active low. ``rst_core_n`` must be held low for
+at least 50.0 ns and ``rst_link_n`` for at least 34.0 ns, with both clocks
+running, alone or together. The lengths are derived in the Maseru-CRU
+specification, section Resets. Both clocks must run while either reset is low,
 because each domain learns of the other's reset through a synchronizer. At
 power-up the chip must therefore start both clocks before it releases the
 resets. After a core reset the block clears its histogram memories for 512
@@ -165,6 +264,15 @@ tied to ``VDD`` inside the block, so there is one supply. The block keeps its
 static drop within 2% of VDD on each rail, measured from its TopMetal2 pins,
 with 1% in the partitions and 1% in the top. The drop in the chip's grid up to
 those pins is outside that budget.
+
+On the testbench's sustained workload (four hits per cycle, frames read out
+without a stall) the unit draws 95.2 mW at the typical corner, of which the
+20 SRAM macros take 82.9 mW and the clock tree 5.0 mW. The static drop on
+that workload is 0.46% in a partition and 0.29% in the top, 0.75% of VDD in
+all, so 1.25 points of the block's 2% are unused. The chip may count that
+margin towards its own grid only if its budget is written from the cells'
+rails.
+
 
 Calibration load
 ----------------
@@ -217,3 +325,81 @@ columns in different partitions.
 
 A full load is 1152 packets of 5 words. At one word per ``clk_link`` cycle it
 takes at least 72 us.
+
+Scan and test mode
+------------------
+
+Every flop of the block is a scan flop on one of 20 chains. Chain 4p + k is
+chain k of ``u_partition_p``, chains 16 to 18 shift on ``clk_core`` in the top
+and chain 19 on ``clk_link``. A chain never mixes clocks and never ends on the
+first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+   * - 0 to 15, in the partitions
+     - ``clk_core``
+     - 862 and 863 in turn (3,450 in each partition)
+   * - 16 to 18
+     - ``clk_core``
+     - 1,889 each
+   * - 19
+     - ``clk_link``
+     - 334
+
+For a scan test, hold ``test_mode`` high for the whole test. It opens every
+clock gate and takes the reset synchronizers out of the path, so the reset
+pins clear the flops directly. Shift with ``scan_en`` high and both clocks at
+40 ns or slower, and capture with ``scan_en`` low. The order of the flops in
+each chain, with its ports and clock, is in the scan description of the
+hand-off views. The macros are not in the chains and their BIST inputs are
+tied off, so the SRAM arrays are not tested through the block's pins.
+
+Hand-off views
+--------------
+
+``make handoff`` builds one folder for ``cru`` and one for ``cru_partition``
+from the databases of the last whole sign-off run, with a manifest that lists
+each file's sha256 and the commit and run that made it. The views are then
+read back: the netlist, parasitics and constraints of each level load together
+in the timing tool with every net annotated and every constraint matching an
+object, and every port of the netlist is in the LEF and in each Liberty view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Used for
+   * - GDS, with the SRAM macros (and at the top the partitions) merged
+     - chip assembly, DRC and LVS of the chip
+   * - LEF abstract, with the reserved Metal4 tracks open
+     - chip floorplan, placement and routing
+   * - Liberty, slow, typical and fast, one corner per file
+     - chip timing with the block as one cell; the arcs carry the insertion
+       delay of each clock
+   * - Verilog netlist, final
+     - chip gate-level simulation, equivalence and LVS reference
+   * - SPEF, one per extraction corner
+     - chip timing with the block flat, as its own flat timing check does
+   * - SDC, ``func`` and ``shift``
+     - the block's clocks, port budgets and exceptions in each mode
+   * - Scan description
+     - test-pattern generation: each chain's ports, clock, length and order
+   * - Compliance report
+     - the measured padding, clock-layer, reserved-track, utilization and
+       channel figures of the level
+
+Not checked
+-----------
+
+- Current density and electromigration in the power grid and on signal wires.
+  Only the static drop is analysed.
+- Dynamic voltage drop.
+- Test-pattern generation and fault coverage. Scan shift is simulated through
+  every chain, but no capture patterns were generated.
+- Timing with the chip's own clock tree and the matrix's real output timing.
+  The budgets above stand in for them.
+- The SRAM macros' own content and BIST, which the kit's models stand for.

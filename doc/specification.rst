@@ -11,8 +11,8 @@ cleared.
 
 The unit is built in IHP SG13G2 for ``clk_core`` at 117.6 MHz (8.5 ns). The
 command and readout streams run on ``clk_link`` at 80 MHz (12.5 ns), which is
-asynchronous to ``clk_core``. The unit has about 74,000 placed cells and 20
-SRAM macros.
+asynchronous to ``clk_core``. The unit was planned at about 74,000 placed
+cells. It synthesizes to 73,935 cells and places 103,487, with 20 SRAM macros.
 
 The ports, registers and processing rules are given in the Maseru-CRU
 interface. Figures marked as estimates rest on cell-count estimates or on SRAM
@@ -96,25 +96,78 @@ logic in a strip along its bottom edge.
 
 ``CLUSTER_ENTRIES`` is in package ``cru_pkg``. It is planned at 8 and may be
 set from 6 to 12 at the first synthesis to bring the placed total nearest
-74,000 cells.
+74,000 cells. It is set to 6, the smallest value allowed, and the placed total
+is still well above the first estimate.
 
-Cell counts (estimates):
+Cell counts. The first estimate is kept for reference. The measured counts are
+those of the layout at the RTL freeze outline (run record 012), without fill,
+decap and tap cells.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Cells
+     - First estimate
+     - Synthesized
+     - Placed
      - Macros
    * - ``cru`` own logic
      - 10,000
+     - 14,919
+     - 23,375
      - 0
    * - ``cru_partition``, each
      - 16,000
+     - 14,754
+     - 20,028
      - 5
    * - Unit
      - about 74,000
+     - 73,935
+     - 103,487
      - 20
+
+The layout adds cells that synthesis does not count. Scan adds none of its
+own, because the flops are swapped to scan flops in place (3,450 in each
+partition and 6,001 at the top), and the buffers of its enable tree are counted
+with the repair buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells added by the layout
+     - ``cru_partition``, each
+     - ``cru``
+   * - Repair buffers (setup, slew, capacitance, fanout)
+     - 3,052
+     - 3,110
+   * - Tie cells, one per group of reset pins of flops without a reset and
+       for the SRAMs' BIST inputs
+     - 1,560
+     - 861
+   * - Clock tree
+     - 811
+     - 1,485
+   * - Port buffers
+     - 425
+     - 1,001
+   * - Hold buffers
+     - 313
+     - 1,027
+   * - Antenna diodes (at the top, 1,400 beside the partitions' input pins)
+     - 53
+     - 1,749
+   * - Synthesized cells removed or merged by the repair
+     - -940
+     - -777
+   * - Added in all
+     - 5,274
+     - 8,456
+
+The top's own logic holds 6,001 flops, of which the six 12-entry buffers of
+the shared guard buses (run record 006) take 1,872 for their hit words alone.
+Sharing tie cells between more pins was not tried, since it would change the
+outline after RTL freeze.
 
 Pipeline
 --------
