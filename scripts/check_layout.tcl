@@ -1,10 +1,9 @@
+source [file join [file dirname [info script]] layout_rules.tcl]
+
 # DESIGN
 # CHECK_DEF names the layout to check; the default is the final DEF.
 set layout [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$::env(PROJECT_DIR)/build/partition/final/cru_partition.def"}]
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
-read_def $layout
+::read_layout $layout
 puts "layout: checking [file tail $layout]"
 
 set block [ord::get_db_block]
@@ -24,16 +23,7 @@ proc ::report {ok section message} {
 proc ::detail {message} { puts "layout: - $message" }
 proc ::um {value} { format %.3f [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}] }
 
-set macros {}
-set cells {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    lappend macros $inst
-  } elseif {[$master getType] in {CORE CORE_ANTENNACELL CORE_TIEHIGH CORE_TIELOW}} {
-    lappend cells $inst
-  }
-}
+lassign [::layout_instances $block] macros cells
 
 # UTILIZATION
 # Placed standard-cell area, without fill, decap or tap cells, over the core
@@ -44,25 +34,7 @@ foreach inst $cells {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
-set keep_out_boxes {}
-foreach inst $macros {
-  set box [$inst getBBox]
-  lappend keep_out_boxes [list \
-    [expr {max([$core xMin], [$box xMin] - $halo)}] [expr {max([$core yMin], [$box yMin] - $halo)}] \
-    [expr {min([$core xMax], [$box xMax] + $halo)}] [expr {min([$core yMax], [$box yMax] + $halo)}]]
-}
-set keep_out_area 0.0
-set index 0
-foreach box $keep_out_boxes {
-  lassign $box x1 y1 x2 y2
-  set keep_out_area [expr {$keep_out_area + double($x2 - $x1) * ($y2 - $y1)}]
-  foreach other [lrange $keep_out_boxes [incr index] end] {
-    lassign $other u1 v1 u2 v2
-    set dx [expr {min($x2, $u2) - max($x1, $u1)}]
-    set dy [expr {min($y2, $v2) - max($y1, $v1)}]
-    if {$dx > 0 && $dy > 0} { set keep_out_area [expr {$keep_out_area - double($dx) * $dy}] }
-  }
-}
+set keep_out_area [::keep_out_area $core $macros $halo]
 set free_area [expr {double([$core dx]) * [$core dy] - $keep_out_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 set measured [format "%.1f%% (%d cells, %.0f um2 over %.0f um2 free of macros and %s um halos)" \
@@ -83,13 +55,7 @@ foreach inst $cells {
   set master [$inst getMaster]
   set name [$master getName]
   if {[dict exists $padded_masters $name]} continue
-  set pins [lmap mterm [$master getMTerms] {
-    if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
-    $mterm getName
-  }]
-  set padded [expr {[llength $pins] >= 5 || "SCE" in $pins || "SE" in $pins
-    || [string match *mux4* $name] || ("CI" in $pins && "CO" in $pins)}]
-  dict set padded_masters $name $padded
+  dict set padded_masters $name [expr {[llength [::padding_classes $master]] > 0}]
 }
 set rows {}
 foreach inst $cells {
@@ -122,86 +88,8 @@ dict for {y row} $rows {
   "$crowded of $padded_count padded cells ([llength [lsearch -all [dict values $padded_masters] 1]] masters) lack a free site of [::um $site] um on a side"
 
 # CLOCK NETS
-# The clock network is traced from each clock port through buffers, inverters
-# and clock gates. A net that reaches a register or memory clock pin is a leaf;
-# every other clock net is a trunk. The cell LEF marks clock pins as signals,
-# so a register is known by its Q pin.
-set clock_nets {}
-set trunks {}
-set queue {}
-foreach port {clk_core clk_link} {
-  set bterm [$block findBTerm $port]
-  if {$bterm ne "NULL"} { lappend queue [$bterm getNet] }
-}
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  if {[dict exists $clock_nets [$net getName]]} continue
-  dict set clock_nets [$net getName] 1
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [$master findMTerm Q] ne "NULL"} {
-      set leaf 1
-      continue
-    }
-    foreach output [[$iterm getInst] getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
-    }
-  }
-  if {!$leaf} { lappend trunks $net }
-}
-
-# Shapes of a net's routing as {layer x1 y1 x2 y2 via}.
-proc ::net_shapes {net} {
-  set shapes {}
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { return $shapes }
-  set iterator [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  $iterator begin $wire
-  while {[$iterator next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      set boxes [expr {$via eq "NULL" ? [[$shape getVia] getBoxes] : [$via getBoxes]}]
-      lassign [$shape getViaXY] x y
-      foreach box $boxes {
-        set layer [$box getTechLayer]
-        if {[$layer getType] ne "ROUTING"} continue
-        lappend shapes [list [$layer getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
-          [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}] 1]
-      }
-    } else {
-      lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] 0]
-    }
-  }
-  return $shapes
-}
-
-# Wire within this reach of one of the net's pins is pin access, where a
-# trunk must come down to Metal1 and the router tapers its rule.
-set reach [ord::microns_to_dbu 3.0]
-proc ::near_pin {x1 y1 x2 y2 pins reach} {
-  foreach pin $pins {
-    lassign $pin u1 v1 u2 v2
-    if {$x1 >= $u1 - $reach && $x2 <= $u2 + $reach && $y1 >= $v1 - $reach && $y2 <= $v2 + $reach} { return 1 }
-  }
-  return 0
-}
-proc ::pin_boxes {net} {
-  set boxes {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      set box [$bpin getBBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  return $boxes
-}
+lassign [::clock_network $block {clk_core clk_link}] clock_nets trunks
+set reach [ord::microns_to_dbu $::pin_reach_um]
 
 # CLOCK LAYERS
 # Trunk wire lies on Metal4 and Metal5, with the double-spacing rule.
@@ -245,45 +133,7 @@ foreach net $trunks {
 # trunk wire away from pins: other nets' wires and vias, supply wires and
 # vias, and the block's pins.
 set bin [ord::microns_to_dbu 20]
-set others {}
-proc ::add_other {owner layer x1 y1 x2 y2} {
-  upvar #0 others others bin bin
-  for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
-    for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
-      dict lappend others "$layer,$bx,$by" [list $owner $x1 $y1 $x2 $y2]
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        set boxes [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}]
-        foreach shape $boxes {
-          set layer [[$shape getTechLayer] getName]
-          if {$layer in {Metal4 Metal5}} {
-            ::add_other [$net getName] $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-          }
-        }
-      }
-    }
-    continue
-  }
-  foreach shape [::net_shapes $net] {
-    lassign $shape layer x1 y1 x2 y2
-    if {$layer in {Metal4 Metal5}} { ::add_other [$net getName] $layer $x1 $y1 $x2 $y2 }
-  }
-}
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      set layer [[$box getTechLayer] getName]
-      if {$layer in {Metal4 Metal5}} {
-        ::add_other [[$bterm getNet] getName] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      }
-    }
-  }
-}
+set others [::index_shapes $block {Metal4 Metal5} $bin]
 set close 0
 set nearest ""
 foreach item $trunk_shapes {
@@ -321,20 +171,6 @@ set pitch [$metal4 getPitch]
 set keep_out [expr {[$metal4 getWidth] / 2 + [$metal4 getSpacing]}]
 set phase $::env(RESERVED_TRACK_PHASE)
 set macro_boxes [lmap inst $macros { $inst getBBox }]
-proc ::on_reserved {x1 x2 pitch keep_out phase} {
-  set step [expr {4 * $pitch}]
-  set n [expr {int(floor(double($x1 - $keep_out - $phase * $pitch) / $step))}]
-  for {set track [expr {$phase * $pitch + $n * $step}]} {$track - $keep_out < $x2} {incr track $step} {
-    if {$track + $keep_out > $x1} { return 1 }
-  }
-  return 0
-}
-proc ::in_macro {x1 y1 x2 y2 boxes} {
-  foreach box $boxes {
-    if {$x1 >= [$box xMin] && $x2 <= [$box xMax] && $y1 >= [$box yMin] && $y2 <= [$box yMax]} { return 1 }
-  }
-  return 0
-}
 set checked 0
 set blocked 0
 foreach key [dict keys $others Metal4,*] {
