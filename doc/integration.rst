@@ -71,7 +71,7 @@ slow-control lines.
    * - Reserved track centres
      - x = 0.96 + 1.92k um from the block's left edge (x = 0), k = 0 to 1832
    * - Keep-out around each centre line
-     - 0.315 um on each side (half of the 0.21 um minimum width plus the 0.21 um
+     - 0.31 um on each side (half of the 0.20 um minimum width plus the 0.21 um
        minimum spacing)
    * - Where
      - the whole block outline, at both levels, except over the 20 SRAM

@@ -871,7 +871,7 @@ partition and 1% in the top, because the two drops add.
 
 The stacked vias from Metal1 and Metal5 up to TopMetal1 cross Metal4, so their
 Metal4 pads must fit between two reserved tracks. That band is
-1.92 - 2 x 0.315 = 1.29 um wide and centred at x = 1.92k. The TopMetal1 straps
+1.92 - 2 x 0.31 = 1.30 um wide and centred at x = 1.92k. The TopMetal1 straps
 are centred on such a band, at a pitch of 76.8 um (40 x 1.92 um) so that every
 strap lands on one. The strap widths are set from the measured drop.
 
@@ -892,7 +892,7 @@ only tighten the stock settings.
   reserved tracks are centred at x = 0.96 + 1.92k um in die coordinates. The
   partition origins are multiples of 1.92 um, so the same formula holds in a
   partition's own coordinates. No shape of the unit (wire, via, pin or strap)
-  may come within 0.315 um of a reserved track's centre line, which is half
+  may come within 0.31 um of a reserved track's centre line, which is half
   the minimum width plus the minimum spacing, so the chip can route a
   minimum-width wire on it.
 

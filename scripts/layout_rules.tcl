@@ -75,6 +75,19 @@ proc ::padding_classes {master} {
   return $classes
 }
 
+# A memory's pins lie below Metal4. A hardened partition's clock pin is on
+# Metal4 and leads into the partition's own tree, so it makes no leaf.
+proc ::pin_below_metal4 {mterm} {
+  set level [[[ord::get_db_tech] findLayer Metal4] getRoutingLevel]
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > 0 && [$layer getRoutingLevel] < $level} { return 1 }
+    }
+  }
+  return 0
+}
+
 # CLOCK NETWORK
 # The clock network is traced from each clock port through buffers, inverters
 # and clock gates. A net that reaches a register or memory clock pin is a leaf;
@@ -99,6 +112,7 @@ proc ::clock_network {block ports {through {}}} {
       if {![$iterm isInputSignal]} continue
       set master [[$iterm getInst] getMaster]
       if {[$master getName] in $through} continue
+      if {[$master isBlock] && ![::pin_below_metal4 [$iterm getMTerm]]} continue
       if {[$master isBlock] || [$master findMTerm Q] ne "NULL"} {
         set leaf 1
         continue

@@ -12,8 +12,20 @@ if {[[ord::get_db_block] findNonDefaultRule clock_double] eq "NULL"} {
 # TRUNK NETS
 # Leaf nets, which reach register and memory clock pins, keep the normal rule
 # and layers. The layers of the trunk nets are set in route_layers.tcl. The
-# memories' LEF marks their clock pins as signals, so any input of a block on
-# a clock net counts as a clock pin.
+# memories' LEF marks their clock pins as signals, so an input of a block on a
+# clock net counts as a clock pin when the pin lies below Metal4, as the
+# memories' pins do. A hardened partition's clock pin is on Metal4 and leads
+# into the partition's own tree, so the net that reaches it is a trunk.
+set metal4_level [[$tech findLayer Metal4] getRoutingLevel]
+proc pin_below_level {mterm level} {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > 0 && [$layer getRoutingLevel] < $level} { return 1 }
+    }
+  }
+  return 0
+}
 set ::clock_trunks {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -21,7 +33,8 @@ foreach net [[ord::get_db_block] getNets] {
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
     set flop_clock [expr {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$master findMTerm Q] ne "NULL"}]
-    set block_input [expr {[$master isBlock] && [$iterm isInputSignal]}]
+    set block_input [expr {[$master isBlock] && [$iterm isInputSignal]
+      && [pin_below_level [$iterm getMTerm] $metal4_level]}]
     if {$flop_clock || $block_input} { set leaf 1; break }
   }
   if {$leaf} continue
