@@ -217,3 +217,56 @@ columns in different partitions.
 
 A full load is 1152 packets of 5 words. At one word per ``clk_link`` cycle it
 takes at least 72 us.
+
+Hand-off views
+--------------
+
+``make handoff`` writes one folder of views for each level, ``build/handoff/cru``
+and ``build/handoff/cru_partition``, from the databases of the last whole
+sign-off run. Its manifest gives the sha256 of every file, the commit, and
+the verdict and report of that sign-off run. The GDS and the partition's
+abstract and timing views are held to the hashes that sign-off recorded for
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - the final layout, with the memories and, at the top, the partitions
+       merged in
+   * - ``LEVEL.lef``
+     - the abstract, with Metal4 closed except on the reserved tracks
+       outside the memories
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C
+   * - ``LEVEL.v``
+     - the routed netlist that sign-off timed, with the antenna diodes
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - sign-off's parasitics for the three corners
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode
+   * - ``LEVEL_scan.stil``
+     - each scan chain with its ports, clock and flops in shift order
+   * - ``manifest.txt``
+     - hashes, commit and sign-off run
+
+Note the following when the views are read:
+
+- The kit's extraction rules are nominal only. The slow and fast SPEF files
+  scale every capacitance by 1.12 and 0.88 through their ``*C_UNIT`` line,
+  which the reading tool must honour.
+- The port delays of each SDC are counted from the clock pin of one named
+  register (``-reference_pin``), the one nearest the mean clock arrival over
+  the three corners, so the SDC must be read with the netlist and with
+  propagated clocks.
+- The timing models were written with ``scan_en`` and ``test_mode`` free, so
+  they hold the arcs of both modes. They carry no driving cell on the
+  inputs.
+- Two partition outputs have no load at the top (``hit_ready[0]`` of
+  ``u_partition_0`` and ``hit_ready[9]`` of ``u_partition_3``, the guard
+  buses at the outer edges), and their nets have no wire and no parasitics.
+- The scan chains shift with ``test_mode`` and ``scan_en`` high. Chains 0 to
+  15 of the top run through the partitions, four in each, and chains 16 to
+  19 through the top's own flops. No chain inverts.

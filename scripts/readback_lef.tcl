@@ -1,0 +1,52 @@
+set level $::env(READBACK_LEVEL)
+proc ::result {ok item message} {
+  puts [format "readback: %-4s %s %s: %s" [expr {$ok ? "ok" : "FAIL"}] $::level $item $message]
+}
+
+# ABSTRACT
+read_lef $::env(READBACK_TECH_LEF)
+read_lef $::env(READBACK_LEF)
+set master [[ord::get_db] findMaster $level]
+if {$master eq "NULL"} {
+  ::result 0 lef "[file tail $::env(READBACK_LEF)] holds no macro $level"
+  exit 1
+}
+set pins {}
+set bare {}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  dict set pins [$mterm getName] [string tolower [$mterm getIoType]]
+  if {![llength [$mterm getMPins]]} { lappend bare [$mterm getName] }
+}
+
+# PORTS OF THE NETLIST
+# As the timing read-back of the netlist listed them.
+set channel [open $::env(READBACK_PORTS)]
+set ports {}
+foreach line [split [string trim [read $channel]] "\n"] {
+  lassign $line name direction
+  dict set ports $name $direction
+}
+close $channel
+
+set faults {}
+dict for {name direction} $ports {
+  if {![dict exists $pins $name]} {
+    lappend faults "$name missing"
+  } elseif {[dict get $pins $name] ne $direction} {
+    lappend faults "$name is [dict get $pins $name], the netlist's $direction"
+  }
+}
+dict for {name direction} $pins {
+  if {![dict exists $ports $name]} { lappend faults "$name is not in the netlist" }
+}
+foreach name $bare {
+  lappend faults "$name has no shape"
+}
+set size [format "%.2f x %.2f um" [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+set message "[file tail $::env(READBACK_LEF)]: $size, [dict size $pins] signal pins for [dict size $ports] ports"
+if {[llength $faults]} {
+  append message "; [llength $faults] faults: [join [lrange $faults 0 9] {, }]"
+}
+::result [expr {[dict size $ports] > 0 && ![llength $faults]}] lef $message
+puts "readback: end $level lef"
