@@ -201,3 +201,4 @@ clean-partition:
 include flow/checks.mk
 include flow/signoff.mk
 include flow/compliance.mk
+include flow/handoff.mk

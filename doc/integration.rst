@@ -361,36 +361,74 @@ tied off, so the SRAM arrays are not tested through the block's pins.
 Hand-off views
 --------------
 
-``make handoff`` builds one folder for ``cru`` and one for ``cru_partition``
-from the databases of the last whole sign-off run, with a manifest that lists
-each file's sha256 and the commit and run that made it. The views are then
-read back: the netlist, parasitics and constraints of each level load together
-in the timing tool with every net annotated and every constraint matching an
-object, and every port of the netlist is in the LEF and in each Liberty view.
+``make handoff`` writes one folder of views for each level, ``build/handoff/cru``
+and ``build/handoff/cru_partition``, from the databases of the last whole
+sign-off run. Its manifest gives the sha256 of every file, the commit, and
+the verdict and report of that sign-off run. The GDS and the partition's
+abstract and timing views are held to the hashes that sign-off recorded for
+them. The views are then read back: the netlist, parasitics and constraints
+of each level load together in the timing tool with every driven net
+annotated and every constraint matching an object, and every port of the
+netlist is in the LEF and in each Liberty view.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
+     - Contents
      - Used for
-   * - GDS, with the SRAM macros (and at the top the partitions) merged
+   * - ``LEVEL.gds``
+     - the final layout, with the memories and, at the top, the partitions
+       merged in
      - chip assembly, DRC and LVS of the chip
-   * - LEF abstract, with the reserved Metal4 tracks open
+   * - ``LEVEL.lef``
+     - the abstract, with Metal4 closed except on the reserved tracks
+       outside the memories
      - chip floorplan, placement and routing
-   * - Liberty, slow, typical and fast, one corner per file
-     - chip timing with the block as one cell; the arcs carry the insertion
-       delay of each clock
-   * - Verilog netlist, final
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, each
+       written in a session of its own
+     - chip timing with the block as one cell
+   * - ``LEVEL.v``
+     - the routed netlist that sign-off timed, with the antenna diodes
      - chip gate-level simulation, equivalence and LVS reference
-   * - SPEF, one per extraction corner
-     - chip timing with the block flat, as its own flat timing check does
-   * - SDC, ``func`` and ``shift``
-     - the block's clocks, port budgets and exceptions in each mode
-   * - Scan description
-     - test-pattern generation: each chain's ports, clock, length and order
-   * - Compliance report
-     - the measured padding, clock-layer, reserved-track, utilization and
-       channel figures of the level
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - sign-off's parasitics for the three corners
+     - chip timing with the block flat
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode
+     - the block's clocks, port budgets and exceptions
+   * - ``LEVEL_scan.stil``
+     - each scan chain with its ports, clock and flops in shift order
+     - test-pattern generation
+   * - ``compliance.rpt``
+     - padding, clock layers, reserved tracks, utilization and channels as
+       measured on the final layout
+     - the hand-off's compliance report
+   * - ``manifest.txt``
+     - hashes, commit and sign-off run
+     -
+
+Note the following when the views are read:
+
+- The kit's extraction rules are nominal only. The slow and fast SPEF files
+  scale every capacitance by 1.12 and 0.88 through their ``*C_UNIT`` line,
+  which the reading tool must honour.
+- The port delays of each SDC are counted from the clock pin of one named
+  register (``-reference_pin``), the one nearest the mean clock arrival over
+  the three corners, so the SDC must be read with the netlist and with
+  propagated clocks. Sign-off picks that register for each corner, so port
+  slack read with these SDCs can differ slightly from sign-off's.
+- The timing models were written with ``scan_en`` and ``test_mode`` free, so
+  they hold the arcs of both modes. They carry no driving cell on the
+  inputs. The model writer leaves out exceptions given with ``-through`` or
+  ``-to``, so at the top the bounds between ``clk_core`` and ``clk_link`` are
+  not in the models. The block's own timing of those paths is in the sign-off
+  run.
+- Two partition outputs have no load at the top (``hit_ready[0]`` of
+  ``u_partition_0`` and ``hit_ready[9]`` of ``u_partition_3``, the guard
+  buses at the outer edges), and their nets have no wire and no parasitics.
+- No chain inverts.
 
 Not checked
 -----------
@@ -399,7 +437,8 @@ Not checked
   Only the static drop is analysed.
 - Dynamic voltage drop.
 - Test-pattern generation and fault coverage. Scan shift is simulated through
-  every chain, but no capture patterns were generated.
+  every chain, but no capture patterns were generated, and the STIL file was
+  not read by a test-generation tool.
 - Timing with the chip's own clock tree and the matrix's real output timing.
   The budgets above stand in for them.
 - The SRAM macros' own content and BIST, which the kit's models stand for.
