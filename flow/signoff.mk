@@ -1,20 +1,25 @@
 # FULL SIGN-OFF
 # Every level from its sources to GDS, then the sign-off command on the
-# partition and on the top, one whole run at a time, then the project's own
-# checks on the final layouts and netlists. Each step runs even when an
-# earlier one failed, and the target fails at the end if any did, so that one
-# run lists all the work left.
-.PHONY: signoff signoff-partition signoff-top scan-final-partition scan-final-top xcheck-final-top flat-final-top
+# partition and on the top, one whole run at a time, then the DRC runs with
+# the kit's extra rules, the project's own checks and the hand-off views. Each
+# step runs even when an earlier one failed, and the target fails at the end
+# if any did, so that one run lists all the work left.
+.PHONY: signoff signoff-partition signoff-top scan-final-partition scan-final-top xcheck-final-top flat-final-top \
+  decks-extra-partition decks-extra-top
 
 SIGNOFF_OUT := build/signoff
-# Each whole run writes its figures to runs/signoff.csv.
+# Each whole run writes its figures to runs/signoff.csv. A release run adds
+# the release bars: SIGNOFF_RELEASE=--release.
 SIGNOFF_RECORD ?= --record
-SIGNOFF_STEPS := signoff-partition signoff-top check-layout-partition check-layout-top \
-  scan-final-partition scan-final-top xcheck-partition xcheck-final-top flat-final-top
+SIGNOFF_RELEASE ?=
+SIGNOFF_WHOLE_STEPS := signoff-partition signoff-top
+SIGNOFF_BACKGROUND_STEPS := decks-extra-top
+SIGNOFF_STEPS := decks-extra-partition check-layout-partition check-layout-top scan-final-partition scan-final-top \
+  xcheck-partition xcheck-final-top flat-final-top antenna-top compliance-partition compliance-top handoff
 
 signoff-partition: $(PARTITION)/final/cru_partition.gds $(PARTITION)/views/cru_partition.lef
 	mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF) run signoff/cru_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(SIGNOFF_OUT)/cru_partition.log 2>&1; \
+	$(SIGNOFF) run signoff/cru_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) > $(SIGNOFF_OUT)/cru_partition.log 2>&1; \
 	  status=$$?; tail -45 $(SIGNOFF_OUT)/cru_partition.log; exit $$status
 
 # The top's levels check reads the partition's last whole run, and the flat
@@ -22,7 +27,7 @@ signoff-partition: $(PARTITION)/final/cru_partition.gds $(PARTITION)/views/cru_p
 # not the step that wrote them, so that no run is repeated.
 signoff-top: $(TOP)/final/cru.gds $(SIGNOFF_OUT)/cru_partition/report.json
 	mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF) run signoff/cru.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(SIGNOFF_OUT)/cru.log 2>&1; \
+	$(SIGNOFF) run signoff/cru.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) > $(SIGNOFF_OUT)/cru.log 2>&1; \
 	  status=$$?; tail -45 $(SIGNOFF_OUT)/cru.log; exit $$status
 
 scan-final-partition: $(PARTITION)/final/cru_partition.gds
@@ -40,10 +45,47 @@ flat-final-top: $(SIGNOFF_OUT)/cru/report.json $(SIGNOFF_OUT)/cru_partition/repo
 $(SIGNOFF_OUT)/cru_partition/report.json $(SIGNOFF_OUT)/cru/report.json:
 	@echo "signoff: $@ is missing, so the step that reads it cannot run"; exit 1
 
+# DRC WITH THE KIT'S EXTRA RULES
+# A release run leaves the extra rules out above 10,000 cells, and the top's
+# routine configuration leaves them out as well, so both levels run them here
+# on the GDS of the whole runs, each under an output folder of its own.
+decks-extra-partition: $(SIGNOFF_OUT)/cru_partition/report.json
+	$(SIGNOFF) run signoff/cru_partition.toml --only drc -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/cru_partition_extra_rules > $(SIGNOFF_OUT)/cru_partition_extra_rules.log 2>&1; \
+	  status=$$?; tail -8 $(SIGNOFF_OUT)/cru_partition_extra_rules.log; exit $$status
+
+decks-extra-top: $(SIGNOFF_OUT)/cru/report.json
+	$(SIGNOFF) run signoff/cru_extra_rules.toml --only drc -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/cru_extra_rules > $(SIGNOFF_OUT)/cru_extra_rules.log 2>&1; \
+	  status=$$?; tail -8 $(SIGNOFF_OUT)/cru_extra_rules.log; exit $$status
+
+# The whole runs go one at a time. The top's DRC with the extra rules takes
+# over an hour on one core, so it runs in the background, with a log of its
+# own, while the other steps go on one after another.
 signoff:
 	@failed=""; \
+	for step in $(SIGNOFF_WHOLE_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	mkdir -p $(SIGNOFF_OUT)/steps; \
+	for step in $(SIGNOFF_BACKGROUND_STEPS); do \
+	  ( $(MAKE) --no-print-directory $$step > $(SIGNOFF_OUT)/steps/$$step.log 2>&1; \
+	    echo $$? > $(SIGNOFF_OUT)/steps/$$step.status ) & \
+	done; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	wait; \
+	for step in $(SIGNOFF_BACKGROUND_STEPS); do \
+	  status=$$(cat $(SIGNOFF_OUT)/steps/$$step.status 2>/dev/null || echo missing); \
+	  echo "signoff: $$step exit $$status"; tail -8 $(SIGNOFF_OUT)/steps/$$step.log; \
+	  [ "$$status" = 0 ] || failed="$$failed $$step"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# RELEASE
+# The same run with the release bars, where nothing may be open.
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_RELEASE=--release
