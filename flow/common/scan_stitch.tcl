@@ -11,6 +11,31 @@ foreach inst [$block getInsts] {
 set flops [lsort -integer -index 1 $flops]
 set total [llength $flops]
 
+# Removes a net that nothing reads, with the cells that drive only it, back
+# to the tie. Synthesis buffers the tied scan outputs, so a tie left behind a
+# removed buffer would drive nothing.
+proc ::scan_remove_unread {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} return
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+    foreach pin [[$iterm getInst] getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [$pin getNet] ne $net} return
+    }
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend inputs [$pin getNet] }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    ::scan_remove_unread $input
+  }
+}
+
 proc ::scan_serpentine {flops band upward} {
   set rows {}
   foreach flop $flops {
@@ -79,18 +104,7 @@ for {set k 0} {$k < $chains} {incr k} {
   set out_term [$block findBTerm "scan_out\[$k\]"]
   set old_net [$out_term getNet]
   $out_term disconnect
-  if {$old_net ne "NULL"} {
-    foreach iterm [$old_net getITerms] {
-      set driver [$iterm getInst]
-      if {[[$driver getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}
-          && [llength [$old_net getITerms]] == 1} {
-        odb::dbInst_destroy $driver
-      }
-    }
-    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-      odb::dbNet_destroy $old_net
-    }
-  }
+  ::scan_remove_unread $old_net
   $out_term connect $previous
   puts "scan: chain $k has [llength $order] flops, from [[lindex $order 0 0] getName] to [[lindex $order end 0] getName]"
 }
