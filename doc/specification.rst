@@ -12,7 +12,7 @@ cleared.
 The unit is built in IHP SG13G2 for ``clk_core`` at 117.6 MHz (8.5 ns). The
 command and readout streams run on ``clk_link`` at 80 MHz (12.5 ns), which is
 asynchronous to ``clk_core``. The unit was planned at about 74,000 placed
-cells. It synthesizes to 73,935 cells and places 103,487, with 20 SRAM macros.
+cells. It synthesizes to 73,909 cells and places 102,636, with 20 SRAM macros.
 
 The ports, registers and processing rules are given in the Maseru-CRU
 interface. Figures marked as estimates rest on cell-count estimates or on SRAM
@@ -100,7 +100,7 @@ set from 6 to 12 at the first synthesis to bring the placed total nearest
 is still well above the first estimate.
 
 Cell counts. The first estimate is kept for reference. The measured counts are
-those of the layout at the RTL freeze outline (run record 012), without fill,
+those of the layout at the RTL freeze outline (run record 013), without fill,
 decap and tap cells.
 
 .. list-table::
@@ -113,18 +113,18 @@ decap and tap cells.
      - Macros
    * - ``cru`` own logic
      - 10,000
-     - 14,919
-     - 23,375
+     - 14,893
+     - 22,956
      - 0
    * - ``cru_partition``, each
      - 16,000
      - 14,754
-     - 20,028
+     - 19,920
      - 5
    * - Unit
      - about 74,000
-     - 73,935
-     - 103,487
+     - 73,909
+     - 102,636
      - 20
 
 The layout adds cells that synthesis does not count. Scan adds none of its
@@ -139,30 +139,30 @@ with the repair buffers.
      - ``cru_partition``, each
      - ``cru``
    * - Repair buffers (setup, slew, capacitance, fanout)
-     - 3,052
-     - 3,110
+     - 3,150
+     - 2,799
    * - Tie cells, one per group of reset pins of flops without a reset and
        for the SRAMs' BIST inputs
-     - 1,560
-     - 861
+     - 1,568
+     - 870
    * - Clock tree
-     - 811
-     - 1,485
+     - 756
+     - 1,439
    * - Port buffers
-     - 425
-     - 1,001
+     - 426
+     - 1,004
    * - Hold buffers
-     - 313
-     - 1,027
+     - 234
+     - 1,042
    * - Antenna diodes (at the top, 1,400 beside the partitions' input pins)
-     - 53
-     - 1,749
+     - 41
+     - 1,746
    * - Synthesized cells removed or merged by the repair
-     - -940
-     - -777
+     - -1,009
+     - -837
    * - Added in all
-     - 5,274
-     - 8,456
+     - 5,166
+     - 8,063
 
 The top's own logic holds 6,001 flops, of which the six 12-entry buffers of
 the shared guard buses (run record 006) take 1,872 for their hit words alone.
