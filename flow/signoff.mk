@@ -12,7 +12,6 @@ SIGNOFF_OUT := build/signoff
 # the release bars: SIGNOFF_RELEASE=--release.
 SIGNOFF_RECORD ?= --record
 SIGNOFF_RELEASE ?=
-SIGNOFF_WHOLE_STEPS := signoff-partition signoff-top
 SIGNOFF_BACKGROUND_STEPS := decks-extra-top
 SIGNOFF_STEPS := decks-extra-partition check-layout-partition check-layout-top scan-final-partition scan-final-top \
   xcheck-partition xcheck-final-top flat-final-top antenna-top compliance-partition compliance-top handoff
@@ -54,24 +53,27 @@ decks-extra-partition: $(SIGNOFF_OUT)/cru_partition/report.json
 	  --out $(SIGNOFF_OUT)/cru_partition_extra_rules > $(SIGNOFF_OUT)/cru_partition_extra_rules.log 2>&1; \
 	  status=$$?; tail -8 $(SIGNOFF_OUT)/cru_partition_extra_rules.log; exit $$status
 
-decks-extra-top: $(SIGNOFF_OUT)/cru/report.json
+# It reads the top's GDS as built, and needs only the partition's run.
+decks-extra-top: $(SIGNOFF_OUT)/cru_partition/report.json
 	$(SIGNOFF) run signoff/cru_extra_rules.toml --only drc -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_OUT)/cru_extra_rules > $(SIGNOFF_OUT)/cru_extra_rules.log 2>&1; \
 	  status=$$?; tail -8 $(SIGNOFF_OUT)/cru_extra_rules.log; exit $$status
 
-# The whole runs go one at a time. The top's DRC with the extra rules takes
-# over an hour on one core, so it runs in the background, with a log of its
-# own, while the other steps go on one after another.
+# Both layouts are built first. The whole runs go one at a time. The top's
+# DRC with the extra rules takes over an hour on one core, so it starts in the
+# background, with a log of its own, as soon as the partition's run has
+# passed judgement on the partition's GDS, and the other steps go on while it
+# runs.
 signoff:
 	@failed=""; \
-	for step in $(SIGNOFF_WHOLE_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
+	$(MAKE) --no-print-directory $(TOP)/final/cru.gds || failed="$$failed layout"; \
+	$(MAKE) --no-print-directory signoff-partition || failed="$$failed signoff-partition"; \
 	mkdir -p $(SIGNOFF_OUT)/steps; \
 	for step in $(SIGNOFF_BACKGROUND_STEPS); do \
 	  ( $(MAKE) --no-print-directory $$step > $(SIGNOFF_OUT)/steps/$$step.log 2>&1; \
 	    echo $$? > $(SIGNOFF_OUT)/steps/$$step.status ) & \
 	done; \
+	$(MAKE) --no-print-directory signoff-top || failed="$$failed signoff-top"; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
