@@ -200,3 +200,4 @@ clean-partition:
 
 include flow/checks.mk
 include flow/signoff.mk
+include flow/antenna.mk
