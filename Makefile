@@ -202,3 +202,4 @@ include flow/checks.mk
 include flow/signoff.mk
 include flow/compliance.mk
 include flow/handoff.mk
+include flow/antenna.mk
