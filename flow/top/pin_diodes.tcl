@@ -27,6 +27,13 @@ foreach partition [$block getInsts] {
   foreach iterm [$partition getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    # A tied input needs no diode: the tie's own diffusion is on the net, and
+    # the tie repair later gives the pin a tie of its own.
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} { set tied 1 }
+    }
+    if {$tied} continue
     if {[$iterm isInputSignal]} {
       set pin [$iterm getBBox]
       if {[$pin yMin] < $middle} {
