@@ -87,7 +87,14 @@ set_input_delay {*}$link_outside -min 0.0 -add_delay [get_ports scan_en]
 # only exist in shift, where the clocks run at 40 ns, so the flow bounds them
 # to the 30 ns that shift leaves after the port budget. The bound also covers
 # scan_en's paths into the other clock domain.
+# Sign-off counts the core port budgets from the mean clock arrival at the
+# port registers, most of which are hit registers in the top strip. The first
+# flops of the top's chains sit in the bottom strip, whose clock comes up to
+# 0.2 ns later at the fast corner, and a hold repair to the flow's own
+# reference ended 0.02 ns short there after routing. The flow therefore holds
+# the core scan inputs to a reference 0.2 ns earlier.
 if {$mode eq "flow"} {
+  set_input_delay {*}$core_outside -min -0.2 [get_ports $core_scan_inputs]
   set_max_delay 30.0 -from [get_ports {scan_en scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
   set_max_delay 30.0 -to [get_ports {scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
 }
