@@ -56,6 +56,7 @@
     "files": [
       "model/cru_model_pkg.sv",
       "tb/cru_traffic_pkg.sv",
+      "tb/cru_probe_pkg.sv",
       "tb/cru_tb.sv"
     ],
     "inc": [],

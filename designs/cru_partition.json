@@ -44,6 +44,7 @@
       "rtl/cru.sv",
       "model/cru_model_pkg.sv",
       "tb/cru_traffic_pkg.sv",
+      "tb/cru_probe_pkg.sv",
       "tb/cru_tb.sv"
     ],
     "inc": [],

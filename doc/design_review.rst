@@ -276,9 +276,14 @@ last column names the testbench runs (``+test=NAME``) that cover the case.
        on this, because both lost no release cycle and differed in the figure
        only (4.004 against 3.995).
      - low
-     - Open. Measure released hits, or ports over a window that starts and
-       ends at the same buffer fill.
-     - ``+test=workload``
+     - Testbench and specification (Throughput figure): the window is taken
+       while the matrix keeps every bus that one partition alone sees
+       offering in each ready cycle, so the buffers hold the same number of
+       hits at both ends and the hits taken at the ports equal the releases.
+       The enable check counts the releases as well and finds them equal
+       (96,000 in the window), and a merge that skips a release once every
+       4096 cycles reads 3.99917.
+     - ``+test=workload``, ``make enables-rtl``
    * - R22
      - A threshold write whose last word is taken at the command port a few
        link cycles before a shutter rise. The interface places the boundary
@@ -309,7 +314,8 @@ transfer cycle with the 12-entry buffer, the late-hit case of R10 with a lead
 of 12, the readout start at 16 + 2W after the close and the partition's pin
 count. R15 to R17 are fixed in the RTL, and R18, R19, R20 and R22 are
 settled in the documents. The runs named for R15 to R17 and R19 send their
-cases and pass on the frozen RTL. R21 is still open.
+cases and pass on the frozen RTL. R21 is settled in the testbench and the
+specification.
 
 Later work that changes the architecture is reviewed in the same way and added
 to this table.

@@ -221,7 +221,8 @@ Memories
 
 The wrappers tie the BIST inputs off and ``A_DLY`` and ``B_DLY`` to 1, as the
 kit requires. The macros have no reset and no conflict handling between ports.
-Their signal pins are on Metal2 along one long edge.
+Their signal pins are on Metal2 along one long edge. The cycles in which each
+port is enabled are given in the section Clock gates and memory enables.
 
 Calibration memory. The partition sees 18 columns: local column 0 is the
 column left of the partition, 1 to 16 are its own and 17 is the column to its
@@ -362,12 +363,37 @@ Drain time of a frame with ``readout_ready`` held high:
    * - Total at W = 4
      - about 51,480
 
-The limit is 60 us, which leaves about 8.5 us. The workload run of the
-testbench offers at least one hit per cycle to each partition, in clusters of
-one to four hits at the default W, and prints ``FIGURE hits_per_cycle`` over a
-steady-state window and ``FIGURE frame_drain_ns`` from the shutter's falling
-edge to the last word of that frame. The limits hold them to at least 4.0 and
-at most 60,000.
+The limit is 60 us, which leaves about 8.5 us.
+
+Throughput figure. The figure ``hits_per_cycle`` is the number of hits
+processed in a window of 24,000 core cycles, divided by 24,000. A merge
+releases at most one hit a cycle, so the figure is at most 4.0, and it is 4.0
+only if no merge loses a release cycle in the window.
+
+The hits are counted at the hit ports, so the window is chosen such that the
+hit registers and input FIFOs hold the same number of hits at both of its
+ends. Through the window and 100 cycles before it, the matrix offers hits on
+the six buses of each partition that no other partition sees (columns 16p + 2
+to 16p + 13), with a hit offered in every cycle in which such a bus is ready,
+and nothing on the other buses. The six buses of a partition then hold their
+full depth less the hits that the partition took from them in the last few
+cycles, a fixed number as long as its merge releases one hit a cycle. The hits
+taken at the ports therefore equal the hits released, a lost
+release cycle shows as one hit fewer, and the fill of the buffers cannot move
+the figure. Counted over a window of mixed traffic on all buses, the rate moved
+with that fill by about 0.001 either way.
+
+The workload run of the testbench offers at least one hit per cycle to each
+partition, in clusters of one to four hits at the default W. It takes the
+window in the steady state through the readout of a frame, with photons of up
+to four hits in 2 x 2 blocks on those six buses. It fails, and prints no
+figure, if one of them misses an offer or another bus carries a hit. It prints
+``FIGURE hits_per_cycle`` with five decimals, so that a single lost cycle
+shows (3.99996), and ``FIGURE frame_drain_ns`` from the shutter's falling edge
+to the last word of that frame. The limits hold them to at least 4.0 and at
+most 60,000. The enable check of the section Clock gates and memory enables
+also counts the releases of the merges in the window, and fails unless they
+equal the hits taken at the ports.
 
 Resets
 ------
@@ -484,6 +510,9 @@ the slow corner (1.08 V, 125 C) with 5% OCV, hold at slow and fast.
 
 Clock gates. Both domains use ``cru_clock_gate`` (on ``sg13g2_slgcp_1``).
 ``test_mode`` drives the gate's test enable, so every gate is open in shift.
+Clock gating and the memory enables are requirements, because they save
+power. The cycles in which each of them is active are given in the section
+Clock gates and memory enables below.
 
 Crossings. Only two data paths cross between the domains, both as asynchronous
 FIFOs with Gray pointers through ``cru_sync``. The command FIFO carries decoded
@@ -508,6 +537,133 @@ partition's bottom edge under its side column, and up the channel between
 ``u_partition_1`` and ``u_partition_2`` to the top strip. ``clk_link`` stays
 in the bottom strip. Every clock net above the leaf level is routed on Metal4
 and Metal5 only, at twice the minimum spacing (0.42 um), at both levels.
+
+Clock gates and memory enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each clock gate clocks one group of registers, and its enable (pin ``GATE``
+of the cell) is high exactly in the cycles that end with a load of that
+group. Its test enable (pin ``SCE``) is ``test_mode``, so it is low in every
+cycle of ``func``. The unit has 190 gates in the top and 98 in each partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gate (registers)
+     - ``GATE`` high in a cycle in which
+   * - Hit register, each bus
+     - ``u_bus_gate`` (port register)
+     - the port register holds no taken hit, or its taken hit moves into the
+       buffer
+   * - Hit register, each bus
+     - ``u_head_gate``, ``u_second_gate``, ``u_entry_gate`` (buffer entries),
+       ``u_shown_gate`` (hit shown to one partition)
+     - a hit is written into that entry, or the hit shown to that partition
+       changes
+   * - Command decoder
+     - ``u_bytes_gate`` (calibration bytes)
+     - a data word of a packet with a good header is taken
+   * - Command and readout FIFOs
+     - ``u_entry_gate``, each entry
+     - a word is written into that entry
+   * - Configuration
+     - ``u_port_gate`` (address and data to one partition)
+     - an operation for that partition is issued
+   * - Readout sequencer
+     - ``u_pixel_gate`` (pixel buffer of one partition)
+     - a pixel is taken from that partition
+   * - Framer
+     - ``u_data_gate`` (``readout_data``)
+     - a word or a padding word is loaded for the link
+   * - Input FIFOs
+     - ``u_gate`` (one entry), ``u_taken_gate`` (stamp of the last hit taken)
+     - a hit is written into that entry, or a hit is taken from the bus
+   * - Merge
+     - ``u_time_gate`` (release stage time)
+     - the release stage loads a hit or a time marker
+   * - Merge
+     - ``u_hit_gate`` (release stage hit fields)
+     - the merge releases a hit
+   * - Calibration
+     - ``u_read_token_gate``, ``u_multiply_token_gate``, ``u_add_token_gate``
+       (time and frame bit of a stage)
+     - a hit or a time marker moves into that stage
+   * - Calibration
+     - ``u_read_hit_gate``, ``u_multiply_hit_gate``, ``u_add_hit_gate`` (hit
+       fields of a stage), ``u_gate`` (one landing buffer), ``u_load_gate``,
+       ``u_skid_gate``, ``u_skid_hit_gate``
+     - a hit moves into that stage, read data land in that buffer, a load
+       pulse arrives, or the cluster table refuses a token (a hit, for the
+       hit fields)
+   * - Cluster table, each entry
+     - ``u_sum_gate``, ``u_maximum_gate``, ``u_first_gate``, ``u_record_gate``
+     - the entry is opened or joined, opened or its maximum pixel moves,
+       opened, or closed (evicted included)
+   * - Histogram
+     - ``u_buffer_gate`` (readout word of one bank), ``u_output_gate``
+       (``readout_data``)
+     - the bank returns a readout word, or a pixel is loaded for the
+       sequencer
+   * - Histogram bank
+     - ``u_read_data_gate`` (read word)
+     - the access stage holds an update or a readout read
+   * - Histogram bank
+     - ``u_write_gate``, ``u_written_gate``, ``u_collision_gate`` (write word
+       and its two history stages)
+     - the stage before it holds an update, a readout clear or a word of the
+       memory clear
+
+Each SRAM port has one chip enable (``MEN``), which is high exactly in the
+cycles in which the port reads or writes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Pin
+     - ``MEN`` high in a cycle in which
+   * - Calibration
+     - ``A_MEN``
+     - a calibration load writes its word, or the release stage passes a hit
+       to calibration, which reads its pixel's gain and offset
+   * - Histogram, both macros of a bank
+     - ``A_MEN`` (read port)
+     - the read stage of the bank holds an update or a readout read
+   * - Histogram, both macros of a bank
+     - ``B_MEN`` (write port)
+     - the write stage of the bank holds an update, a readout clear or a word
+       of the memory clear after reset
+
+Idle cycles. A core cycle is idle when the unit holds no work: both resets
+are high and the memory clear after the core reset has ended, every hit taken
+at the ports has been binned or dropped, every command packet taken has been
+applied, and no readout runs. At the ports, every cycle is idle from 200 core
+cycles after the last hit transfer, the last command word transfer and the
+last word of the last closed frame, as long as the matrix offers no hit, the
+link offers no command word, ``shutter`` does not fall and no calibration load
+waits for its quiet condition. The 200 cycles cover the 110 hits that the top
+and the input FIFOs can hold for one partition, released at one a cycle, and
+the 16 + 2W cycles from a release to the histogram write.
+
+In an idle cycle every ``MEN`` is low and every ``GATE`` is low, except for
+48 gates that stay open:
+
+- ``u_bus_gate`` of each of the 32 hit buses, because a port register with no
+  taken hit samples its bus in every cycle.
+- In each partition, ``u_time_gate`` of the merge and the three token gates of
+  calibration, because the merge sends a time marker down calibration in
+  every cycle in which it releases no hit, so that the cluster table can close
+  clusters on the released time.
+
+Every run of the testbench ends with 64 idle cycles, in which every bus must
+be ready and no readout word offered. The enable check (``make enables-rtl``,
+``enables-partition`` and ``enables-top``) runs the workload run of the
+testbench with probes bound to the kit's gate cell and to the SRAM macros,
+whose instance names the netlists keep, on the RTL and on the netlists of both
+levels. The probes check ``GATE`` and ``MEN`` in those idle cycles and ``SCE``
+in every cycle. They cannot go into the sign-off testbench, which may not
+reach inside the design.
 
 SRAM clock
 ~~~~~~~~~~

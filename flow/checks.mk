@@ -2,7 +2,8 @@ include tools/equivalence.mk
 include tools/simulation.mk
 
 .PHONY: ci signoff-ci-partition signoff-ci-top early-partition early-top equiv-partition equiv-top \
-  scan-partition scan-top xcheck-partition xcheck-top test-netlist-checks flat-top
+  scan-partition scan-top xcheck-partition xcheck-top enables-rtl enables-partition enables-top \
+  test-netlist-checks flat-top
 
 SIGNOFF = signoff
 SIGNOFF_JOBS ?= 4
@@ -101,10 +102,35 @@ xcheck-top: $(TOP_CHECK_NETLIST) $(PARTITION_FINAL_NETLIST)
 	$(call run_netlist_simulation,$(TOP)/xcheck,cru_xcheck_tb,rtl/cru_pkg.sv tests/xcheck/cru_xcheck_tb.sv \
 	  $(TOP_CHECK_NETLIST) $(PARTITION_FINAL_NETLIST),,xcheck)
 
+# CLOCK GATES AND MEMORY ENABLES
+# The testbench with probes bound to the kit's gate cell and SRAM macros,
+# which the sign-off bench may not reach, so that the check runs on the RTL
+# and on the netlists alike. The probes check every gate and memory enable in
+# the idle cycles at the end of the run, and the workload's rate window
+# against the releases of the merges.
+ENABLE_BENCH := model/cru_model_pkg.sv tb/cru_traffic_pkg.sv tb/cru_probe_pkg.sv \
+  tests/enables/cru_gate_probe.sv tests/enables/cru_memory_probe.sv tb/cru_tb.sv
+ENABLE_ARGS := +test=workload +probes
+TOP_OWN_SOURCES = rtl/cru_pkg.sv rtl/cru_clock_gate.sv \
+  $(filter-out $(PARTITION_SOURCES),$(TOP_SOURCES))
+RTL_ENABLES_DIR ?= build/enables
+PARTITION_ENABLES_DIR ?= $(PARTITION)/enables
+TOP_ENABLES_DIR ?= $(TOP)/enables
+enables-rtl:
+	$(call run_bench_simulation,$(RTL_ENABLES_DIR),rtl,$(TOP_SOURCES) $(ENABLE_BENCH),$(ENABLE_ARGS))
+
+enables-partition: $(PARTITION_CHECK_NETLIST)
+	$(call run_bench_simulation,$(PARTITION_ENABLES_DIR),partition,$(TOP_OWN_SOURCES) \
+	  $(PARTITION_CHECK_NETLIST) $(ENABLE_BENCH),$(ENABLE_ARGS))
+
+enables-top: $(TOP_CHECK_NETLIST) $(PARTITION_FINAL_NETLIST)
+	$(call run_bench_simulation,$(TOP_ENABLES_DIR),top,rtl/cru_pkg.sv $(TOP_CHECK_NETLIST) \
+	  $(PARTITION_FINAL_NETLIST) $(ENABLE_BENCH),$(ENABLE_ARGS))
+
 # FAULTS
 # Each netlist check must fail on a copy of the partition's netlist that
-# carries a fault of its kind: a chain cut, a chain one flop short and a
-# register that the reset misses.
+# carries a fault of its kind: a chain cut, a chain one flop short, a
+# register that the reset misses and a memory enable held high.
 NETLIST_FAULTS := $(PARTITION)/netlist_faults
 test-netlist-checks: $(PARTITION)/place.v $(PARTITION_FINAL_NETLIST) $(PARTITION)/synth/cru_partition.v
 	rm -rf $(NETLIST_FAULTS)
@@ -126,11 +152,19 @@ test-netlist-checks: $(PARTITION)/place.v $(PARTITION_FINAL_NETLIST) $(PARTITION
 	  PARTITION_EQUIV_DIR=$(NETLIST_FAULTS)/equiv > $(NETLIST_FAULTS)/equiv.log 2>&1 \
 	  && { echo "equivalence: reset fault not found"; exit 1; }; \
 	  grep "^equivalence: .* exit 1$$" $(NETLIST_FAULTS)/equiv.log || { echo "equivalence: reset fault not found"; exit 1; }
+	tclsh tests/cases/tie_memory_enable.tcl $(PARTITION_FINAL_NETLIST) $(NETLIST_FAULTS)/enable.v \
+	  RM_IHPSG13_1P_512x32_c2_bm_bist
+	$(MAKE) --no-print-directory enables-partition PARTITION_CHECK_NETLIST=$(NETLIST_FAULTS)/enable.v \
+	  PARTITION_ENABLES_DIR=$(NETLIST_FAULTS)/enables > $(NETLIST_FAULTS)/enables.log 2>&1 \
+	  && { echo "enables: held memory enable not found"; exit 1; }; \
+	  grep -m 2 "enables high that must be low" $(NETLIST_FAULTS)/enables.log \
+	  || { echo "enables: held memory enable not found"; exit 1; }
 
 # CONTINUOUS INTEGRATION
 # The partition is placed and checked first (ci-partition). The top is placed
 # on the partition's views, so CI takes the partition through routing as well.
-ci: signoff-ci-partition signoff-ci-top equiv-partition scan-partition early-partition equiv-top early-top
+ci: signoff-ci-partition signoff-ci-top equiv-partition scan-partition early-partition equiv-top early-top \
+  enables-rtl enables-partition
 
 # FLAT TIMING
 # Both levels' routed netlists as sign-off exported them, with sign-off's

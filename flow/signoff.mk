@@ -4,13 +4,15 @@
 # checks on the final layouts and netlists. Each step runs even when an
 # earlier one failed, and the target fails at the end if any did, so that one
 # run lists all the work left.
-.PHONY: signoff signoff-partition signoff-top scan-final-partition scan-final-top xcheck-final-top flat-final-top
+.PHONY: signoff signoff-partition signoff-top scan-final-partition scan-final-top xcheck-final-top flat-final-top \
+  enables-final-partition enables-final-top
 
 SIGNOFF_OUT := build/signoff
 # Each whole run writes its figures to runs/signoff.csv.
 SIGNOFF_RECORD ?= --record
 SIGNOFF_STEPS := signoff-partition signoff-top check-layout-partition check-layout-top \
-  scan-final-partition scan-final-top xcheck-partition xcheck-final-top flat-final-top
+  scan-final-partition scan-final-top xcheck-partition xcheck-final-top enables-rtl enables-final-partition \
+  enables-final-top flat-final-top
 
 signoff-partition: $(PARTITION)/final/cru_partition.gds $(PARTITION)/views/cru_partition.lef
 	mkdir -p $(SIGNOFF_OUT)
@@ -33,6 +35,12 @@ scan-final-top: $(TOP)/final/cru.gds
 
 xcheck-final-top: $(TOP)/final/cru.gds
 	$(MAKE) --no-print-directory xcheck-top TOP_CHECK_NETLIST=$(TOP)/final/cru.v
+
+enables-final-partition: $(PARTITION)/final/cru_partition.gds
+	$(MAKE) --no-print-directory enables-partition PARTITION_CHECK_NETLIST=$(PARTITION)/final/cru_partition.v
+
+enables-final-top: $(TOP)/final/cru.gds
+	$(MAKE) --no-print-directory enables-top TOP_CHECK_NETLIST=$(TOP)/final/cru.v
 
 flat-final-top: $(SIGNOFF_OUT)/cru/report.json $(SIGNOFF_OUT)/cru_partition/report.json
 	$(MAKE) --no-print-directory flat-top FLAT_TOP_RUN=$(SIGNOFF_OUT)/cru FLAT_PARTITION_RUN=$(SIGNOFF_OUT)/cru_partition
