@@ -5,7 +5,7 @@
 # step runs even when an earlier one failed, and the target fails at the end
 # if any did, so that one run lists all the work left.
 .PHONY: signoff signoff-partition signoff-top scan-final-partition scan-final-top xcheck-final-top flat-final-top \
-  decks-extra-partition decks-extra-top
+  decks-extra-partition decks-extra-top enables-final-partition enables-final-top
 
 SIGNOFF_OUT := build/signoff
 # Each whole run writes its figures to runs/signoff.csv. A release run adds
@@ -14,7 +14,8 @@ SIGNOFF_RECORD ?= --record
 SIGNOFF_RELEASE ?=
 SIGNOFF_BACKGROUND_STEPS := decks-extra-top
 SIGNOFF_STEPS := decks-extra-partition check-layout-partition check-layout-top scan-final-partition scan-final-top \
-  xcheck-partition xcheck-final-top flat-final-top antenna-top compliance-partition compliance-top handoff
+  xcheck-partition xcheck-final-top enables-rtl enables-final-partition enables-final-top flat-final-top \
+  antenna-top compliance-partition compliance-top handoff
 
 signoff-partition: $(PARTITION)/final/cru_partition.gds $(PARTITION)/views/cru_partition.lef
 	mkdir -p $(SIGNOFF_OUT)
@@ -37,6 +38,12 @@ scan-final-top: $(TOP)/final/cru.gds
 
 xcheck-final-top: $(TOP)/final/cru.gds
 	$(MAKE) --no-print-directory xcheck-top TOP_CHECK_NETLIST=$(TOP)/final/cru.v
+
+enables-final-partition: $(PARTITION)/final/cru_partition.gds
+	$(MAKE) --no-print-directory enables-partition PARTITION_CHECK_NETLIST=$(PARTITION)/final/cru_partition.v
+
+enables-final-top: $(TOP)/final/cru.gds
+	$(MAKE) --no-print-directory enables-top TOP_CHECK_NETLIST=$(TOP)/final/cru.v
 
 flat-final-top: $(SIGNOFF_OUT)/cru/report.json $(SIGNOFF_OUT)/cru_partition/report.json
 	$(MAKE) --no-print-directory flat-top FLAT_TOP_RUN=$(SIGNOFF_OUT)/cru FLAT_PARTITION_RUN=$(SIGNOFF_OUT)/cru_partition
