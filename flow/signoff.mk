@@ -94,7 +94,9 @@ signoff:
 	echo "signoff: every step passed"
 
 # RELEASE
-# The same run with the release bars, where nothing may be open.
+# The same run with the release bars, where nothing may be open. A release
+# compares its figures with runs/signoff.csv and cannot write it, so the
+# routine run that it follows records them and the file is committed first.
 .PHONY: release
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_RELEASE=--release
+	$(MAKE) --no-print-directory signoff SIGNOFF_RELEASE=--release SIGNOFF_RECORD=
