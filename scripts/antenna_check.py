@@ -420,7 +420,8 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=4 * 3600)
     args = parser.parse_args()
-    out = Path(args.out)
+    # KLayout takes a relative report path from the layout's folder.
+    out = Path(args.out).absolute()
     out.mkdir(parents=True, exist_ok=True)
 
     pdk_root = os.environ.get("PDK_ROOT")
