@@ -199,33 +199,33 @@ arrival. The hand-off Liberty views carry the same delays in their timing arcs.
    * - ``clk_core``
      - 915
      - slow, 1.08 V, 125 C
-     - 2.135 ns
-     - 0.168 ns
+     - 2.075 ns
+     - 0.149 ns
    * - ``clk_core``
      - 915
      - typical, 1.20 V, 25 C
-     - 1.400 ns
-     - 0.105 ns
+     - 1.361 ns
+     - 0.117 ns
    * - ``clk_core``
      - 915
      - fast, 1.32 V, -40 C
-     - 0.986 ns
-     - 0.069 ns
+     - 0.961 ns
+     - 0.099 ns
    * - ``clk_link``
      - 85
      - slow
-     - 0.937 ns
-     - 0.432 ns
+     - 0.849 ns
+     - 0.416 ns
    * - ``clk_link``
      - 85
      - typical
-     - 0.597 ns
-     - 0.273 ns
+     - 0.540 ns
+     - 0.262 ns
    * - ``clk_link``
      - 85
      - fast
-     - 0.402 ns
-     - 0.182 ns
+     - 0.366 ns
+     - 0.179 ns
 
 Resets and clocks
 -----------------
@@ -266,10 +266,11 @@ with 1% in the partitions and 1% in the top. The drop in the chip's grid up to
 those pins is outside that budget.
 
 On the testbench's sustained workload (four hits per cycle, frames read out
-without a stall) the unit draws 95.2 mW at the typical corner, of which the
-20 SRAM macros take 82.9 mW and the clock tree 5.0 mW. The static drop on
-that workload is 0.46% in a partition and 0.29% in the top, 0.75% of VDD in
-all, so 1.25 points of the block's 2% are unused. The chip may count that
+without a stall) the unit draws 97.0 mW at the typical corner: 21.1 mW in
+each partition, memories included, as the partition's own run measures it,
+and 12.5 mW in the top's own logic, of which its clock tree takes 5.4 mW. The static drop on
+that workload is 0.49% in a partition and 0.74% in the top, 1.23% of VDD in
+all, so 0.77 points of the block's 2% are unused. The chip may count that
 margin towards its own grid only if its budget is written from the cells'
 rails.
 

@@ -12,7 +12,7 @@ cleared.
 The unit is built in IHP SG13G2 for ``clk_core`` at 117.6 MHz (8.5 ns). The
 command and readout streams run on ``clk_link`` at 80 MHz (12.5 ns), which is
 asynchronous to ``clk_core``. The unit was planned at about 74,000 placed
-cells. It synthesizes to 73,909 cells and places 102,636, with 20 SRAM macros.
+cells. It synthesizes to 73,909 cells and places 102,536, with 20 SRAM macros.
 
 The ports, registers and processing rules are given in the Maseru-CRU
 interface. Figures marked as estimates rest on cell-count estimates or on SRAM
@@ -114,7 +114,7 @@ decap and tap cells.
    * - ``cru`` own logic
      - 10,000
      - 14,893
-     - 22,956
+     - 22,856
      - 0
    * - ``cru_partition``, each
      - 16,000
@@ -124,7 +124,7 @@ decap and tap cells.
    * - Unit
      - about 74,000
      - 73,909
-     - 102,636
+     - 102,536
      - 20
 
 The layout adds cells that synthesis does not count. Scan adds none of its
@@ -140,29 +140,29 @@ with the repair buffers.
      - ``cru``
    * - Repair buffers (setup, slew, capacitance, fanout)
      - 3,150
-     - 2,799
+     - 2,792
    * - Tie cells, one per group of reset pins of flops without a reset and
        for the SRAMs' BIST inputs
      - 1,568
-     - 870
+     - 814
    * - Clock tree
      - 756
      - 1,439
    * - Port buffers
      - 426
-     - 1,004
+     - 996
    * - Hold buffers
      - 234
-     - 1,042
-   * - Antenna diodes (at the top, 1,400 beside the partitions' input pins)
+     - 1,072
+   * - Antenna diodes (at the top, 1,344 beside the partitions' input pins)
      - 41
-     - 1,746
+     - 1,690
    * - Synthesized cells removed or merged by the repair
      - -1,009
-     - -837
+     - -840
    * - Added in all
      - 5,166
-     - 8,063
+     - 7,963
 
 The top's own logic holds 6,001 flops, of which the six 12-entry buffers of
 the shared guard buses (run record 006) take 1,872 for their hit words alone.
