@@ -98,7 +98,17 @@ without fill.
      - 0
      - 551,817 (top), 374,583 (partition)
    * - 013 closure at the outline of RTL freeze, make signoff
-     - SIGNOFF PASS at both levels, own checks pass
+     - SIGNOFF PASS at both levels; antenna and top extra-rules DRC without a
+       verdict
+     - +1.448 (top), +0.384 (partition)
+     - 0
+     - +0.057 (top), +0.069 (partition)
+     - 0
+     - 0
+     - 548,157 (top), 376,786 (partition)
+   * - 014 release 1.0, make release
+     - SIGNOFF PASS at both levels with the release bars, extra-rules DRC
+       and own checks pass
      - +1.448 (top), +0.384 (partition)
      - 0
      - +0.057 (top), +0.069 (partition)
