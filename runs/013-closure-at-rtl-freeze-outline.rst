@@ -81,7 +81,7 @@ Figures
      - +0.686 / +0.057 ns
    * - Shift setup, partition / top
      - +24.4 / +13.8 ns
-     - +24.3 / +14.8 ns
+     - +24.3 / +13.52 ns
    * - Partition utilization
      - 48.0%
      - 48.3% (376,786 um2)
@@ -106,6 +106,19 @@ Figures
    * - Coverage, lines / branches
      - 100% / 99.5%, 98.9%
      - 100% / 99.5%, 98.9%
+
+The shift setup figure is the least slack of sign-off's setup report in the
+shift mode at the slow corner, recovery at the reset pins included. For the
+top it is the recovery of ``rst_core_n`` at the reset pin of
+``g_bus[31].g_single.u_hit_register.hit_ready`` (+13.52 ns, +16.05 ns
+typical, +17.46 ns fast), read again by ``signoff run signoff/cru.toml --only
+slack`` on the layout rebuilt from commit cb73de9, which repeats run 013's
+setup and hold figures to the picosecond. This table first gave +14.8 ns,
+which is the slack of the setup item alone (``setup/shift/slow_1p08V_125C``,
++14.842 ns, data pins only). The partition's least slack in the shift mode
+is the setup item itself (+24.34 ns, against +24.71 ns of recovery). Run
+012's figures were read the same way as the first +14.8 ns and were not
+read again.
 
 The top's drop rose with the power of the new workload window, which keeps
 six buses of each partition at full rate. It stays within the top's 1%
