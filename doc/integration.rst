@@ -43,6 +43,28 @@ Outline and pins
 Each bus's 28 pins lie within its 110 um, so the matrix's end-of-column logic
 connects straight down. The exact pin boxes are in the hand-off LEF.
 
+Antennas at the pins
+--------------------
+
+Every input pin, the two clocks included, has an antenna diode
+(``sg13g2_antennanp``, 2.0154 um2 of diffusion) on its net in the cell row
+next to the pin. The gates behind an input are therefore protected however
+long the chip's wire to the pin is, and the kit's limit for protected gates
+applies to them. Outputs are driven by buffers, whose drains protect the
+chip's wire in the same way.
+
+The kit's ratios count the metal of a net from Metal1 up, so the hand-off LEF
+gives each signal pin the figures that the chip's router needs to check the
+wire that it adds:
+
+- ``ANTENNADIFFAREA``: the diode on an input's net, or the drain of an
+  output's buffer.
+- ``ANTENNAGATEAREA``: the gates that an input drives inside the block.
+- ``ANTENNAPARTIALMETALAREA``: the net's metal inside the block on each layer
+  from Metal2 to Metal5, vias not counted.
+
+The read-back of the hand-off fails if a pin of ``cru.lef`` lacks any of them.
+
 Keep-outs
 ---------
 
@@ -199,33 +221,33 @@ arrival. The hand-off Liberty views carry the same delays in their timing arcs.
    * - ``clk_core``
      - 915
      - slow, 1.08 V, 125 C
-     - 2.075 ns
-     - 0.149 ns
+     - 2.065 ns
+     - 0.137 ns
    * - ``clk_core``
      - 915
      - typical, 1.20 V, 25 C
-     - 1.361 ns
-     - 0.117 ns
+     - 1.351 ns
+     - 0.106 ns
    * - ``clk_core``
      - 915
      - fast, 1.32 V, -40 C
-     - 0.961 ns
-     - 0.099 ns
+     - 0.952 ns
+     - 0.089 ns
    * - ``clk_link``
      - 85
      - slow
-     - 0.849 ns
-     - 0.416 ns
+     - 0.779 ns
+     - 0.076 ns
    * - ``clk_link``
      - 85
      - typical
-     - 0.540 ns
-     - 0.262 ns
+     - 0.502 ns
+     - 0.052 ns
    * - ``clk_link``
      - 85
      - fast
-     - 0.366 ns
-     - 0.179 ns
+     - 0.347 ns
+     - 0.043 ns
 
 Resets and clocks
 -----------------

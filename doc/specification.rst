@@ -588,8 +588,17 @@ Clock tree. ``clk_core`` enters at the bottom centre. The top trunk runs along
 the bottom strip to the clock pin of each partition, which sits on the
 partition's bottom edge under its side column, and up the channel between
 ``u_partition_1`` and ``u_partition_2`` to the top strip. ``clk_link`` stays
-in the bottom strip. Every clock net above the leaf level is routed on Metal4
-and Metal5 only, at twice the minimum spacing (0.42 um), at both levels.
+in the bottom strip. Its six clock gates and its 98 other registers hang on
+two taps at the clock pin. Each gate's tree comes after the gate, so the
+gated registers are clocked a gate and a tree later than the rest. The
+registers' tap is therefore delayed by trunk buffers until the mean arrival
+of its registers meets that of the gated registers. Every clock net above the
+leaf level is routed on Metal4 and Metal5 only, at twice the minimum spacing
+(0.42 um), at both levels.
+
+Input ports. Each input port's net, the clocks' included, has an antenna
+diode in the cell row next to its pin, because the chip's wire to the pin is
+not known to the block and no ratio margin inside the block would cover it.
 
 Clock gates and memory enables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -24,10 +24,11 @@ antenna-top: $(ANTENNA_GDS)
 
 # FAULTS
 # The check must fail on a copy of the top without the diodes at one
-# partition's inputs and with a Metal4 strip at four of them, with markers
-# inside that partition, and on a run that cannot read its layout or the kit.
-# The first partition is taken because it has four pins with a free track
-# for such a strip.
+# partition's inputs and with a Metal4 strip at up to four of them, with
+# markers inside that partition, and on a run that cannot read its layout or
+# the kit. The first partition is taken because it has the most pins with a
+# free track for such a strip. How many pins have one changes with the top's
+# routing (four in release 1.0, three once the input ports had diodes).
 ANTENNA_FAULTS ?= $(TOP)/antenna_faults
 ANTENNA_FAULT_PARTITION ?= u_partition_0
 test-antenna-check: $(ANTENNA_GDS)

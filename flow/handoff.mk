@@ -3,7 +3,7 @@
 # the last whole sign-off run. Those databases are named by absolute path,
 # which no layout rule matches, so that a hand-off takes them as they stand
 # and never starts a layout step. make signoff is what rebuilds them.
-.PHONY: handoff handoff-check test-handoff-check
+.PHONY: handoff handoff-check test-handoff-check test-handoff-antenna
 
 HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
@@ -97,14 +97,14 @@ $(HANDOFF)/cru_partition/cru_partition_%.lib: $(HANDOFF_FROM)/partition/views/cr
 TOP_TRACK_PHASE := $(shell sed -n 's/^export RESERVED_TRACK_PHASE = //p' flow/top/config.mk)
 TOP_VIEWS := $(HANDOFF)/cru/cru.lef $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/cru/cru_$(c).lib)
 $(TOP_VIEWS) &: $(HANDOFF_FROM)/top/results/ihp-sg13g2/cru/base/6_final.odb \
-    $(HANDOFF_FROM)/top/results/ihp-sg13g2/cru/base/6_final.spef $(TOP_SDC) flow/top/views.tcl \
+    $(HANDOFF_FROM)/top/results/ihp-sg13g2/cru/base/6_final.spef $(TOP_SDC) flow/top/views.tcl flow/top/lef_antenna.tcl \
     $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/cru_partition/cru_partition_$(c).lib)
 	mkdir -p $(HANDOFF)/cru $(HANDOFF_WORK)
 	grep -v "set_driving_cell" $(TOP_SDC) > $(HANDOFF_WORK)/cru_views.sdc
 	for corner in $(HANDOFF_CORNERS); do \
 	  env MODE=flow VIEW_CORNER=$$corner $(call handoff_corner_libs,cru,VIEW_LIBS) \
 	    VIEW_DB=$(word 1,$^) VIEW_SPEF=$(word 2,$^) VIEW_SDC=$(HANDOFF_WORK)/cru_views.sdc \
-	    VIEW_DIR=$(HANDOFF)/cru PLATFORM_DIR=$(PLATFORM_DIR) RESERVED_TRACK_PHASE=$(TOP_TRACK_PHASE) \
+	    VIEW_DIR=$(HANDOFF)/cru PLATFORM_DIR=$(PLATFORM_DIR) RESERVED_TRACK_PHASE=$(TOP_TRACK_PHASE) PROJECT_DIR=$(CURDIR) \
 	    $(HANDOFF_TOOL) flow/top/views.tcl > $(HANDOFF_WORK)/cru_views_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/cru_views_$$corner.log; rm -f $(TOP_VIEWS); exit 1; }; \
 	done
@@ -187,8 +187,11 @@ $(HANDOFF)/cru/manifest.txt: $(call handoff_files,cru) $(HANDOFF)/cru_partition/
 # direction and each clock port as a clock. The abstract is read in the
 # layout tool and must hold the same ports. A session that fails or stops
 # short fails the check. HANDOFF_CHECK_VIEWS and HANDOFF_CHECK_LOGS name
-# another folder of views and another folder for the logs.
+# another folder of views and another folder for the logs. The top's
+# abstract must also give each signal pin its antenna figures, since the
+# chip's router checks the wires that it adds to the pins by them.
 READBACK_ITEMS := 4
+HANDOFF_ANTENNA_LEVELS := cru
 define handoff_readback
 mkdir -p $(3)
 rm -f $(3)/*.log $(3)/ports.txt
@@ -209,6 +212,7 @@ for corner in $(HANDOFF_CORNERS); do \
   done; \
 done
 env READBACK_LEVEL=$(1) READBACK_TECH_LEF=$(TECH_LEF_FILE) READBACK_LEF=$(2)/$(1).lef READBACK_PORTS=$(3)/ports.txt \
+  READBACK_ANTENNA=$(if $(filter $(1),$(HANDOFF_ANTENNA_LEVELS)),1,0) \
   $(HANDOFF_TOOL) scripts/readback_lef.tcl > $(3)/lef.log 2>&1 \
   || echo "readback: FAIL $(1) lef session: exit status $$?" >> $(3)/lef.log
 cat $(3)/*.log | grep "^readback: \(ok\|FAIL\)" > $(3)/summary.txt; cat $(3)/summary.txt
@@ -241,3 +245,21 @@ test-handoff-check: $(HANDOFF)/cru_partition/manifest.txt
 	  grep -q "^readback: FAIL cru_partition slow .* liberty: .*$(HANDOFF_FAULT_PIN) missing" $(HANDOFF_FAULTS)/check.log \
 	  || { echo "test: the read-back check failed, but not on the missing pin"; exit 1; }
 	echo "test: the read-back check fails on cru_partition_slow.lib without $(HANDOFF_FAULT_PIN)"
+
+# The check must fail on the top's views with the diffusion figure taken out
+# of one input pin of the abstract, and name that pin.
+HANDOFF_ANTENNA_FAULT_PIN := hit_data[79]
+test-handoff-antenna: $(HANDOFF)/cru/manifest.txt
+	rm -rf $(HANDOFF_FAULTS)/cru
+	mkdir -p $(HANDOFF_FAULTS)/cru
+	for file in $(call handoff_files,cru); do ln -s $(CURDIR)/$$file $(HANDOFF_FAULTS)/cru/; done
+	rm $(HANDOFF_FAULTS)/cru/cru.lef
+	tclsh tests/cases/drop_lef_antenna.tcl $(HANDOFF)/cru/cru.lef '$(HANDOFF_ANTENNA_FAULT_PIN)' ANTENNADIFFAREA \
+	  $(HANDOFF_FAULTS)/cru/cru.lef
+	$(MAKE) --no-print-directory handoff-check-cru HANDOFF_CHECK_VIEWS=$(HANDOFF_FAULTS)/cru \
+	  HANDOFF_CHECK_LOGS=$(HANDOFF_FAULTS)/readback > $(HANDOFF_FAULTS)/cru_check.log 2>&1 \
+	  && { echo "test: the read-back check passed an abstract without the diffusion of $(HANDOFF_ANTENNA_FAULT_PIN)"; exit 1; }; \
+	  grep "^readback: FAIL" $(HANDOFF_FAULTS)/cru_check.log; \
+	  grep -qF "$(HANDOFF_ANTENNA_FAULT_PIN) has no ANTENNADIFFAREA" $(HANDOFF_FAULTS)/cru_check.log \
+	  || { echo "test: the read-back check failed, but not on the missing diffusion"; exit 1; }
+	echo "test: the read-back check fails on cru.lef without the diffusion of $(HANDOFF_ANTENNA_FAULT_PIN)"

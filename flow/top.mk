@@ -27,8 +27,10 @@ TOP_FLOORPLAN_SCRIPTS := flow/top/config.mk flow/top/floorplan.tcl flow/top/pins
   flow/top/rows.tcl flow/top/pdn.tcl flow/top/post_pdn.tcl flow/top/strip_cells.tcl flow/common/tracks.tcl \
   flow/common/scan_swap.tcl flow/common/reserved_tracks.tcl flow/common/check_reserved_tracks.tcl flow/common/route_layers.tcl \
   flow/top/route_layers.tcl
-TOP_CTS_SCRIPTS := flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/post_cts.tcl tools/top.mk
-TOP_GRT_SCRIPTS := flow/top/pre_grt.tcl flow/top/pin_diodes.tcl flow/common/padding.tcl flow/common/clock_layers.tcl \
+TOP_CTS_SCRIPTS := flow/top/clock_trunk.tcl flow/top/link_trunk.tcl flow/top/clock_balance.tcl flow/top/link_balance.tcl \
+  flow/top/post_cts.tcl tools/top.mk
+TOP_GRT_SCRIPTS := flow/top/pre_grt.tcl flow/top/pin_diodes.tcl flow/top/port_diodes.tcl flow/common/padding.tcl \
+  flow/common/clock_layers.tcl \
   tools/clock_trunks.tcl
 TOP_ROUTE_SCRIPTS := flow/common/padding.tcl flow/top/post_drt.tcl flow/partition/clock_repair.tcl
 TOP_PLACE_SCRIPTS := flow/common/padding.tcl flow/top/port_buffers.tcl flow/top/release_strips.tcl \

@@ -115,3 +115,11 @@ without fill.
      - 0
      - 0
      - 548,157 (top), 376,786 (partition)
+   * - 015 top port diodes and clk_link tree
+     - top final GDS, sign-off checks by --only
+     - +1.370
+     - 0
+     - +0.066
+     - 0
+     - density and partition pin grid only
+     - 553,390

@@ -43,8 +43,41 @@ dict for {name direction} $pins {
 foreach name $bare {
   lappend faults "$name has no shape"
 }
+
+# ANTENNA FIGURES
+# A level that carries them must give on every signal pin the pin's metal and
+# the diffusion on its net, and on every input the gate area behind it.
+proc ::area_sum {pairs} {
+  set sum 0.0
+  foreach pair $pairs {
+    set sum [expr {$sum + [lindex $pair 0]}]
+  }
+  return $sum
+}
+set antenna_pins 0
+if {$::env(READBACK_ANTENNA)} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set name [$mterm getName]
+    set missing {}
+    if {[::area_sum [$mterm getPartialMetalArea]] <= 0} { lappend missing ANTENNAPARTIALMETALAREA }
+    if {[::area_sum [$mterm getDiffArea]] <= 0} { lappend missing ANTENNADIFFAREA }
+    if {[$mterm getIoType] eq "INPUT" && (![$mterm hasDefaultAntennaModel]
+        || [::area_sum [[$mterm getDefaultAntennaModel] getGateArea]] <= 0)} {
+      lappend missing ANTENNAGATEAREA
+    }
+    if {[llength $missing]} {
+      lappend faults "$name has no [join $missing { or }]"
+    } else {
+      incr antenna_pins
+    }
+  }
+}
 set size [format "%.2f x %.2f um" [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
 set message "[file tail $::env(READBACK_LEF)]: $size, [dict size $pins] signal pins for [dict size $ports] ports"
+if {$::env(READBACK_ANTENNA)} {
+  append message ", $antenna_pins with their antenna figures"
+}
 if {[llength $faults]} {
   append message "; [llength $faults] faults: [join [lrange $faults 0 9] {, }]"
 }

@@ -31,10 +31,10 @@ proc ::tap_of {iterm taps} {
   return ""
 }
 
-proc ::tap_means {taps} {
+proc ::tap_means {taps {clock clk_core}} {
   set sums {}
   set counts {}
-  foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
     if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
     set tap [::tap_of [$inst findITerm CLK] $taps]

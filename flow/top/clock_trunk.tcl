@@ -103,12 +103,13 @@ foreach kind {gates registers} {
   ::tap clk_core_top_$kind $trunk_master $channel_x $top_row $net [dict get $sinks top_$kind]
 }
 $clock_net setSigType CLOCK
+source $::env(PROJECT_DIR)/flow/top/link_trunk.tcl
 
 # TREES
-# The tree builder takes the taps, clk_link and every net behind a clock
+# The tree builder takes the taps of both clocks and every net behind a clock
 # gate, which it would otherwise leave without a tree.
 set tree_nets [list clk_core_top_gates_net clk_core_top_registers_net clk_core_bottom_gates_net clk_core_bottom_registers_net \
-  [[[$block findBTerm clk_link] getNet] getName]]
+  {*}$::link_tree_nets]
 foreach inst [$block getInsts] {
   set gated [$inst findITerm GCLK]
   if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {

@@ -2,4 +2,5 @@
 # must be set again in this session.
 source $::env(PROJECT_DIR)/flow/common/padding.tcl
 source $::env(PROJECT_DIR)/flow/top/pin_diodes.tcl
+source $::env(PROJECT_DIR)/flow/top/port_diodes.tcl
 source $::env(PROJECT_DIR)/flow/common/clock_layers.tcl

@@ -83,4 +83,5 @@ if {$corner eq "slow"} {
   puts -nonewline $channel $text
   close $channel
   puts "views: [llength $rects] Metal4 obstructions in the abstract, $spans over memories"
+  source $::env(PROJECT_DIR)/flow/top/lef_antenna.tcl
 }

@@ -206,7 +206,7 @@ for name, (layer_name, (left, bottom, right, top_edge), x, y) in sorted(inputs.i
         continue
     top.shapes(layer).insert(strip)
     drawn.append(name)
-if len(drawn) < args.antennas:
-    sys.exit(f"pin_diode_fault: free tracks for {len(drawn)} of {args.antennas} antennas only")
+if not drawn:
+    sys.exit(f"pin_diode_fault: no free track for an antenna at {args.partition}")
 print(f"pin_diode_fault: {args.antenna_area:g} um2 of {layer_name} at {', '.join(drawn)}")
 layout.write(args.out)
