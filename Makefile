@@ -35,6 +35,7 @@ PARTITION_SDC := constraints/cru_partition.sdc
 PARTITION_CONFIG := $(PROJECT)/flow/partition/config.mk
 PARTITION_RESULTS := $(PARTITION)/results/ihp-sg13g2/cru_partition/base
 PARTITION_LOGS := $(PARTITION)/logs/ihp-sg13g2/cru_partition/base
+PARTITION_REPORTS := $(PARTITION)/reports/ihp-sg13g2/cru_partition/base
 PARTITION_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PARTITION_CONFIG) PROJECT_DIR=$(PROJECT) WORK_HOME=$(PROJECT)/$(PARTITION) FLOW_VARIANT=base \
   $(FLOW_TOOL_ARGS) $(PARTITION_TOOL_ARGS)
@@ -50,8 +51,9 @@ FLOORPLAN_SCRIPTS := flow/partition/floorplan.tcl flow/partition/pins.tcl flow/p
   flow/common/scan_swap.tcl flow/common/reserved_tracks.tcl flow/common/check_reserved_tracks.tcl \
   flow/common/route_layers.tcl
 PLACE_SCRIPTS := flow/common/padding.tcl flow/partition/scan_stitch.tcl flow/common/scan_stitch.tcl \
-  scripts/report_placed_timing.tcl
-CTS_SCRIPTS := flow/partition/pre_cts.tcl flow/partition/post_cts.tcl flow/partition/sram_clock.tcl
+  flow/common/spares.tcl flow/common/share_ties.tcl flow/common/keep_spare_flops.tcl scripts/report_placed_timing.tcl
+CTS_SCRIPTS := flow/partition/pre_cts.tcl flow/partition/post_cts.tcl flow/partition/sram_clock.tcl \
+  flow/common/free_spare_flops.tcl flow/common/keep_spare_flops.tcl
 GRT_SCRIPTS := flow/partition/pre_grt.tcl flow/common/padding.tcl flow/common/clock_layers.tcl tools/clock_trunks.tcl
 VIEW_SCRIPTS := flow/partition/views.tcl constraints/cru_partition.sdc
 
@@ -125,6 +127,8 @@ $(PARTITION)/final/cru_partition.gds: $(PARTITION)/stamps/final.sha256 $(PARTITI
 	mkdir -p $(PARTITION)/final
 	cp $(PARTITION_RESULTS)/6_final.def $(PARTITION)/final/cru_partition.def
 	cp $(PARTITION_RESULTS)/6_final.v $(PARTITION)/final/cru_partition.v
+	tclsh scripts/check_spares.tcl $(PARTITION_REPORTS)/spares.rpt $(PARTITION)/final/cru_partition.def \
+	  $(PARTITION)/final/cru_partition.v $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 	cp $(PARTITION_RESULTS)/6_final.gds $@
 
 # Timing views for the top, one corner a session, and the abstract.

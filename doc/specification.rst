@@ -141,10 +141,13 @@ with the repair buffers.
    * - Repair buffers (setup, slew, capacitance, fanout)
      - 3,150
      - 2,792
-   * - Tie cells, one per group of reset pins of flops without a reset and
-       for the SRAMs' BIST inputs
-     - 1,568
-     - 814
+   * - Tie cells, each for up to 8 tied pins (reset pins of flops without a
+       reset, the SRAMs' BIST inputs and the spares' inputs)
+     - 705
+     - 886
+   * - Spare cells, in groups of nine
+     - 531
+     - 603
    * - Clock tree
      - 756
      - 1,439
@@ -161,13 +164,14 @@ with the repair buffers.
      - -1,009
      - -840
    * - Added in all
-     - 5,166
-     - 7,963
+     - 4,834
+     - 8,638
 
 The top's own logic holds 6,001 flops, of which the six 12-entry buffers of
 the shared guard buses (run record 006) take 1,872 for their hit words alone.
-Sharing tie cells between more pins was not tried, since it would change the
-outline after RTL freeze.
+The tie and spare rows are those of release 1.1, in which ties are shared
+and spares are added at the same outline (section Spare cells). Release 1.0
+placed 1,568 ties in each partition and 814 at the top.
 
 Pipeline
 --------
@@ -1054,6 +1058,204 @@ only tighten the stock settings.
 
 The phase at 0.96 keeps every partition edge and the die edges off a reserved
 track.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells, so that a fault found after tape-out
+can be fixed by a change of the metal layers alone. A group holds nine cells
+in two rows, 22.56 um wide and 7.56 um high, with a free site beside every
+cell. Its inputs are tied low and its gate outputs are left open. A group
+covers 143.3 um2 of cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cell
+     - In a group
+   * - Scan flop with reset
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+   * - Two-input NAND
+     - ``sg13g2_nand2_1``
+     - 1
+   * - Two-input NOR
+     - ``sg13g2_nor2_1``
+     - 1
+   * - Two-input XOR
+     - ``sg13g2_xor2_1``
+     - 1
+   * - 2-to-1 mux
+     - ``sg13g2_mux2_1``
+     - 1
+   * - AND-OR (A1 A2 + B1)
+     - ``sg13g2_a21o_1``
+     - 1
+   * - Inverter
+     - ``sg13g2_inv_1``
+     - 2
+   * - Buffer
+     - ``sg13g2_buf_2``
+     - 1
+
+The spare flop is the scan flop that the scan swap makes of every flop with a
+reset, and it is wired as one. It is connected to its domain's clock net
+before the clock tree is built, so the tree gives it a leaf near it. Its reset
+pin takes the net that resets the nearest register of its domain on that
+domain's synchronized reset (``rst_core_n`` in the partition, the outputs of
+``u_core_reset`` and ``u_link_reset`` at the top). It is inserted before the
+scan chains are stitched, so it sits in a chain of its domain, and scan shift,
+the scan description and the four-state reset check cover it. At the top a
+group takes the clock of most registers within 100 um of its centre after the
+first global placement, and ``clk_core`` when there is a tie or no register.
+
+Groups are placed on a lattice over every logic region, so that every logic
+cell has a group within 100 um of its centre. The regions are found from the
+rows: rows of one extent that follow each other form a region. Where the
+floorplan holds cells to placement regions (the top's strips and port cells),
+a region is cut to their extent, so that the top's bottom strip has no group
+beyond its logic. A spare flop there would begin a scan chain far from the
+scan ports. A region narrower than two groups gets none. These are the top's
+channels between partitions, which hold only repeaters and the clock risers.
+Each region takes
+the fewest lattice points whose half-diagonal is at most 90 um, which leaves
+room for the snap to rows and sites. The groups are fixed in place, and they
+and their tie nets are marked dont_touch, so no later step sizes, buffers or
+removes them. The spare flops are free only while the clock tree is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and region
+     - Extent (um)
+     - Lattice
+     - Pitch (um)
+     - First point (um)
+   * - Partition, bottom strip
+     - 1.92-848.16 x 3.78-79.38
+     - 6 x 1
+     - 141.04 x 75.60
+     - 72.44, 41.58
+   * - Partition, side column beside bank 1
+     - 707.52-848.16 x 79.38-343.98
+     - 1 x 3
+     - 140.64 x 88.20
+     - 777.84, 123.48
+   * - Partition, channel of bank 1
+     - 1.92-848.16 x 343.98-415.80
+     - 6 x 1
+     - 141.04 x 71.82
+     - 72.44, 379.89
+   * - Partition, side column beside both banks
+     - 707.52-848.16 x 415.80-937.44
+     - 1 x 5
+     - 140.64 x 104.33
+     - 777.84, 467.96
+   * - Partition, channel of bank 0
+     - 1.92-848.16 x 937.44-1009.26
+     - 6 x 1
+     - 141.04 x 71.82
+     - 72.44, 973.35
+   * - Partition, side column beside bank 0
+     - 707.52-848.16 x 1009.26-1273.86
+     - 1 x 3
+     - 140.64 x 88.20
+     - 777.84, 1053.36
+   * - Partition, cluster table rows
+     - 1.92-848.16 x 1273.86-1428.84
+     - 10 x 1
+     - 84.62 x 154.98
+     - 44.23, 1351.35
+   * - Partition, beside the calibration memory
+     - 438.72-848.16 x 1428.84-1663.20
+     - 3 x 2
+     - 136.48 x 117.18
+     - 506.96, 1487.43
+   * - Partition, top strip
+     - 1.92-848.16 x 1663.20-1908.90
+     - 7 x 2
+     - 120.89 x 122.85
+     - 62.37, 1724.62
+   * - Top, bottom strip
+     - 537.02-3417.70 x 3.78-117.18
+     - 21 x 1
+     - 137.18 x 113.40
+     - 605.61, 60.48
+   * - Top, top strip
+     - 1.92-3517.92 x 2041.20-2207.52
+     - 23 x 2
+     - 152.87 x 83.16
+     - 78.35, 2082.78
+
+The check of the final layout counts the spares in the final DEF and netlist
+of each level, each with its cell and place, and measures the distance from
+the centre of every logic cell in a region to the centre of the nearest group.
+It fails on a missing, moved or resized spare and on a distance over 100 um.
+The hand-off lists every spare with its cell, place, group and clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spares
+     - ``cru_partition``, each
+     - ``cru``
+   * - Groups
+     - 59
+     - 67 (64 on ``clk_core``, 3 on ``clk_link``)
+   * - Cells
+     - 531
+     - 603
+   * - Cell area (um2)
+     - 8,457
+     - 9,604
+   * - Farthest logic cell from a group
+     - 89.0 um
+     - 86.0 um
+
+Note that the top's centre channel holds 14 repeaters and clock risers up to
+1,004 um from a group. They carry no logic that a metal-only change would
+edit, so the channel gets no group.
+
+Tie cells
+~~~~~~~~~
+
+Each tie cell drives up to the library's fanout limit of 8 pins. After
+detailed placement a script groups the loads of each constant by place. A tie
+that already drives 8 pins within 45 um of their centre stays as it is. The
+other loads are swept in bands of 45 um, and each free load takes its nearest
+free neighbours within 45 um, up to 8. Each group keeps the tie nearest its
+centre, the other ties are removed, and the placement is legalized. The
+spares' tied inputs are grouped with the rest. Every tie net is then marked
+dont_touch, because the repair after the clock tree would otherwise give far
+pins a tie of their own again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ties and utilization
+     - ``cru_partition``, release 1.0
+     - ``cru_partition``, release 1.1
+     - ``cru``, release 1.0
+     - ``cru``, release 1.1
+   * - Tie cells
+     - 1,568
+     - 705
+     - 814
+     - 886
+   * - Tied pins (spares' inputs included)
+     - 4,021
+     - 4,965
+     - 5,425
+     - 6,497
+   * - Utilization
+     - 48.3% (376,786 um2)
+     - 48.4% (377,255 um2)
+     - no target
+     - no target
+
+The spares' tied inputs (16 a group) take most of what sharing saves at the
+top, where release 1.0 already drove 8 pins from most ties.
 
 RTL freeze
 ----------

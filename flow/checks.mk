@@ -3,7 +3,7 @@ include tools/simulation.mk
 
 .PHONY: ci signoff-ci-partition signoff-ci-top early-partition early-top equiv-partition equiv-top \
   scan-partition scan-top xcheck-partition xcheck-top enables-rtl enables-partition enables-top \
-  test-netlist-checks flat-top
+  test-netlist-checks test-spare-checks flat-top
 
 SIGNOFF = signoff
 SIGNOFF_JOBS ?= 4
@@ -159,6 +159,24 @@ test-netlist-checks: $(PARTITION)/place.v $(PARTITION_FINAL_NETLIST) $(PARTITION
 	  && { echo "enables: held memory enable not found"; exit 1; }; \
 	  grep -m 2 "enables high that must be low" $(NETLIST_FAULTS)/enables.log \
 	  || { echo "enables: held memory enable not found"; exit 1; }
+
+# SPARES
+# The spare check must fail on the partition's final layout with the group
+# nearest the merge taken out (on its reach) and with one spare taken out of
+# the netlist (on its count).
+SPARE_FAULTS := $(PARTITION)/spare_faults
+SPARE_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+test-spare-checks: $(PARTITION)/final/cru_partition.gds
+	rm -rf $(SPARE_FAULTS)
+	for fault in group:reach cell:netlist; do \
+	  case=$${fault%%:*}; item=$${fault##*:}; \
+	  tclsh tests/cases/drop_spares.tcl $$case $(PARTITION_REPORTS)/spares.rpt $(PARTITION)/final/cru_partition.def \
+	    $(PARTITION)/final/cru_partition.v $(SPARE_FAULTS)/$$case || exit 1; \
+	  tclsh scripts/check_spares.tcl $(SPARE_FAULTS)/$$case/spares.rpt $(SPARE_FAULTS)/$$case/cru_partition.def \
+	    $(SPARE_FAULTS)/$$case/cru_partition.v $(SPARE_LEF) > $(SPARE_FAULTS)/$$case.log \
+	    && { echo "spares: $$case fault not found"; exit 1; }; \
+	  grep "^spares: FAIL $$item:" $(SPARE_FAULTS)/$$case.log || { echo "spares: $$case fault not found"; exit 1; }; \
+	done
 
 # CONTINUOUS INTEGRATION
 # The partition is placed and checked first (ci-partition). The top is placed

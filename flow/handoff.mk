@@ -34,7 +34,7 @@ handoff_libs = $(CELL_LIB_$(2)) $(if $(filter cru,$(1)),$(HANDOFF)/cru_partition
 handoff_corner_libs = $(foreach c,$(HANDOFF_CORNERS),$(2)_$(c)="$(call handoff_libs,$(1),$(c))")
 
 # FILES OF A LEVEL
-handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _scan.stil \
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _scan.stil _spares.txt \
   $(foreach c,$(HANDOFF_CORNERS),_$(c).lib _$(c).spef) $(foreach m,$(HANDOFF_MODES),_$(m).sdc)) \
   $(if $(wildcard build/compliance/$(1)/$(HANDOFF_COMPLIANCE)),$(HANDOFF)/$(1)/$(HANDOFF_COMPLIANCE))
 
@@ -152,6 +152,18 @@ $(HANDOFF)/cru/cru_scan.stil: $(HANDOFF)/cru/cru.v $(HANDOFF)/cru_partition/cru_
     $(HANDOFF)/cru_partition/cru_partition.lef $(HANDOFF)/cru_partition/cru_partition_slow.lib flow/handoff/scan.tcl
 	$(call handoff_scan,cru,$(TECH_LEF_FILE) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  $(HANDOFF)/cru_partition/cru_partition.lef,SCAN_PARTITION_STIL=$(HANDOFF)/cru_partition/cru_partition_scan.stil)
+
+# SPARE CELLS
+# Every spare of the final layout with its cell, place, group and clock.
+$(HANDOFF)/cru_partition/cru_partition_spares.txt: $(HANDOFF_FROM)/partition/final/cru_partition.def \
+    $(HANDOFF_FROM)/partition/reports/ihp-sg13g2/cru_partition/base/spares.rpt flow/handoff/spares.tcl
+	mkdir -p $(@D)
+	tclsh flow/handoff/spares.tcl cru_partition $(word 2,$^) $< $@
+
+$(HANDOFF)/cru/cru_spares.txt: $(HANDOFF_FROM)/top/final/cru.def \
+    $(HANDOFF_FROM)/top/reports/ihp-sg13g2/cru/base/spares.rpt flow/handoff/spares.tcl
+	mkdir -p $(@D)
+	tclsh flow/handoff/spares.tcl cru $(word 2,$^) $< $@
 
 # COMPLIANCE REPORT
 # The compliance report of each level (padding, clock layers, reserved

@@ -17,6 +17,7 @@ TOP_KEEP_MODULES := cru_hit_register cru_frame_control cru_command_decoder cru_a
 TOP_CONFIG := $(abspath flow/top/config.mk)
 TOP_RESULTS := $(TOP)/results/ihp-sg13g2/cru/base
 TOP_LOGS := $(TOP)/logs/ihp-sg13g2/cru/base
+TOP_REPORTS := $(TOP)/reports/ihp-sg13g2/cru/base
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) PROJECT_DIR=$(abspath .) WORK_HOME=$(abspath $(TOP)) FLOW_VARIANT=base \
   PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) $(FLOW_TOOL_ARGS) $(TOP_TOOL_ARGS) NUM_CORES=$(TOP_THREADS)
@@ -27,12 +28,14 @@ TOP_FLOORPLAN_SCRIPTS := flow/top/config.mk flow/top/floorplan.tcl flow/top/pins
   flow/top/rows.tcl flow/top/pdn.tcl flow/top/post_pdn.tcl flow/top/strip_cells.tcl flow/common/tracks.tcl \
   flow/common/scan_swap.tcl flow/common/reserved_tracks.tcl flow/common/check_reserved_tracks.tcl flow/common/route_layers.tcl \
   flow/top/route_layers.tcl
-TOP_CTS_SCRIPTS := flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/post_cts.tcl tools/top.mk
+TOP_CTS_SCRIPTS := flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/post_cts.tcl tools/top.mk \
+  flow/common/free_spare_flops.tcl flow/common/keep_spare_flops.tcl
 TOP_GRT_SCRIPTS := flow/top/pre_grt.tcl flow/top/pin_diodes.tcl flow/common/padding.tcl flow/common/clock_layers.tcl \
   tools/clock_trunks.tcl
 TOP_ROUTE_SCRIPTS := flow/common/padding.tcl flow/top/post_drt.tcl flow/partition/clock_repair.tcl
 TOP_PLACE_SCRIPTS := flow/common/padding.tcl flow/top/port_buffers.tcl flow/top/release_strips.tcl \
-  flow/top/place_repair.tcl flow/top/scan_stitch.tcl scripts/report_placed_timing.tcl flow/top/report_clocks.tcl
+  flow/top/place_repair.tcl flow/top/scan_stitch.tcl scripts/report_placed_timing.tcl flow/top/report_clocks.tcl \
+  flow/common/spares.tcl flow/common/share_ties.tcl flow/common/keep_spare_flops.tcl
 
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top check-layout-top picture-top clean-top
 
@@ -125,6 +128,8 @@ $(TOP)/final/cru.gds: $(TOP)/stamps/final.sha256 $(TOP)/route.def
 	cp $(TOP_RESULTS)/6_final.def $(TOP)/final/cru.def
 	cp $(TOP_RESULTS)/6_final.v $(TOP)/final/cru.v
 	cp $(TOP_RESULTS)/6_final.spef $(TOP)/final/cru.spef
+	tclsh scripts/check_spares.tcl $(TOP_REPORTS)/spares.rpt $(TOP)/final/cru.def $(TOP)/final/cru.v \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 	cp $(TOP_RESULTS)/6_final.gds $@
 
 # CHECKS

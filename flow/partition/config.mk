@@ -45,6 +45,8 @@ export POST_PDN_TCL = $(PARTITION_SCRIPTS)/post_pdn.tcl
 # PLACEMENT
 export SCAN_CHAINS = 4
 export SCAN_NO_CHAIN_END = *stage1*
+export SPARE_REACH = 100
+export SPARE_CLOCKS = clk_core
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -52,7 +54,13 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_SCRIPTS)/padding.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PARTITION_SCRIPTS)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(COMMON_SCRIPTS)/padding.tcl
 export PRE_RESIZE_TCL = $(COMMON_SCRIPTS)/padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_SCRIPTS)/keep_spare_flops.tcl
 export PRE_DETAIL_PLACE_TCL = $(COMMON_SCRIPTS)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_SCRIPTS)/share_ties.tcl
+export TIE_REACH = 45
+# The platform's tie cells, under names that the placement stage keeps.
+export TIE_HIGH = $(TIEHI_CELL_AND_PORT)
+export TIE_LOW = $(TIELO_CELL_AND_PORT)
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -67,6 +75,12 @@ export HOLD_SLACK_MARGIN = 0.1
 # Sign-off read the hit bus into the merge 0.19 ns worse than the flow's own
 # extraction, so the repairs aim for 0.2 ns of setup slack.
 export SETUP_SLACK_MARGIN = 0.2
+# Sign-off's extraction read an SRAM output net at 68.9 fF, 1.7 times the
+# placement estimate of 40 fF, over the macro's 64 fF limit. The repair keeps
+# 45% of each capacitance limit in hand, so that such a net stays under the
+# limit. Only the memories' outputs feel it, since the cells' own limit of
+# 300 fF is far above their loads.
+export CAP_MARGIN = 45
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

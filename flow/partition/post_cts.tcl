@@ -1,3 +1,5 @@
+source $::env(PROJECT_DIR)/flow/common/keep_spare_flops.tcl
+
 # Port budgets count from the mean clock arrival, which exists only once the
 # tree is built, so the constraints are read again here before repair.
 set ::clock_tree_built 1

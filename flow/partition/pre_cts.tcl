@@ -1,4 +1,5 @@
 source $::env(PROJECT_DIR)/flow/common/padding.tcl
+source $::env(PROJECT_DIR)/flow/common/free_spare_flops.tcl
 
 # MEMORY CLOCK PINS
 # The memories are clocked early from a branch of their own, so their clock

@@ -1,4 +1,5 @@
 source $::env(PROJECT_DIR)/flow/common/padding.tcl
+source $::env(PROJECT_DIR)/flow/common/free_spare_flops.tcl
 
 # CLOCK TRUNK OF CLK_CORE
 # clk_core enters at the bottom centre. A root buffer there feeds a left and a

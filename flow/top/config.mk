@@ -73,6 +73,8 @@ export POST_PDN_TCL = $(TOP_SCRIPTS)/post_pdn.tcl
 export SCAN_CORE_CHAINS = 16 17 18
 export SCAN_LINK_CHAINS = 19
 export SCAN_NO_CHAIN_END = *stage1*
+export SPARE_REACH = 100
+export SPARE_CLOCKS = clk_core clk_link
 export PLACE_DENSITY = 0.55
 # Timing-driven placement adds buffers that join no strip group, and the
 # placer then keeps them in the channels. Repair after placement does that work.
@@ -86,6 +88,10 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/release_strips.tcl
 export PRE_RESIZE_TCL = $(COMMON_SCRIPTS)/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(COMMON_SCRIPTS)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/place_repair.tcl
+export TIE_REACH = 45
+# The platform's tie cells, under names that the placement stage keeps.
+export TIE_HIGH = $(TIEHI_CELL_AND_PORT)
+export TIE_LOW = $(TIELO_CELL_AND_PORT)
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -8,3 +8,5 @@ detailed_placement
 optimize_mirroring
 utl::info FLW 50 "placement check: [check_placement -verbose]"
 estimate_parasitics -placement
+
+source $::env(PROJECT_DIR)/flow/common/share_ties.tcl

@@ -10,3 +10,5 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+source $::env(PROJECT_DIR)/flow/common/keep_spare_flops.tcl
