@@ -120,7 +120,6 @@ set farthest 0
 set farthest_cell ""
 set measured 0
 set outside 0
-set outside_farthest 0
 foreach cell $cells {
   lassign $cell name master x y
   if {[dict exists $spares $name] || ![dict exists $sizes $master]} continue
@@ -140,8 +139,6 @@ foreach cell $cells {
   }
   if {!$inside} {
     incr outside
-    set outside_farthest [expr {max($outside_farthest, $nearest)}]
-    continue
   }
   incr measured
   if {$nearest > $farthest} {
@@ -150,11 +147,8 @@ foreach cell $cells {
   }
 }
 ::result [expr {$measured > 0 && $farthest <= $reach}] reach \
-  [format "%d logic cells in %d regions, farthest %.1f um from a group (%s), limit %s um" \
-    $measured [llength $regions] $farthest $farthest_cell $reach]
-if {$outside} {
-  puts [format "spares: -    outside: %d cells outside the logic regions, farthest %.1f um from a group" $outside $outside_farthest]
-}
+  [format "%d logic cells, %d of them outside the %d regions with groups, farthest %.1f um from a group (%s), limit %s um" \
+    $measured $outside [llength $regions] $farthest $farthest_cell $reach]
 
 puts "spares: [expr {$failed ? "FAIL" : "PASS"}] [dict size $spares] spares in [dict size $centres] groups"
 exit $failed

@@ -28,8 +28,8 @@ foreach cells $group_rows {
 
 # LOGIC REGIONS
 # Rows of equal extent that follow each other make one rectangle. Regions
-# narrower than two groups are the channels between partitions, which hold
-# only repeaters and clock risers, and get no group.
+# narrower than two groups are the channels between partitions. Those that
+# hold repeaters or clock risers get a single column of groups.
 set rows_at {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -107,13 +107,21 @@ foreach inst [$block getInsts] {
 set aim [expr {0.9 * $reach}]
 set points {}
 set report {}
-set logic_regions {}
 foreach region [lsort -integer -index 1 $regions] {
   lassign $region x0 y0 x1 y1 rows
   set width [expr {$x1 - $x0}]
   set height [expr {$y1 - $y0}]
-  if {$width < 2 * $group_width} {
-    lappend report [format "spares: region %-19s %8.2f %8.2f %8.2f %8.2f no group" channel \
+  set holds_logic 0
+  foreach cell $logic {
+    lassign $cell x y
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      set holds_logic 1
+      break
+    }
+  }
+  if {$width < $group_width + 2 * $site || !$holds_logic} {
+    lappend report [format "spares: region %-19s %8.2f %8.2f %8.2f %8.2f no group" \
+      [expr {$holds_logic ? "narrow" : "empty"}] \
       [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
     continue
   }
@@ -124,8 +132,7 @@ foreach region [lsort -integer -index 1 $regions] {
     set nx [expr {int(ceil($width / (2.0 * sqrt($aim * $aim - $half_y * $half_y))))}]
     if {$best eq "" || $nx * $ny < [lindex $best 0] * [lindex $best 1]} { set best [list $nx $ny] }
   }
-  set name [::region_name $region $core]
-  lappend logic_regions $region
+  set name [expr {$width < 2 * $group_width ? "channel" : [::region_name $region $core]}]
   lassign $best nx ny
   set pitch_x [expr {$width / double($nx)}]
   set pitch_y [expr {$height / double($ny)}]
@@ -325,18 +332,46 @@ foreach point $points {
 
 global_connect
 
+# BLOCKAGES
+# The partial blockages of the outer channels would hold fixed spares that
+# the legalizer rejects, so each is cut into pieces above and below the
+# groups that stand in it, with its own density.
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set cuts {}
+  foreach spare $spares {
+    set cell [[lindex $spare 0] getBBox]
+    if {[$cell xMax] <= [$box xMin] || [$cell xMin] >= [$box xMax]} continue
+    if {[$cell yMax] <= [$box yMin] || [$cell yMin] >= [$box yMax]} continue
+    lappend cuts [list [$cell yMin] [$cell yMax]]
+  }
+  if {![llength $cuts]} continue
+  set density [$blockage getMaxDensity]
+  set soft [$blockage isSoft]
+  set bottom [$box yMin]
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut cut_bottom cut_top
+    if {$cut_bottom > $bottom} {
+      set piece [odb::dbBlockage_create $block [$box xMin] $bottom [$box xMax] $cut_bottom]
+      $piece setMaxDensity $density
+      if {$soft} { $piece setSoft }
+    }
+    set bottom [expr {max($bottom, $cut_top)}]
+  }
+  if {$bottom < [$box yMax]} {
+    set piece [odb::dbBlockage_create $block [$box xMin] $bottom [$box xMax] [$box yMax]]
+    $piece setMaxDensity $density
+    if {$soft} { $piece setSoft }
+  }
+  odb::dbBlockage_destroy $blockage
+}
+
 # REACH
-# Every logic cell in a region to the centre of its nearest group.
+# Every logic cell to the centre of its nearest group.
 set farthest 0
 set farthest_cell ""
 foreach cell $logic {
   lassign $cell x y inst
-  set inside 0
-  foreach region $logic_regions {
-    lassign $region x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set inside 1; break }
-  }
-  if {!$inside} continue
   set nearest 1e18
   foreach centre $centres {
     set distance [expr {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y)}]
