@@ -295,6 +295,62 @@ last column names the testbench runs (``+test=NAME``) that cover the case.
        or more core cycles before the rise applies to the opening frame, one
        taken after the rise to the next, and either in between.
      - ``+test=config``
+   * - R23
+     - The top draws 8 um TopMetal2 straps at a 60 um pitch over the whole
+       die, the partitions included. A partition that fills its own
+       TopMetal2 without knowing them puts fill on a strap or within the
+       kit's 3 um fill space of one (TM2Fil.c), seen only at the top's DRC.
+       Without TopMetal2 fill the partition, which has no TopMetal2 of its
+       own, fails the kit's global minimum of 25%.
+     - high
+     - The partition fills TopMetal2 outside bands at the top's strap
+       positions plus 3 um, from one set of strap figures that both levels
+       read (Fill).
+     - COVER_R23
+   * - R24
+     - A 0.20 um chip line on a reserved Metal4 track has its edge 0.10 um
+       from the centre line. Fill kept 0.31 um from the centre line, as the
+       block's wires are, is then 0.21 um from the line, under the kit's
+       0.42 um fill-to-metal space (MFil.c), on every reserved track that the
+       chip uses. The block's own DRC passes, since the tracks are empty.
+     - high
+     - Fill keeps 0.52 um from each centre line. Metal4 fill is then scarce
+       between the keep-outs (0.88 um), so Metal4 density rests on the
+       block's own wiring and the SRAMs' Metal4 and is measured (Fill).
+     - COVER_R24
+   * - R25
+     - Spare groups only in the side column and between the macros leave a
+       cell at (100, 1900) um of the partition, in the merge's single-cycle
+       loop, about 470 um from the nearest group. A spare flop with its clock
+       and reset tied and off every chain brings an unscanned flop without
+       reset into any change that uses it. The fanout limit of 8 leaves at
+       least 392 tie cells for the 3,136 tied pins of a partition, so sharing
+       them frees at most about 8,500 um2.
+     - high
+     - Spare groups on a lattice over every logic region with a reach of
+       100 um; spare flops on their region's clock, synchronized reset and a
+       scan chain; tie cells capped at 8 loads; utilization measured with the
+       outline unchanged (Spare cells and tie cells).
+     - COVER_R25
+   * - R26
+     - A later metal-only change rebuilds the database and streams the GDS
+       again. Activ and GatPoly fill drawn again from the cell outlines
+       differ wherever the placement or the kit's files changed, so the
+       change is no longer metal-only.
+     - medium
+     - The base-layer fill of a release is kept and reused in a metal-only
+       change, and only metal fill is redrawn (Fill).
+     - COVER_R26
+   * - R27
+     - Fill only in the GDS leaves sign-off timing, flat timing and the
+       hand-off SPEF without it, while floating fill 0.42 um beside the top's
+       76 mm of Metal5 clock trunk adds capacitance that shifts the top
+       strip's clock against the partitions'. Hold is +0.057 ns at the top
+       (flat, fast) and +0.069 ns in the partition.
+     - medium
+     - Metal fill goes into the database before the final extraction, and
+       hold with fill is signed off (Fill).
+     - COVER_R27
 
 The budget checks that were recomputed and found to close are the partition
 pitch, channel and margins, the side column and its Metal4 room after the

@@ -301,7 +301,14 @@ foreach point $points {
   set clock [::group_clock $centre_x $centre_y $registers $clocks $reach]
   dict incr domains $clock
   [$flop findITerm CLK] connect [[$block findBTerm $clock] getNet]
-  set leaf [::reset_leaf $centre_x $centre_y $clock [dict get $domain_reset $clock] $registers]
+  # A channel holds no register, and the nearest leaf of the reset tree is
+  # late and far off, so a channel's flop takes the reset at its root and
+  # the resizer buffers the branch.
+  if {$name eq "channel"} {
+    set leaf [$block findNet [dict get $domain_reset $clock]]
+  } else {
+    set leaf [::reset_leaf $centre_x $centre_y $clock [dict get $domain_reset $clock] $registers]
+  }
   [$flop findITerm RESET_B] connect $leaf
   [$flop findITerm SCE] connect $scan_enable
 
