@@ -334,6 +334,18 @@ foreach point $points {
   foreach inst $cells {
     lappend spares [list $inst $index $name $clock]
   }
+
+  # A group joins the strip group that it stands in, so that the port
+  # buffers and glue cells that it connects to are placed in the same strip.
+  foreach strip [$block getGroups] {
+    set region [$strip getRegion]
+    if {$region eq "NULL"} continue
+    foreach box [$region getBoundaries] {
+      if {$centre_x < [$box xMin] || $centre_x > [$box xMax] || $centre_y < [$box yMin] || $centre_y > [$box yMax]} continue
+      foreach inst $cells { $strip addInst $inst }
+      break
+    }
+  }
   incr index
 }
 
