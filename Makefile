@@ -11,7 +11,7 @@ SYNTH_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(MEMORIES),$(S
 include tools/flow.mk
 
 .PHONY: all synth-partition floorplan-partition place-partition cts-partition grt-partition \
-  route-partition final-partition views-partition picture-partition check-partition \
+  route-partition fill-partition final-partition views-partition picture-partition check-partition \
   check-layout-partition test-layout-checks \
   ci-partition ci clean-partition FORCE
 all: place-partition
@@ -55,6 +55,24 @@ CTS_SCRIPTS := flow/partition/pre_cts.tcl flow/partition/post_cts.tcl flow/parti
 GRT_SCRIPTS := flow/partition/pre_grt.tcl flow/common/padding.tcl flow/common/clock_layers.tcl tools/clock_trunks.tcl
 VIEW_SCRIPTS := flow/partition/views.tcl constraints/cru_partition.sdc
 
+# FILL
+# Drawn from the routed DEF with the cells' layouts. The metal fill goes into
+# the database before the final extraction; the Activ and GatPoly fill goes
+# into the GDS alone. A level's BASE_FILL may name the base-layer fill of an
+# earlier release, which a metal-only change must keep as it was taped out.
+include flow/common/topmetal2_straps.mk
+PYTHON_EXE ?= python3
+FILL_SCRIPTS := flow/common/fill.py flow/common/topmetal2_straps.mk
+FINAL_FILL_SCRIPTS := flow/common/metal_fill.tcl flow/common/merge_fill.py
+PARTITION_BASE_FILL ?=
+define run_fill
+mkdir -p $(1)
+$(PYTHON_EXE) flow/common/fill.py --def $(2) --tech-lef $(TECH_LEF_FILE) --map $(PLATFORM_DIR)/sg13g2.map \
+  --reserved-phase $$(awk '/RESERVED_TRACK_PHASE/ { print $$NF }' $(3)) --trunk-rule clock_double \
+  --out $(1) $(if $(4),--no-base-fill) $(5) > $(1)/fill.log 2>&1 || (tail -20 $(1)/fill.log; exit 1)
+grep -v "^Warning" $(1)/fill.log
+endef
+
 $(PARTITION)/stamps/synth.sha256: $(PARTITION_SOURCES) $(PARTITION_SDC) tools/synth.tcl tools/flow.mk FORCE
 	$(content_stamp)
 
@@ -74,7 +92,10 @@ $(PARTITION)/stamps/grt.sha256: $(PARTITION)/stamps/cts.sha256 $(GRT_SCRIPTS) FO
 $(PARTITION)/stamps/route.sha256: $(PARTITION)/stamps/grt.sha256 flow/partition/clock_repair.tcl FORCE
 	$(content_stamp)
 
-$(PARTITION)/stamps/final.sha256: $(PARTITION)/stamps/route.sha256 FORCE
+$(PARTITION)/stamps/fill.sha256: $(PARTITION)/stamps/route.sha256 $(FILL_SCRIPTS) $(PARTITION_BASE_FILL) FORCE
+	$(content_stamp)
+
+$(PARTITION)/stamps/final.sha256: $(PARTITION)/stamps/fill.sha256 $(FINAL_FILL_SCRIPTS) FORCE
 	$(content_stamp)
 
 $(PARTITION)/stamps/views.sha256: $(PARTITION)/stamps/final.sha256 $(VIEW_SCRIPTS) FORCE
@@ -116,16 +137,27 @@ $(PARTITION)/route.def: $(PARTITION)/stamps/route.sha256 $(PARTITION)/grt.def
 	$(call PARTITION_DEF,5_route,$@)
 	$(call PARTITION_REPORT,5_route)
 
+# The memories' layouts reach Metal4, so the thin metals are not filled over
+# them.
+fill-partition: $(PARTITION)/fill/metal_fill.txt
+$(PARTITION)/fill/metal_fill.txt: $(PARTITION)/stamps/fill.sha256 $(PARTITION)/route.def
+	$(call run_fill,$(PARTITION)/fill,$(PARTITION)/route.def,flow/partition/config.mk,$(PARTITION_BASE_FILL),\
+	  --lef $(SYNTH_LEFS) --cell-gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(MEMORIES),$(SRAM_DIR)/gds/$(m).gds) \
+	  --macro-cells $(MEMORIES) --macro-layers Metal1 Metal2 Metal3 Metal4 \
+	  --strap-width $(TOPMETAL2_STRAP_WIDTH) --strap-pitch $(TOPMETAL2_STRAP_PITCH) --strap-phase $(TOPMETAL2_STRAP_PHASE))
+
 # The final DEF is the one that the GDS is streamed from, with the memories'
 # layouts merged. The kit's pin purpose is datatype 2 with labels on 25, which
-# the stream already uses, so the GDS is taken as it is.
+# the stream already uses, so the GDS is taken as it is, with the base-layer
+# fill added.
 final-partition: $(PARTITION)/final/cru_partition.gds
-$(PARTITION)/final/cru_partition.gds: $(PARTITION)/stamps/final.sha256 $(PARTITION)/route.def
+$(PARTITION)/final/cru_partition.gds: $(PARTITION)/stamps/final.sha256 $(PARTITION)/fill/metal_fill.txt
 	$(PARTITION_FLOW) do-finish do-gds
 	mkdir -p $(PARTITION)/final
 	cp $(PARTITION_RESULTS)/6_final.def $(PARTITION)/final/cru_partition.def
 	cp $(PARTITION_RESULTS)/6_final.v $(PARTITION)/final/cru_partition.v
-	cp $(PARTITION_RESULTS)/6_final.gds $@
+	$(PYTHON_EXE) flow/common/merge_fill.py $(PARTITION_RESULTS)/6_final.gds \
+	  $(or $(PARTITION_BASE_FILL),$(PARTITION)/fill/base_fill.gds) $@
 
 # Timing views for the top, one corner a session, and the abstract.
 views-partition: $(PARTITION)/views/cru_partition.lef

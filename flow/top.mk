@@ -10,6 +10,7 @@ FLOW_HOME ?= /opt/orfs/flow
 TOP := build/top
 TOP_THREADS ?= 6
 PARTITION_VIEWS ?= build/partition/views
+TOP_BASE_FILL ?=
 TOP_SOURCES ?= rtl/cru_pkg.sv $(filter-out rtl/cru_pkg.sv,$(wildcard rtl/*.sv))
 TOP_SDC := constraints/cru.sdc
 TOP_KEEP_MODULES := cru_hit_register cru_frame_control cru_command_decoder cru_async_fifo cru_config \
@@ -26,7 +27,7 @@ TOP_DEF = ODB_FILE=$(abspath $(TOP_RESULTS))/$(1).odb DEF_FILE=$(abspath $(2)) \
 TOP_FLOORPLAN_SCRIPTS := flow/top/config.mk flow/top/floorplan.tcl flow/top/pins.tcl flow/top/partitions.tcl \
   flow/top/rows.tcl flow/top/pdn.tcl flow/top/post_pdn.tcl flow/top/strip_cells.tcl flow/common/tracks.tcl \
   flow/common/scan_swap.tcl flow/common/reserved_tracks.tcl flow/common/check_reserved_tracks.tcl flow/common/route_layers.tcl \
-  flow/top/route_layers.tcl
+  flow/top/route_layers.tcl flow/common/topmetal2_straps.mk
 TOP_CTS_SCRIPTS := flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/post_cts.tcl tools/top.mk
 TOP_GRT_SCRIPTS := flow/top/pre_grt.tcl flow/top/pin_diodes.tcl flow/common/padding.tcl flow/common/clock_layers.tcl \
   tools/clock_trunks.tcl
@@ -34,7 +35,7 @@ TOP_ROUTE_SCRIPTS := flow/common/padding.tcl flow/top/post_drt.tcl flow/partitio
 TOP_PLACE_SCRIPTS := flow/common/padding.tcl flow/top/port_buffers.tcl flow/top/release_strips.tcl \
   flow/top/place_repair.tcl flow/top/scan_stitch.tcl scripts/report_placed_timing.tcl flow/top/report_clocks.tcl
 
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top check-layout-top picture-top clean-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top fill-top final-top check-layout-top picture-top clean-top
 
 $(TOP)/stamps/synth.sha256: $(TOP_SOURCES) $(TOP_SDC) tools/top_synth.tcl \
     $(PARTITION_VIEWS)/cru_partition.lef $(PARTITION_VIEWS)/cru_partition_slow.lib FORCE
@@ -56,7 +57,10 @@ $(TOP)/stamps/grt.sha256: $(TOP)/stamps/cts.sha256 $(TOP_GRT_SCRIPTS) FORCE
 $(TOP)/stamps/route.sha256: $(TOP)/stamps/grt.sha256 $(TOP_ROUTE_SCRIPTS) FORCE
 	$(content_stamp)
 
-$(TOP)/stamps/final.sha256: $(TOP)/stamps/route.sha256 $(PARTITION)/final/cru_partition.gds FORCE
+$(TOP)/stamps/fill.sha256: $(TOP)/stamps/route.sha256 $(FILL_SCRIPTS) $(TOP_BASE_FILL) FORCE
+	$(content_stamp)
+
+$(TOP)/stamps/final.sha256: $(TOP)/stamps/fill.sha256 $(FINAL_FILL_SCRIPTS) $(PARTITION)/final/cru_partition.gds FORCE
 	$(content_stamp)
 
 # SYNTHESIS
@@ -116,16 +120,25 @@ $(TOP)/route.def: $(TOP)/stamps/route.sha256 $(TOP)/grt.def
 	  RUN_LOG_NAME_STEM=5_route_timing > $(TOP)/route_timing.rpt 2>&1 || (tail -20 $(TOP)/route_timing.rpt; exit 1)
 	grep -E "^(timing|clock):" $(TOP)/route_timing.rpt | grep -v "timing: path"
 
+# FILL
+# The top fills its strips, channels and margins, never a partition, which
+# brings its own fill.
+fill-top: $(TOP)/fill/metal_fill.txt
+$(TOP)/fill/metal_fill.txt: $(TOP)/stamps/fill.sha256 $(TOP)/route.def
+	$(call run_fill,$(TOP)/fill,$(TOP)/route.def,flow/top/config.mk,$(TOP_BASE_FILL),\
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(PARTITION_VIEWS)/cru_partition.lef \
+	  --cell-gds $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds --block-cells cru_partition)
+
 # The final DEF is the one that the GDS is streamed from. The partitions'
 # layout, which holds the memories', is merged into it.
 final-top: $(TOP)/final/cru.gds
-$(TOP)/final/cru.gds: $(TOP)/stamps/final.sha256 $(TOP)/route.def
+$(TOP)/final/cru.gds: $(TOP)/stamps/final.sha256 $(TOP)/fill/metal_fill.txt
 	$(TOP_FLOW) do-finish do-gds
 	mkdir -p $(TOP)/final
 	cp $(TOP_RESULTS)/6_final.def $(TOP)/final/cru.def
 	cp $(TOP_RESULTS)/6_final.v $(TOP)/final/cru.v
 	cp $(TOP_RESULTS)/6_final.spef $(TOP)/final/cru.spef
-	cp $(TOP_RESULTS)/6_final.gds $@
+	$(PYTHON_EXE) flow/common/merge_fill.py $(TOP_RESULTS)/6_final.gds $(or $(TOP_BASE_FILL),$(TOP)/fill/base_fill.gds) $@
 
 # CHECKS
 # Padding, clock layers, reserved tracks and utilization on the final layout,

@@ -79,3 +79,5 @@ export POST_DETAIL_ROUTE_TCL = $(PARTITION_SCRIPTS)/clock_repair.tcl
 # FILL
 # Plain fill cells only: the kit's decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export POST_DENSITY_FILL_TCL = $(COMMON_SCRIPTS)/metal_fill.tcl
+export METAL_FILL_FILE = $(PROJECT_DIR)/build/partition/fill/metal_fill.txt

@@ -17,7 +17,10 @@ set_clock_latency -source 0 [all_clocks]
 set corner $::env(CORNERS)
 write_timing_model -scene $corner -library_name cru_partition_$corner \
   $::env(VIEW_DIR)/cru_partition_$corner.lib
+# The abstract leaves the fill out. Fill would close TopMetal2, which the
+# top's straps cross on bands that the partition keeps free.
 if {$corner eq "slow"} {
+  foreach fill [[ord::get_db_block] getFills] { odb::dbFill_destroy $fill }
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/cru_partition.lef
 }
 

@@ -66,6 +66,7 @@ export BOTTOM_STRIP_WIDTH = 2000
 export PORT_REGION_MARGIN = 60
 
 # POWER
+include $(PROJECT_DIR)/flow/common/topmetal2_straps.mk
 export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(TOP_SCRIPTS)/post_pdn.tcl
 
@@ -106,4 +107,6 @@ export POST_DETAIL_ROUTE_TCL = $(TOP_SCRIPTS)/post_drt.tcl
 # Plain fill cells only: the kit's decap cells break rule M1.b. The
 # partition's layout already holds the memories' layouts.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export POST_DENSITY_FILL_TCL = $(COMMON_SCRIPTS)/metal_fill.tcl
+export METAL_FILL_FILE = $(PROJECT_DIR)/build/top/fill/metal_fill.txt
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/partition/final/cru_partition.gds

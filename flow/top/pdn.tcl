@@ -17,7 +17,13 @@ define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch [expr {10 * $period}] -offset $between \
   -spacing [expr {5 * $period - 2.2}]
-add_pdn_stripe -grid top -layer TopMetal2 -width 8.0 -pitch 60.0 -offset 10.0 -extend_to_boundary
+# The TopMetal2 figures are shared with the partition, which keeps its fill
+# off the straps. Their phase is taken from the partitions' lower edge.
+set core_bottom [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMin]]
+set strap_pitch $::env(TOPMETAL2_STRAP_PITCH)
+set strap_offset [expr {fmod($::env(PARTITION_Y) + $::env(TOPMETAL2_STRAP_PHASE) - $core_bottom + $strap_pitch, $strap_pitch)}]
+add_pdn_stripe -grid top -layer TopMetal2 -width $::env(TOPMETAL2_STRAP_WIDTH) -pitch $strap_pitch \
+  -offset [format %.3f $strap_offset] -extend_to_boundary
 add_pdn_connect -grid top -layers {Metal1 TopMetal1} -min_width_layers {Metal2 Metal3 Metal4 Metal5} -max_columns 1
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
