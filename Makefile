@@ -50,7 +50,7 @@ FLOORPLAN_SCRIPTS := flow/partition/floorplan.tcl flow/partition/pins.tcl flow/p
   flow/partition/rows.tcl flow/partition/pdn.tcl flow/partition/post_pdn.tcl flow/common/tracks.tcl \
   flow/common/scan_swap.tcl flow/common/reserved_tracks.tcl flow/common/check_reserved_tracks.tcl \
   flow/common/route_layers.tcl
-PLACE_SCRIPTS := flow/common/padding.tcl flow/partition/scan_stitch.tcl flow/common/scan_stitch.tcl \
+PLACE_SCRIPTS := flow/common/padding.tcl flow/partition/scan_stitch.tcl flow/common/scan_stitch.tcl flow/common/spare_scan_hold.tcl \
   flow/common/spares.tcl flow/common/share_ties.tcl flow/common/keep_spare_flops.tcl scripts/report_placed_timing.tcl
 CTS_SCRIPTS := flow/partition/pre_cts.tcl flow/partition/post_cts.tcl flow/partition/sram_clock.tcl \
   flow/common/free_spare_flops.tcl flow/common/keep_spare_flops.tcl

@@ -37,7 +37,7 @@ TOP_GRT_SCRIPTS := flow/top/pre_grt.tcl flow/top/pin_diodes.tcl flow/top/port_di
 TOP_ROUTE_SCRIPTS := flow/common/padding.tcl flow/top/post_drt.tcl flow/partition/clock_repair.tcl
 TOP_PLACE_SCRIPTS := flow/common/padding.tcl flow/top/port_buffers.tcl flow/top/release_strips.tcl \
   flow/top/place_repair.tcl flow/top/scan_stitch.tcl scripts/report_placed_timing.tcl flow/top/report_clocks.tcl \
-  flow/common/spares.tcl flow/common/share_ties.tcl flow/common/keep_spare_flops.tcl
+  flow/common/spares.tcl flow/common/share_ties.tcl flow/common/keep_spare_flops.tcl flow/common/spare_scan_hold.tcl
 
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top fill-top final-top check-layout-top picture-top clean-top
 

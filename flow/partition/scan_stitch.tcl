@@ -3,3 +3,4 @@
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 source $::env(PROJECT_DIR)/flow/common/spares.tcl
 source $::env(PROJECT_DIR)/flow/common/scan_stitch.tcl
+source $::env(PROJECT_DIR)/flow/common/spare_scan_hold.tcl

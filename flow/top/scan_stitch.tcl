@@ -147,3 +147,4 @@ dict for {clock chains} $domains {
       from [[lindex $order 0 0] getName] to [[lindex $order end 0] getName]"
   }
 }
+source $::env(PROJECT_DIR)/flow/common/spare_scan_hold.tcl
