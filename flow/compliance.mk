@@ -1,7 +1,9 @@
 # LAYOUT COMPLIANCE
-# Padding, clock layers, reserved tracks, utilization and channels, measured
-# on each level's final layout with the rule values of the kit's LEF. The
-# report of each level is written under build/compliance/NAME.
+# Padding, clock layers, reserved tracks, utilization, channels and the fill's
+# distance to the reserved tracks and the clock trunks, measured on each
+# level's final layout with the rule values of the kit's LEF and, for fill,
+# of its DRC deck. The report of each level is written under
+# build/compliance/NAME.
 .PHONY: compliance-partition compliance-top test-compliance-report
 
 COMPLIANCE := build/compliance
@@ -11,6 +13,7 @@ COMPLIANCE_PARTITION_REPORT := $(COMPLIANCE_PARTITION_DIR)/compliance.rpt
 COMPLIANCE_TOP_REPORT := $(COMPLIANCE_TOP_DIR)/compliance.rpt
 COMPLIANCE_CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 COMPLIANCE_MEMORY_LEFS := $(foreach m,$(MEMORIES),$(SRAM_DIR)/lef/$(m).lef)
+COMPLIANCE_FILL_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
 
 # The halo and the reserved track phase are read from the level's flow
 # configuration, so that the report measures the layout as it was built.
@@ -30,7 +33,7 @@ COMPLIANCE_TOP_SETTINGS = ADDITIONAL_LEFS="$(PARTITION_VIEWS)/cru_partition.lef 
 # The first argument is the report's folder, the second the layout and the
 # third the level's settings.
 compliance_run = mkdir -p $(1) && env TECH_LEF=$(TECH_LEF_FILE) SC_LEF=$(COMPLIANCE_CELL_LEF) \
-  COMPLIANCE_DEF=$(2) COMPLIANCE_REPORT=$(1)/compliance.rpt $(3) \
+  FILL_RULES=$(COMPLIANCE_FILL_RULES) COMPLIANCE_DEF=$(2) COMPLIANCE_REPORT=$(1)/compliance.rpt $(3) \
   $(LAYOUT_TOOL) -exit -no_init -threads $(LAYOUT_THREADS) scripts/compliance.tcl > $(1)/compliance.log 2>&1
 
 # The rule lines of the log, or its end where the script stopped. A run
@@ -50,10 +53,11 @@ compliance-top: $(TOP)/final/cru.def $(PARTITION)/final/cru_partition.def
 # FAULTS
 # The partition's final layout passes, and each fault of the layout checks'
 # cases must fail the rule of its name with a figure that differs from the
-# real layout's. A layout that cannot be read, one without Metal4 tracks and
-# one without a clock port must stop the script with no report.
+# real layout's. A layout that cannot be read, one without Metal4 tracks, one
+# without a clock port and one without fill must stop the script with no
+# report.
 COMPLIANCE_FAULTS := build/compliance_faults
-COMPLIANCE_FAULT_CASES := utilization padding clock-layers clock-spacing reserved-tracks
+COMPLIANCE_FAULT_CASES := utilization padding clock-layers clock-spacing reserved-tracks reserved-fill clock-fill
 test-compliance-report: $(PARTITION)/final/cru_partition.def
 	rm -rf $(COMPLIANCE_FAULTS)
 	mkdir -p $(COMPLIANCE_FAULTS)
@@ -73,10 +77,78 @@ test-compliance-report: $(PARTITION)/final/cru_partition.def
 	done
 	grep -v "^TRACKS .* LAYER Metal4 ;" $< > $(COMPLIANCE_FAULTS)/no_tracks.def
 	sed "s/clk_core/clk_main/g" $< > $(COMPLIANCE_FAULTS)/no_clock.def
-	for broken in missing no_tracks no_clock; do \
+	sed "/^FILLS /,/^END FILLS/d" $< > $(COMPLIANCE_FAULTS)/no_fill.def
+	for broken in missing no_tracks no_clock no_fill; do \
 	  $(call compliance_run,$(COMPLIANCE_FAULTS)/$$broken,$(COMPLIANCE_FAULTS)/$$broken.def,$(COMPLIANCE_PARTITION_SETTINGS)) \
 	    && { echo "$$broken: no failure"; exit 1; }; \
 	  test ! -e $(COMPLIANCE_FAULTS)/$$broken/compliance.rpt || { echo "$$broken: a report was written"; exit 1; }; \
 	  grep -m 1 "^Error:" $(COMPLIANCE_FAULTS)/$$broken/compliance.log || { echo "$$broken: no error"; exit 1; }; \
 	done
 	rm -f $(COMPLIANCE_FAULTS)/*.def
+
+# RESERVED LINES
+# A copy of the filled top GDS gets the chip's Metal4 line on every reserved
+# track, as wide as the Metal4 width and cut only at the memories, where the
+# partition's abstract leaves its slots. The kit's DRC deck then runs on the
+# copy, and a marker within 1 um of a line fails. reserved-lines-top runs the
+# Metal4 and Metal4 fill tables on the top GDS, on the copy and on a second
+# copy whose lines stop one Metal4 spacing short of each memory.
+# reserved-lines-top-full runs the whole deck on the copy without the extra
+# rules, as sign-off's drc does on a design of over 10,000 cells.
+.PHONY: reserved-lines-top reserved-lines-top-full test-reserved-lines
+RESERVED_LINES := build/reserved_lines
+RESERVED_LINES_THREADS ?= 2
+RESERVED_LINES_PARTS ?= 3
+RESERVED_LINES_TABLES := --table metaln --table metalnfiller
+RESERVED_LINES_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+# The first argument is the level's GDS, the second the copy to write and the
+# third the level's layout and its blocks.
+reserved_lines_draw = mkdir -p $(dir $(2)) && $(PYTHON_EXE) scripts/reserved_lines.py draw --gds $(1) \
+  --tech-lef $(TECH_LEF_FILE) --map $(PLATFORM_DIR)/sg13g2.map --out-gds $(2) $(3)
+RESERVED_LINES_TOP = --top cru --def $(TOP)/final/cru.def --block cru_partition --block-def $(PARTITION)/final/cru_partition.def \
+  --lef $(PARTITION_VIEWS)/cru_partition.lef $(COMPLIANCE_MEMORY_LEFS) \
+  --phase $(call compliance_setting,$(TOP_CONFIG),RESERVED_TRACK_PHASE)
+
+# The deck exits 1 on any marker, so a run counts only when its log ends in
+# the deck's verdict. The first argument is the GDS, the second the run's
+# folder and the third the deck's options.
+reserved_lines_drc = rm -rf $(2) && mkdir -p $(2) && \
+  { $(PYTHON_EXE) $(RESERVED_LINES_DECK) --path $(abspath $(1)) --run_dir $(abspath $(2)) \
+    --run_mode deep --density_thr $(RESERVED_LINES_THREADS) $(3) > $(2).log 2>&1; \
+  grep -qE "DRC Check (Passed|Failed: Violations)" $(2).log || { tail -20 $(2).log; exit 1; }; }
+reserved_lines_markers = { $(PYTHON_EXE) scripts/reserved_lines.py markers --lines $(1).txt --run-dir $(2) > $(2).rpt; \
+  status=$$?; cat $(2).rpt; test $$status -eq 0; }
+
+reserved-lines-top:
+	$(call reserved_lines_draw,$(TOP)/final/cru.gds,$(RESERVED_LINES)/cru_lines.gds,$(RESERVED_LINES_TOP))
+	$(call reserved_lines_draw,$(TOP)/final/cru.gds,$(RESERVED_LINES)/cru_lines_short.gds,$(RESERVED_LINES_TOP) --stop-short)
+	$(call reserved_lines_drc,$(TOP)/final/cru.gds,$(RESERVED_LINES)/metal4_before,$(RESERVED_LINES_TABLES))
+	$(call reserved_lines_drc,$(RESERVED_LINES)/cru_lines_short.gds,$(RESERVED_LINES)/metal4_short,$(RESERVED_LINES_TABLES))
+	$(call reserved_lines_drc,$(RESERVED_LINES)/cru_lines.gds,$(RESERVED_LINES)/metal4,$(RESERVED_LINES_TABLES))
+	-$(call reserved_lines_markers,$(RESERVED_LINES)/cru_lines.gds,$(RESERVED_LINES)/metal4_before)
+	-$(call reserved_lines_markers,$(RESERVED_LINES)/cru_lines_short.gds,$(RESERVED_LINES)/metal4_short)
+	$(call reserved_lines_markers,$(RESERVED_LINES)/cru_lines.gds,$(RESERVED_LINES)/metal4)
+
+reserved-lines-top-full:
+	$(call reserved_lines_draw,$(TOP)/final/cru.gds,$(RESERVED_LINES)/full/cru_lines.gds,$(RESERVED_LINES_TOP))
+	$(call reserved_lines_drc,$(RESERVED_LINES)/full/cru_lines.gds,$(RESERVED_LINES)/full/drc,\
+	  --disable_extra_rules --mp $(RESERVED_LINES_PARTS))
+	$(call reserved_lines_markers,$(RESERVED_LINES)/full/cru_lines.gds,$(RESERVED_LINES)/full/drc)
+
+# FAULT
+# On the partition, with lines that stop short of the memories, a fill shape
+# kept only 0.31 um from the centre lines on either side of it must give fill
+# spacing markers along the lines.
+RESERVED_LINES_FAULT := build/reserved_lines_fault
+test-reserved-lines:
+	$(call reserved_lines_draw,$(PARTITION)/final/cru_partition.gds,$(RESERVED_LINES_FAULT)/cru_partition_lines.gds,\
+	  --top cru_partition --def $(PARTITION)/final/cru_partition.def --lef $(COMPLIANCE_MEMORY_LEFS) \
+	  --phase $(call compliance_setting,$(PARTITION_CONFIG),RESERVED_TRACK_PHASE) --stop-short)
+	$(PYTHON_EXE) tests/cases/reserved_line_fill.py --gds $(RESERVED_LINES_FAULT)/cru_partition_lines.gds \
+	  --top cru_partition --lines $(RESERVED_LINES_FAULT)/cru_partition_lines.gds.txt --map $(PLATFORM_DIR)/sg13g2.map \
+	  --out $(RESERVED_LINES_FAULT)/cru_partition_fault.gds
+	$(call reserved_lines_drc,$(RESERVED_LINES_FAULT)/cru_partition_fault.gds,$(RESERVED_LINES_FAULT)/metal4,$(RESERVED_LINES_TABLES))
+	-$(call reserved_lines_markers,$(RESERVED_LINES_FAULT)/cru_partition_lines.gds,$(RESERVED_LINES_FAULT)/metal4)
+	grep -E "^reserved lines: M4Fil.c +[0-9]+ markers, [1-9][0-9]* along a line" $(RESERVED_LINES_FAULT)/metal4.rpt \
+	  || { echo "reserved lines: the fill beside the lines was not found"; exit 1; }

@@ -85,6 +85,18 @@ if {$spacing4 <= 0 || $spacing5 <= 0 || $pitch <= 0 || [$metal4 getWidth] <= 0} 
   error "Metal4 or Metal5 lacks a width, spacing or pitch"
 }
 
+# Fill's space to other metal (MFil.c) is not in the LEF, so it is read from
+# the kit's DRC rule values, as the fill script reads it.
+set fill_rules [expr {[info exists ::env(FILL_RULES)] ? $::env(FILL_RULES) : ""}]
+if {![file readable $fill_rules]} { error "cannot read the kit's fill rules '$fill_rules'" }
+set channel [open $fill_rules]
+set rule_text [read $channel]
+close $channel
+if {![regexp {"MFil_c"\s*:\s*([0-9.]+)} $rule_text -> fill_space_um] || $fill_space_um <= 0} {
+  error "no fill-to-metal space (MFil_c) in $fill_rules"
+}
+set fill_space [ord::microns_to_dbu $fill_space_um]
+
 lassign [::layout_instances $block] macros cells
 if {![llength $cells]} { error "$layout has no placed standard cells" }
 
@@ -644,6 +656,126 @@ set tracks_ok [expr {[llength $reserved] == $expected}]
 set aligned_ok [expr {$partition_master eq "" || $aligned == [llength $partitions]}]
 ::rule reserved-tracks [expr {![llength $blocked] && $tracks_ok && $aligned_ok}] \
   "[llength $blocked] shapes in [llength $reserved] tracks" "0"
+
+# FILL
+set fills {}
+foreach fill [$block getFills] {
+  set rect [$fill getRect]
+  dict lappend fills [[$fill getTechLayer] getName] [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+}
+if {![dict size $fills]} { error "$layout has no fill" }
+set fill_count {}
+foreach layer $layer_names {
+  dict set fill_count $layer [expr {[dict exists $fills $layer] ? [llength [dict get $fills $layer]] : 0}]
+}
+
+# Reserved tracks: the chip's line is as wide as the Metal4 width, and fill
+# keeps the fill space from its edge.
+set fill_keep_out [expr {[$metal4 getWidth] / 2 + $fill_space}]
+set fill_exempt 0
+set fill_blocked {}
+set nearest_fill ""
+foreach box [expr {[dict exists $fills Metal4] ? [dict get $fills Metal4] : {}}] {
+  lassign $box x1 y1 x2 y2
+  if {[::in_macro $x1 $y1 $x2 $y2 $memory_boxes]} {
+    incr fill_exempt
+    continue
+  }
+  set gap [::clearance [expr {$x1 - [$die xMin]}] [expr {$x2 - [$die xMin]}] $offset $step]
+  if {$nearest_fill eq "" || $gap < [lindex $nearest_fill 0]} { set nearest_fill [list $gap {*}$box] }
+  if {$gap < $fill_keep_out} { lappend fill_blocked $box }
+}
+
+::heading "Fill at reserved tracks"
+::line "The chip's line on a reserved track is [::um [$metal4 getWidth]] um wide. Fill must keep the kit's"
+::line "fill-to-metal space of [::um $fill_space] um (MFil.c) from its edge, so [::um $fill_keep_out] um from the centre"
+::line "line. Only fill inside the memories' footprints is exempt."
+::line
+set rows [list [list Layer "Fill shapes"]]
+dict for {layer count} $fill_count { lappend rows [list $layer $count] }
+::table $rows
+::line "Metal4 fill inside a memory footprint: $fill_exempt shapes."
+if {$nearest_fill eq ""} {
+  ::line "The layout has no Metal4 fill outside the memories, so none comes near a reserved track."
+  set fill_measured "no Metal4 fill"
+} else {
+  lassign $nearest_fill gap x1 y1 x2 y2
+  ::line "The nearest Metal4 fill to a reserved centre line is [::um $gap] um from it, from"
+  ::line "[::at $x1 $y1] to [::at $x2 $y2]."
+  set fill_measured "[::um $gap] um, [llength $fill_blocked] shapes closer"
+}
+foreach box [lrange $fill_blocked 0 9] {
+  lassign $box x1 y1 x2 y2
+  ::line "- fill from [::at $x1 $y1] to [::at $x2 $y2]"
+}
+::line
+::rule reserved-fill [expr {![llength $fill_blocked]}] $fill_measured "[::um $fill_keep_out] um"
+
+# Clock trunks: every trunk shape on Metal4 and Metal5, pin access included,
+# against the fill of its layer within a reach of 2 um.
+set fill_trunk [expr {2 * $fill_space}]
+set fill_reach [ord::microns_to_dbu 2.0]
+set fill_index {}
+foreach layer {Metal4 Metal5} {
+  if {![dict exists $fills $layer]} continue
+  foreach box [dict get $fills $layer] { ::index_add fill_index $bin fill $layer {*}$box }
+}
+set fill_closest {}
+set fill_close {Metal4 0 Metal5 0}
+set fill_nets {}
+foreach item $trunk_shapes {
+  lassign $item owner access layer x1 y1 x2 y2
+  for {set bx [expr {($x1 - $fill_reach) / $bin}]} {$bx <= ($x2 + $fill_reach) / $bin} {incr bx} {
+    for {set by [expr {($y1 - $fill_reach) / $bin}]} {$by <= ($y2 + $fill_reach) / $bin} {incr by} {
+      if {![dict exists $fill_index "$layer,$bx,$by"]} continue
+      foreach other [dict get $fill_index "$layer,$bx,$by"] {
+        lassign $other - u1 v1 u2 v2
+        set dx [expr {max(0, max($u1 - $x2, $x1 - $u2))}]
+        set dy [expr {max(0, max($v1 - $y2, $y1 - $v2))}]
+        set gap [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
+        if {$gap > $fill_reach} continue
+        if {![dict exists $fill_closest $layer] || $gap < [lindex [dict get $fill_closest $layer] 0]} {
+          dict set fill_closest $layer [list $gap $owner $u1 $v1 $u2 $v2]
+        }
+        if {$gap < $fill_trunk && ![info exists fill_counted($layer,$u1,$v1)]} {
+          set fill_counted($layer,$u1,$v1) 1
+          dict incr fill_close $layer
+          dict incr fill_nets $owner
+        }
+      }
+    }
+  }
+}
+
+::heading "Fill at clock trunks"
+::line "Fill on Metal4 and Metal5 must keep twice the kit's fill-to-metal space,"
+::line "[::um $fill_trunk] um, from every shape of a trunk net on its layer, pin access included."
+::line
+set rows [list [list Layer "Trunk shapes" "Fill shapes" "Smallest spacing" "Closer" Trunk "Fill at"]]
+set least ""
+foreach layer {Metal4 Metal5} {
+  set shapes_on [llength [lsearch -all -exact -index 2 $trunk_shapes $layer]]
+  if {![dict exists $fill_closest $layer]} {
+    lappend rows [list $layer $shapes_on [dict get $fill_count $layer] "none within [::um $fill_reach 1] um" 0 "" ""]
+    continue
+  }
+  lassign [dict get $fill_closest $layer] gap owner u1 v1 u2 v2
+  if {$least eq "" || $gap < $least} { set least $gap }
+  lappend rows [list $layer $shapes_on [dict get $fill_count $layer] "[::um $gap] um" [dict get $fill_close $layer] \
+    $owner "[::at $u1 $v1] to [::at $u2 $v2]"]
+}
+::table $rows
+set fill_short [expr {[dict get $fill_close Metal4] + [dict get $fill_close Metal5]}]
+if {$fill_short} {
+  ::line "[dict size $fill_nets] trunk nets have fill closer than [::um $fill_trunk] um:"
+  foreach {name count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $fill_nets] 0 19] {
+    ::line "- $name, $count fill shapes"
+  }
+  if {[dict size $fill_nets] > 10} { ::line "- and [expr {[dict size $fill_nets] - 10}] more" }
+  ::line
+}
+set fill_measured [expr {$least eq "" ? "none within [::um $fill_reach 1] um" : "[::um $least] um, $fill_short shapes closer"}]
+::rule clock-fill [expr {$fill_short == 0}] $fill_measured "[::um $fill_trunk] um"
 
 # REPORT
 set failed [lmap row $summary { if {[lindex $row 3] eq "pass"} continue; lindex $row 0 }]

@@ -21,7 +21,7 @@ proc ::add_wire {net layer x1 y1 x2 y2} {
   $encoder end
 }
 
-# A long Metal4 segment of a trunk net, as {net x y1 y2}.
+# A long Metal4 segment of a trunk net, as {net x y1 y2 width}.
 proc ::trunk_segment {} {
   foreach net [[ord::get_db_block] getNets] {
     set rule [$net getNonDefaultRule]
@@ -32,11 +32,24 @@ proc ::trunk_segment {} {
     while {[$iterator next $shape]} {
       if {[$shape isVia] || [[$shape getTechLayer] getName] ne "Metal4"} continue
       if {[$shape yMax] - [$shape yMin] > [ord::microns_to_dbu 60]} {
-        return [list $net [expr {([$shape xMin] + [$shape xMax]) / 2}] [$shape yMin] [$shape yMax]]
+        return [list $net [expr {([$shape xMin] + [$shape xMax]) / 2}] [$shape yMin] [$shape yMax] \
+          [expr {[$shape xMax] - [$shape xMin]}]]
       }
     }
   }
   error "no long trunk segment on Metal4"
+}
+
+# A Metal1 fill shape to move. No rule here measures Metal1 fill, and none
+# lies over a memory.
+proc ::outside_fill {} {
+  foreach fill [[ord::get_db_block] getFills] {
+    if {[[$fill getTechLayer] getName] eq "Metal1"} { return $fill }
+  }
+  error "no Metal1 fill"
+}
+proc ::um_box {rect} {
+  return "([ord::dbu_to_microns [$rect xMin]], [ord::dbu_to_microns [$rect yMin]])"
 }
 
 proc ::signal_net {} {
@@ -98,6 +111,34 @@ switch $fault {
     set other [::signal_net]
     ::add_wire $other Metal4 $x $y $x [expr {$y + [ord::microns_to_dbu 10]}]
     puts "fault: [$other getName] on the reserved track at [ord::dbu_to_microns $x] um"
+  }
+  reserved-fill {
+    # a fill shape moved onto Metal4 between two reserved tracks, trimmed to
+    # the 0.31 um that the block's own wires keep from their centre lines
+    set metal4 [$tech findLayer Metal4]
+    set pitch [$metal4 getPitch]
+    set keep [expr {[$metal4 getWidth] / 2 + [$metal4 getSpacing]}]
+    set fill [::outside_fill]
+    set rect [$fill getRect]
+    set phase [expr {$::env(RESERVED_TRACK_PHASE) * $pitch}]
+    set track [expr {$phase + ([$rect xMin] - $phase) / (4 * $pitch) * 4 * $pitch}]
+    odb::dbFill_create $block 0 0 $metal4 [expr {$track + $keep}] [$rect yMin] \
+      [expr {$track + 4 * $pitch - $keep}] [$rect yMax]
+    odb::dbFill_destroy $fill
+    puts "fault: fill at [::um_box $rect] moved onto Metal4 beside the reserved track at [ord::dbu_to_microns $track] um"
+  }
+  clock-fill {
+    # a fill shape moved onto Metal4 0.60 um from a trunk: clear of the kit's
+    # fill-to-metal space, inside twice that
+    lassign [::trunk_segment] net x y1 y2 width
+    set fill [::outside_fill]
+    set rect [$fill getRect]
+    set right [expr {$x - $width / 2 - [ord::microns_to_dbu 0.60]}]
+    set bottom [expr {$y1 + [ord::microns_to_dbu 20]}]
+    odb::dbFill_create $block 0 0 [$tech findLayer Metal4] [expr {$right - min([$rect dx], [$rect dy])}] $bottom \
+      $right [expr {$bottom + max([$rect dx], [$rect dy])}]
+    odb::dbFill_destroy $fill
+    puts "fault: fill at [::um_box $rect] moved onto Metal4 0.6 um beside [$net getName]"
   }
   default {
     error "unknown fault $fault"
