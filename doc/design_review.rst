@@ -7,7 +7,9 @@ through it and recomputed its budgets. Each finding below held for the plan and
 is fixed in the Maseru-CRU specification and the Maseru-CRU interface, except
 R3, which is defined instead, and the rows marked open. R1 to R8 come from the
 first pass and R9 to R14 from a second pass over the revised plan. R15 to R22
-come from the review of the later architecture changes described below. The
+come from the review of the later architecture changes described below, R23
+to R27 from the review of the plan of release 1.1, and R28 to R36 from the
+review of its implementation. The
 last column names the testbench runs (``+test=NAME``) that cover the case.
 
 .. list-table::
@@ -306,7 +308,8 @@ last column names the testbench runs (``+test=NAME``) that cover the case.
      - The partition fills TopMetal2 outside bands at the top's strap
        positions plus 3 um, from one set of strap figures that both levels
        read (Fill).
-     - COVER_R23
+     - sign-off's DRC of the merged top (no TM2Fil.c marker) and the
+       density rules at both levels (run record 016)
    * - R24
      - A 0.20 um chip line on a reserved Metal4 track has its edge 0.10 um
        from the centre line. Fill kept 0.31 um from the centre line, as the
@@ -317,7 +320,10 @@ last column names the testbench runs (``+test=NAME``) that cover the case.
      - Fill keeps 0.52 um from each centre line. Metal4 fill is then scarce
        between the keep-outs (0.88 um), so Metal4 density rests on the
        block's own wiring and the SRAMs' Metal4 and is measured (Fill).
-     - COVER_R24
+     - the compliance report (fill against the 0.52 um keep-out),
+       ``make reserved-lines-top`` (a 0.20 um Metal4 line on every reserved
+       track of the filled top, then the kit's deck), Metal4 density (open,
+       R28)
    * - R25
      - Spare groups only in the side column and between the macros leave a
        cell at (100, 1900) um of the partition, in the merge's single-cycle
@@ -331,7 +337,9 @@ last column names the testbench runs (``+test=NAME``) that cover the case.
        100 um; spare flops on their region's clock, synchronized reset and a
        scan chain; tie cells capped at 8 loads; utilization measured with the
        outline unchanged (Spare cells and tie cells).
-     - COVER_R25
+     - the spare check of ``make final-*`` (largest distance, count,
+       cell and place of every spare), scan shift and the four-state reset
+       check on the final netlists, the utilization check
    * - R26
      - A later metal-only change rebuilds the database and streams the GDS
        again. Activ and GatPoly fill drawn again from the cell outlines
@@ -340,7 +348,9 @@ last column names the testbench runs (``+test=NAME``) that cover the case.
      - medium
      - The base-layer fill of a release is kept and reused in a metal-only
        change, and only metal fill is redrawn (Fill).
-     - COVER_R26
+     - ``PARTITION_BASE_FILL`` and ``TOP_BASE_FILL`` (specification,
+       Fill); the comparison of the layers below Metal1 runs at the first
+       metal-only change
    * - R27
      - Fill only in the GDS leaves sign-off timing, flat timing and the
        hand-off SPEF without it, while floating fill 0.42 um beside the top's
@@ -350,7 +360,87 @@ last column names the testbench runs (``+test=NAME``) that cover the case.
      - medium
      - Metal fill goes into the database before the final extraction, and
        hold with fill is signed off (Fill).
-     - COVER_R27
+     - sign-off's parasitics and slack checks on the filled databases
+       and on copies with the fill grounded (specification, Fill); the top
+       strip's clock arrival in the clocks check (run record 016)
+   * - R28
+     - Metal4 cannot reach the kit's minimum density. Fill must keep 0.52 um
+       from each reserved centre line, which leaves 0.88 um, under the 2.0 um
+       minimum fill width, and fill stays off the memories. Even a
+       minimum-width wire on each of the three free tracks in every 1.92 um
+       gives 31.25% outside the memories, under the 35% global minimum. DRC
+       allows no waiver.
+     - high
+     - Drawn Metal4 supply straps in the 1.30 um bands between the 0.31 um
+       keep-outs, which the fill width does not bind. Open: the rule stays
+       in the pending list with its best figure until it is met.
+     - the density rules at both levels (sign-off's DRC)
+   * - R29
+     - The partition holds 377,255 um2 of cells in 780,042 um2 free of macros
+       and halos with the spares, 48.4%, over the 48% target by 2,835 um2.
+     - medium
+     - Open. The outline of RTL freeze stays. Sharing the ties paid for most
+       of the spares, but the capacitance margin of 45% that clears one
+       memory output net in sign-off's electrical check adds about 250
+       repair buffers, and the final partition holds 380,088 um2, 48.7%
+       (within the layout check's 48 +- 2). The delay cells after the spare
+       flops were left out of the partition, whose chains meet hold without
+       them.
+     - ``make check-layout-partition``, the compliance report
+   * - R30
+     - The clock pins sat 0.48 um from a reserved centre line
+       (``clk_core`` at 1760.16 um, ``clk_link`` at 1900.32 um), so a chip
+       line on that track would be 0.28 um from a clock net above the leaf
+       level, under the double spacing of 0.42 um.
+     - medium
+     - Both clock pins stand on the middle track between two reserved
+       tracks (1760.64 um and 1900.80 um), 0.76 um from a chip line.
+     - the top's pin placement; the compliance report measures clock nets
+       against the reserved centre lines
+   * - R31
+     - The channels' spare groups take ``clk_core`` and the synchronized
+       reset, so the tree builder runs clock branches up the outer channels,
+       about 960 um from both strips, which the clock plan does not have.
+       The reset branch to them missed recovery by up to 2.3 ns.
+     - medium
+     - A channel's groups have no flop. A change there mends a repeater or
+       a route with gates.
+     - the spare check and the clocks check of the top
+   * - R32
+     - The scan chain lengths of the integration notes add up to the
+       functional flops only, without the spare flops that sit in the
+       chains.
+     - medium
+     - The notes give the lengths with the spare flops.
+     - ``make scan-final-partition scan-final-top``
+   * - R33
+     - The tie and spare rows of the cell-count table disagreed with the
+       sections Spare cells and Tie cells.
+     - low
+     - The table is taken from the release layout.
+     - none (document)
+   * - R34
+     - The tie rule "each group keeps the tie nearest its centre" lets one
+       tie be kept by two groups and drive 16 pins.
+     - low
+     - The kept tie is one of the group's own. The largest tie fanout of the
+       final layouts is 8 at both levels.
+     - sign-off's electrical check (fanout at most 8)
+   * - R35
+     - The hand-off LEF gives partial metal areas from Metal2 up, while the
+       kit's ratios count Metal1 as well.
+     - low
+     - The block routes no Metal1. The notes say that the cells' own Metal1
+       pin shapes on a net are not counted. Open.
+     - none
+   * - R36
+     - The notes said chip fill drawn up to the outline keeps the kit's
+       spaces, but the pins and the TopMetal2 straps reach the edges.
+     - low
+     - The notes require chip fill to keep the kit's spaces from the pins
+       and straps of the hand-off LEF, and chip shapes on a strap to stay
+       within it.
+     - none (document)
 
 The budget checks that were recomputed and found to close are the partition
 pitch, channel and margins, the side column and its Metal4 room after the
@@ -375,3 +465,14 @@ specification.
 
 Later work that changes the architecture is reviewed in the same way and added
 to this table.
+
+The review of the implementation of release 1.1 read the specification's
+sections on fill, spare cells, tie cells and the ``clk_link`` taps and the
+integration notes against the requirements. It found R28 to R36, and
+recomputed and found to close the reserved-track count and keep-out
+arithmetic, every spare lattice's pitch, first point and reach (91.4 um at
+worst after the snap to rows), the spare, tie and tied-pin counts, the
+TopMetal2 bands in every partition copy, the sign of the hold and setup
+changes with fill, the reuse of the base-layer fill in a metal-only change,
+and the ``clk_link`` gate count and the setup cost of delaying its register
+tap.

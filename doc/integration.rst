@@ -35,8 +35,8 @@ Outline and pins
        ``shutter`` and ``frame_time`` at the centre, x = 1756 to 1764 um
    * - Bottom edge (y = 0)
      - ``rst_core_n``, ``rst_link_n``, ``test_mode``, ``scan_en`` at x = 1718
-       to 1721 um, ``clk_core`` at x = 1760.16 um, ``command_*`` at x = 1848
-       to 1865 um, ``clk_link`` at x = 1900.32 um, ``readout_*`` at x = 1939
+       to 1721 um, ``clk_core`` at x = 1760.64 um, ``command_*`` at x = 1848
+       to 1865 um, ``clk_link`` at x = 1900.80 um, ``readout_*`` at x = 1939
        to 1970 um, and the 20 scan inputs and outputs in pairs under the
        partitions' own scan pins
 
@@ -60,21 +60,43 @@ wire that it adds:
 - ``ANTENNADIFFAREA``: the diode on an input's net, or the drain of an
   output's buffer.
 - ``ANTENNAGATEAREA``: the gates that an input drives inside the block.
-- ``ANTENNAPARTIALMETALAREA``: the net's metal inside the block on each layer
-  from Metal2 to Metal5, vias not counted.
+- ``ANTENNAPARTIALMETALAREA``: the net's routed metal inside the block on
+  each layer from Metal2 to Metal5, vias not counted. The block routes no
+  Metal1, and the Metal1 of the cells' own pins on the net is not counted,
+  so the figures fall short of the kit's count by that pin metal.
 
 The read-back of the hand-off fails if a pin of ``cru.lef`` lacks any of them.
 
 Keep-outs
 ---------
 
-- Nothing of the chip may be placed or routed inside the outline on Metal1 to
-  Metal5, apart from the reserved Metal4 tracks below.
-- TopMetal1 and TopMetal2 inside the outline carry the block's own straps.
-  The chip connects to the TopMetal2 straps and routes nothing else there.
+The block is delivered filled on every layer that the kit's density rules
+bound (Activ, GatPoly, Metal1 to Metal5, TopMetal1, TopMetal2), so the chip's
+own fill must stay out of the whole outline.
+
+- Nothing of the chip, fill included, may be placed or drawn inside the
+  outline on any layer, apart from the lines on the reserved Metal4 tracks
+  below and the connections to the TopMetal2 straps.
+- On a reserved track the chip may draw a Metal4 line of the minimum width,
+  0.20 um, centred on the track. The block's fill keeps 0.52 um from each
+  centre line, which is the kit's fill-to-metal space from such a line, and
+  the block's own shapes keep 0.31 um.
+- TopMetal1 and TopMetal2 inside the outline carry the block's own straps and
+  fill. The chip connects to the TopMetal2 straps (8 um wide, VDD and VSS in
+  turn every 30 um, as the hand-off LEF gives them) and routes nothing else there. The block's TopMetal2
+  fill keeps the kit's 3 um fill space from them.
+- The chip's density windows that overlap the block see the block's own
+  densities, which the section Density of the specification gives. Metal4
+  stays under the kit's minimum inside the outline.
 - The block needs no halo of its own beyond the outline. Its outermost cell
   rows are one row (3.78 um) inside the top and bottom edges, and its
-  outermost shapes are the pins on the edges.
+  outermost shapes are the pins on the edges and the TopMetal2 straps, which
+  reach the left and right edges. Its fill keeps 0.42 um (the thin metals),
+  1.1 um (Activ and GatPoly) and 3 um (the top metals) inside the outline.
+  Chip fill must keep the kit's spaces from the pins and straps as the
+  hand-off LEF gives them, and a chip shape on a TopMetal2 strap must stay
+  within the strap's footprint, or it comes within 3 um of the block's
+  TopMetal2 fill.
 
 
 Reserved Metal4 tracks
@@ -105,7 +127,10 @@ slow-control lines.
 
 No wire, via, pin or strap of the block lies inside a keep-out, so the chip
 can route a minimum-width Metal4 wire on any reserved track outside the
-macros. The macros block Metal1 to Metal4, and the block uses Metal5 and both
+macros. A line must end 0.21 um (the Metal4 spacing) short of a memory's
+outline, where the memory's own Metal4 supply stripes begin. Lines drawn
+right up to the outlines, as the hand-off LEF's slots reach, gave 1,360
+spacing and width markers at their ends, and none with the ends held back. The macros block Metal1 to Metal4, and the block uses Metal5 and both
 top metals over them, so the reserved tracks are cut there. Of the 1833
 reserved tracks, 405 run without a break from the top edge to the bottom edge.
 They lie in the margins, the channels and the side column of each partition

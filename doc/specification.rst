@@ -12,7 +12,8 @@ cleared.
 The unit is built in IHP SG13G2 for ``clk_core`` at 117.6 MHz (8.5 ns). The
 command and readout streams run on ``clk_link`` at 80 MHz (12.5 ns), which is
 asynchronous to ``clk_core``. The unit was planned at about 74,000 placed
-cells. It synthesizes to 73,909 cells and places 102,536, with 20 SRAM macros.
+cells. It synthesizes to 73,889 cells and places 103,735, spares included,
+with 20 SRAM macros.
 
 The ports, registers and processing rules are given in the Maseru-CRU
 interface. Figures marked as estimates rest on cell-count estimates or on SRAM
@@ -100,8 +101,9 @@ set from 6 to 12 at the first synthesis to bring the placed total nearest
 is still well above the first estimate.
 
 Cell counts. The first estimate is kept for reference. The measured counts are
-those of the layout at the RTL freeze outline (run record 013), without fill,
-decap and tap cells.
+those of the release 1.1 layout at the RTL freeze outline, without fill, decap
+and tap cells, as ``scripts/cell_counts.py`` counts them from the synthesized
+netlist and the final DEF of each level (build of commit given in the README).
 
 .. list-table::
    :header-rows: 1
@@ -113,18 +115,18 @@ decap and tap cells.
      - Macros
    * - ``cru`` own logic
      - 10,000
-     - 14,893
-     - 22,856
+     - 14,873
+     - 24,939
      - 0
    * - ``cru_partition``, each
      - 16,000
      - 14,754
-     - 19,920
+     - 19,699
      - 5
    * - Unit
      - about 74,000
-     - 73,909
-     - 102,536
+     - 73,889
+     - 103,735
      - 20
 
 The layout adds cells that synthesis does not count. Scan adds none of its
@@ -139,39 +141,42 @@ with the repair buffers.
      - ``cru_partition``, each
      - ``cru``
    * - Repair buffers (setup, slew, capacitance, fanout)
-     - 3,150
-     - 2,792
+     - 3,163
+     - 2,831
    * - Tie cells, each for up to 8 tied pins (reset pins of flops without a
        reset, the SRAMs' BIST inputs and the spares' inputs)
-     - 705
-     - 886
-   * - Spare cells, in groups of nine
+     - 706
+     - 926
+   * - Spare cells (section Spare cells)
      - 531
-     - 603
+     - 779
+   * - Delay cells after the spare flops
+     - 0
+     - 67
    * - Clock tree
-     - 756
-     - 1,439
+     - 732
+     - 1,512
    * - Port buffers
      - 426
-     - 996
+     - 1,004
    * - Hold buffers
-     - 234
-     - 1,072
-   * - Antenna diodes (at the top, 1,344 beside the partitions' input pins)
-     - 41
-     - 1,690
+     - 276
+     - 1,153
+   * - Antenna diodes (at the top, 1,344 beside the partitions' input pins
+       and 921 on the input ports)
+     - 48
+     - 2,605
    * - Synthesized cells removed or merged by the repair
-     - -1,009
-     - -840
+     - -937
+     - -811
    * - Added in all
-     - 4,834
-     - 8,638
+     - 4,945
+     - 10,066
 
 The top's own logic holds 6,001 flops, of which the six 12-entry buffers of
 the shared guard buses (run record 006) take 1,872 for their hit words alone.
-The tie and spare rows are those of release 1.1, in which ties are shared
-and spares are added at the same outline (section Spare cells). Release 1.0
-placed 1,568 ties in each partition and 814 at the top.
+Release 1.0 placed 19,920 cells in each partition and 22,856 at the top, with
+1,568 ties in each partition and 814 at the top.
 
 Pipeline
 --------
@@ -1068,6 +1073,89 @@ only tighten the stock settings.
 The phase at 0.96 keeps every partition edge and the die edges off a reserved
 track.
 
+Fill
+~~~~
+
+Both levels are delivered filled to the kit's density rules, which bound the
+global density of every layer and its density in every 800 um window (stepped
+by 400 um). The fill is floating. A script of ours draws it from the routed DEF
+with the cells' and memories' layouts, and reads the kit's rule values (fill
+sizes, spaces, density bounds) from the kit's rule file at build time. The
+partition fills its own outline. The top fills its strips, channels and margins
+and never the inside of a partition, and its GDS merges the filled partitions.
+
+Fill keeps out of the following, beyond the kit's own spaces:
+
+- 0.52 um on each side of every reserved Metal4 track centre line. A chip line
+  of 0.20 um has its edge 0.10 um from the centre line, and fill must keep the
+  kit's fill-to-metal space of 0.42 um (MFil.c) from it. The 0.31 um that the
+  block's own shapes keep would leave fill 0.21 um from such a line.
+- Twice the fill-to-metal space (0.84 um) around every clock net above the
+  leaf level on Metal4 and Metal5, which are the nets with the double-spacing
+  rule.
+- Each signal pin, from its shape out to the edge of the outline, on its own
+  layer and the layers next to it.
+- A margin inside the outline (0.42 um for Metal1 to Metal5, 3 um for the top
+  metals, 1.1 um for Activ and GatPoly), so that fill of the two levels cannot
+  come within the kit's spaces of each other across a partition edge.
+- In the partition, TopMetal2 in bands over the top's TopMetal2 straps, each
+  strap's 8 um plus the kit's 3 um fill space (TM2Fil.c) on both sides. The
+  strap width, pitch and offset are one set of figures that the top's power
+  grid and the partition's fill both read. The straps run horizontally and
+  all four partitions sit at the same height, so the bands are the same in
+  every copy.
+- Metal1 to Metal4 over the memories, whose layouts reach Metal4.
+
+Metal fill (Metal1 to Metal5, TopMetal1, TopMetal2) goes into the layout
+database after routing and before the final report, so the final DEF, the
+GDS, the abstract and sign-off all hold it. Activ and GatPoly fill lives in the
+GDS alone, merged into the top cell of each level, never over a cell. It is
+kept as a file of its own in the build (``fill/base_fill.gds``). A later
+metal-only change must leave every base layer as taped out, so it reuses the
+release's base-layer fill file (``PARTITION_BASE_FILL``, ``TOP_BASE_FILL``)
+and redraws only the metal fill.
+
+Sign-off's extraction does not see fill. The same database with and without
+its 134,714 fill shapes gives the same parasitics. The layout tool's own
+extraction does see it, so the partition's timing views, which the top is
+built and timed on, include the fill. We measured the effect of fill on
+timing once at each level with a copy of the final database in which every
+fill shape is a grounded supply shape, which is the pessimistic case for
+floating fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fill not seen
+     - Fill grounded
+   * - Partition, clock nets above the leaf level (250 nets)
+     - 4,744 fF
+     - 5,612 fF (+18%)
+   * - Partition, all nets
+     - 
+     - +8.9%
+   * - Partition, setup at slow / hold at fast
+     - +0.384 / +0.0688 ns
+     - +0.295 / +0.0715 ns
+   * - Top, clock nets above the leaf level
+     - 
+     - +6.2% (``clk_core_root_net`` +16%)
+   * - Top, hold at fast
+     - +0.0401 ns
+     - +0.0384 ns
+
+These figures are from the layouts that were first filled, before the
+spares and shared ties were merged, and are not read again on the final
+layouts. Hold moves by less than 3 ps in either direction, and setup stays
+positive.
+
+Metal4 does not reach the kit's minimum densities (35% global, 25% in each
+window). Fill between the keep-outs of two reserved tracks would be 0.88 um
+wide, under the kit's minimum fill width of 2.0 um, so there is no Metal4 fill
+outside the memories, and Metal4 density rests on the block's own wiring and
+the memories' Metal4. The section Density gives the figures.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -1113,11 +1201,19 @@ reset, and it is wired as one. It is connected to its domain's clock net
 before the clock tree is built, so the tree gives it a leaf near it. Its reset
 pin takes the net that resets the nearest register of its domain on that
 domain's synchronized reset (``rst_core_n`` in the partition, the outputs of
-``u_core_reset`` and ``u_link_reset`` at the top). It is inserted before the
-scan chains are stitched, so it sits in a chain of its domain, and scan shift,
-the scan description and the four-state reset check cover it. At the top a
-group takes the clock of most registers within 100 um of its centre after the
-first global placement, and ``clk_core`` when there is a tie or no register.
+``u_core_reset`` and ``u_link_reset`` at the top). The flop is inserted before the scan chains are stitched,
+so it sits in a chain of its domain, and scan shift, the scan description and
+the four-state reset check cover it. At the top its scan output reaches the next
+flop of the chain through a kept delay cell (``sg13g2_dlygate4sd3_1``),
+because hold repair does not touch the path from a kept spare, and the top
+missed hold on such a path by 4 ps at the fast corner in the shift mode. The
+partition's spare chains meet hold without them, and their area would take
+its utilization to 48.8%. At the top a group
+takes the clock of most registers within 100 um of its centre after the first
+global placement, and ``clk_core`` when there is a tie or no register. A group
+joins the placement group of the strip that it stands in, so that the port
+buffer of a scan input whose chain starts at a spare is placed in the same
+strip.
 
 Groups are placed on a lattice over every logic region, so that every logic
 cell has a group within 100 um of its centre. The regions are found from the
@@ -1125,11 +1221,17 @@ rows: rows of one extent that follow each other form a region. Where the
 floorplan holds cells to placement regions (the top's strips and port cells),
 a region is cut to their extent, so that the top's bottom strip has no group
 beyond its logic. A spare flop there would begin a scan chain far from the
-scan ports. A region narrower than two groups gets none. These are the top's
-channels between partitions, which hold only repeaters and the clock risers.
-Each region takes
-the fewest lattice points whose half-diagonal is at most 90 um, which leaves
-room for the snap to rows and sites. The groups are fixed in place, and they
+scan ports. A region narrower than two groups is a channel between
+partitions. A channel that holds repeaters or clock risers after the first
+global placement gets a single column of groups, cut out of the channel's
+partial placement blockage, and an empty channel gets none. A channel's
+groups have no flop. A channel holds no register, and a change there would
+mend a repeater or a route with gates. A flop in the middle of an outer
+channel would need a clock branch and a reset branch of its own, about
+960 um from both strips, and from the nearest leaf of the reset tree its
+recovery missed by 1.27 ns. Each region
+takes the fewest lattice points whose half-diagonal is at most 90 um, which
+leaves room for the snap to rows and sites. The groups are fixed in place, and they
 and their tie nets are marked dont_touch, so no later step sizes, buffers or
 removes them. The spare flops are free only while the clock tree is built.
 
@@ -1191,6 +1293,12 @@ removes them. The spare flops are free only while the clock tree is built.
      - 21 x 1
      - 137.18 x 113.40
      - 605.61, 60.48
+   * - Top, each channel that holds repeaters or clock risers (x from
+       865.92 and 1745.28 in this layout; the one from 2624.64 is empty)
+     - 28.32 wide x 117.18-2041.20
+     - 1 x 11, groups without a flop
+     - 28.32 x 174.91
+     - channel centre, 204.64
    * - Top, top strip
      - 1.92-3517.92 x 2041.20-2207.52
      - 23 x 2
@@ -1199,7 +1307,8 @@ removes them. The spare flops are free only while the clock tree is built.
 
 The check of the final layout counts the spares in the final DEF and netlist
 of each level, each with its cell and place, and measures the distance from
-the centre of every logic cell in a region to the centre of the nearest group.
+the centre of every logic cell of the layout to the centre of the nearest
+group.
 It fails on a missing, moved or resized spare and on a distance over 100 um.
 The hand-off lists every spare with its cell, place, group and clock.
 
@@ -1211,20 +1320,18 @@ The hand-off lists every spare with its cell, place, group and clock.
      - ``cru``
    * - Groups
      - 59
-     - 67 (64 on ``clk_core``, 3 on ``clk_link``)
+     - 89 (64 on ``clk_core``, 3 on ``clk_link``, 22 in the channels
+       without a flop)
    * - Cells
      - 531
-     - 603
-   * - Cell area (um2)
-     - 8,457
-     - 9,604
-   * - Farthest logic cell from a group
+     - 779
+   * - Delay cells after the spare flops
+     - none
+     - 67
+   * - Farthest logic cell from a group, final layout
      - 89.0 um
-     - 86.0 um
+     - 93.6 um
 
-Note that the top's centre channel holds 14 repeaters and clock risers up to
-1,004 um from a group. They carry no logic that a metal-only change would
-edit, so the channel gets no group.
 
 Tie cells
 ~~~~~~~~~
@@ -1249,17 +1356,17 @@ pins a tie of their own again.
      - ``cru``, release 1.1
    * - Tie cells
      - 1,568
-     - 705
+     - 706
      - 814
-     - 886
+     - 926
    * - Tied pins (spares' inputs included)
      - 4,021
      - 4,965
      - 5,425
-     - 6,497
+     - 6,827
    * - Utilization
      - 48.3% (376,786 um2)
-     - 48.4% (377,255 um2)
+     - 48.7% (380,088 um2)
      - no target
      - no target
 

@@ -32,7 +32,7 @@ foreach line [split [string trim [::read_text $report_file]] \n] {
       $line - name master group x y]} {
     dict set spares $name [list $master $group $x $y]
   } elseif {[regexp {reach ([0-9.]+) um$} $line - reach]} {
-  } elseif {![regexp {^spares: (domain |\d+ reset branch buffers )} $line]} {
+  } elseif {![regexp {^spares: domain } $line]} {
     ::result 0 report "line not understood: $line"
   }
 }

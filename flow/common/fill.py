@@ -112,7 +112,9 @@ def def_header(path, sizes):
     components = []
     section = None
     placement = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s*(?:FIXED|PLACED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
-    pattern = re.compile(r"^\s*-\s+(\S+)\s.*\+\s*NONDEFAULTRULE\s+%s\b" % re.escape(ARGS.trunk_rule))
+    net_start = re.compile(r"^\s*-\s+(\S+)")
+    rule_pattern = re.compile(r"\+\s*NONDEFAULTRULE\s+%s\b" % re.escape(ARGS.trunk_rule))
+    net = None
     with open(path) as stream:
         for line in stream:
             if die is None and line.startswith("DIEAREA"):
@@ -131,9 +133,12 @@ def def_header(path, sizes):
             elif section == "SPECIALNETS" and re.match(r"^\s*-\s", line):
                 supplies.add(line.split()[1])
             elif section == "NETS":
-                match = pattern.match(line)
+                # A net's rule may stand on any line of its statement.
+                match = net_start.match(line)
                 if match:
-                    trunks.add(match.group(1).replace("\\", ""))
+                    net = match.group(1).replace("\\", "")
+                if net and rule_pattern.search(line):
+                    trunks.add(net)
     if die is None:
         sys.exit("fill: no DIEAREA in %s" % path)
     if not re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+1000\b", open(path).read(4000)):
@@ -311,6 +316,11 @@ def main():
             for shape in top.shapes(index).each():
                 if shape.property("net") in trunks:
                     trunk.insert(shape.polygon)
+            # The via pads of a trunk carry no net name, so they are found
+            # as the shapes that touch its wires.
+            every = db.Region(top.begin_shapes_rec(index))
+            every.merged_semantics = False
+            trunk += every.interacting(trunk)
             blocked += trunk.sized(um(2 * rule["to_metal"]))
             report.append("fill: %s clock trunk shapes %d" % (name, trunk.count()))
             print(report[-1], flush=True)

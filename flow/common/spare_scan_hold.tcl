@@ -2,7 +2,13 @@
 # The spare flops are kept from repair, and hold repair then leaves the scan
 # path from a spare's output alone (the top missed hold in the shift mode at
 # the fast corner by 4 ps there). Each spare flop reaches its scan successor
-# through a delay cell, placed beside it by the placer.
+# through a delay cell, placed beside it by the placer. The delay cells are
+# kept too, since the buffer removal before global placement took all of
+# them out of the partition.
+# A level whose spare chains meet hold without them sets SPARE_SCAN_DELAY
+# to 0, to save the area.
+if {!$::env(SPARE_SCAN_DELAY)} return
+
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 set delays 0
@@ -23,6 +29,7 @@ foreach inst [$block getInsts] {
   $output connect $net
   [$delay findITerm A] connect $net
   [$delay findITerm X] connect $chain_net
+  $delay setDoNotTouch 1
   incr delays
 }
 global_connect

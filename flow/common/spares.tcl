@@ -274,7 +274,6 @@ proc ::place_row {row x cells prefix} {
 
 # PLACE GROUPS
 set scan_enable [[$block findBTerm scan_en] getNet]
-set channel_flops {}
 set spares {}
 set tie_nets {}
 set centres {}
@@ -290,6 +289,7 @@ foreach point $points {
   set prefix spare_$index
   set cells {}
   foreach cells_of_row $group_rows offset {0 1} {
+    if {$name eq "channel" && $offset == 0} { set cells_of_row [lrange $cells_of_row 2 end] }
     lappend cells {*}[::place_row [lindex $rows [expr {$base + $offset}]] $left $cells_of_row $prefix]
   }
   set bottom [[[lindex $rows $base] getBBox] yMin]
@@ -298,19 +298,19 @@ foreach point $points {
   lappend centres [list $centre_x $centre_y]
 
   # flop on the domain's clock, reset and scan enable
-  set flop [$block findInst ${prefix}_flop]
-  set clock [::group_clock $centre_x $centre_y $registers $clocks $reach]
-  dict incr domains $clock
-  [$flop findITerm CLK] connect [[$block findBTerm $clock] getNet]
-  # A channel holds no register, so its flops are reset by a branch of
-  # their own, built below.
-  if {$name eq "channel"} {
-    dict lappend channel_flops [list $x0 $x1 $clock] [list $bottom $flop]
-  } else {
+  # A channel holds only repeaters and clock risers, whose changes need
+  # gates, and no register, so its groups have no flop. A flop there would
+  # need a clock and a reset branch of its own up the channel.
+  set clock none
+  if {$name ne "channel"} {
+    set flop [$block findInst ${prefix}_flop]
+    set clock [::group_clock $centre_x $centre_y $registers $clocks $reach]
+    dict incr domains $clock
+    [$flop findITerm CLK] connect [[$block findBTerm $clock] getNet]
     set leaf [::reset_leaf $centre_x $centre_y $clock [dict get $domain_reset $clock] $registers]
     [$flop findITerm RESET_B] connect $leaf
+    [$flop findITerm SCE] connect $scan_enable
   }
-  [$flop findITerm SCE] connect $scan_enable
 
   # every other input tied low, eight pins a tie
   set tied {}
@@ -348,36 +348,6 @@ foreach point $points {
   }
   incr index
 }
-
-# CHANNEL RESET BRANCHES
-# The nearest leaf of the reset tree to a channel's group is late and far
-# off (recovery missed by 1.27 ns), and a flop on the tree's root ends up at
-# the tail of the resizer's buffer chains (missed by 2.0 ns). Each channel
-# therefore gets a branch of kept buffers from the root of its domain's
-# reset up the channel, one below each group, which drives that group's flop.
-set branch_master [$db findMaster sg13g2_buf_4]
-set branches 0
-set branch_cells {}
-dict for {key flops} $channel_flops {
-  lassign $key x0 x1 clock
-  set previous [$block findNet [dict get $domain_reset $clock]]
-  set x [expr {($x0 + $x1 - [$branch_master getWidth]) / 2 / $site * $site}]
-  foreach item [lsort -integer -index 0 $flops] {
-    lassign $item bottom flop
-    set buffer [odb::dbInst_create $block $branch_master reset_branch_$branches]
-    $buffer setLocation $x [expr {$bottom - $row_height}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $previous
-    set net [odb::dbNet_create $block reset_branch_${branches}_net]
-    [$buffer findITerm X] connect $net
-    [$flop findITerm RESET_B] connect $net
-    lappend branch_cells $buffer $net
-    set previous $net
-    incr branches
-  }
-}
-foreach object $branch_cells { $object setDoNotTouch 1 }
-lappend report "spares: $branches reset branch buffers in [dict size $channel_flops] channels"
 
 global_connect
 

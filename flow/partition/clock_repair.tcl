@@ -28,7 +28,7 @@ proc ::repair_near_pin {x1 y1 x2 y2 net reach} {
 # SUPPLY SHAPES
 # Binned by 20 um squares of their lower left corner.
 set bin [ord::microns_to_dbu 20]
-set supply {}
+set obstacles {}
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
@@ -37,7 +37,7 @@ foreach name {VDD VSS} {
         if {[$layer getName] ni {Metal4 Metal5}} continue
         for {set bx [expr {[$shape xMin] / $bin}]} {$bx <= [$shape xMax] / $bin} {incr bx} {
           for {set by [expr {[$shape yMin] / $bin}]} {$by <= [$shape yMax] / $bin} {incr by} {
-            dict lappend supply "[$layer getName],$bx,$by" \
+            dict lappend obstacles "[$layer getName],$bx,$by" \
               [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
           }
         }
@@ -46,11 +46,31 @@ foreach name {VDD VSS} {
   }
 }
 
+# SIGNAL SHAPES
+# A net routed after a trunk may still pass it at the normal spacing (0.22 um
+# on Metal5 from a leaf net in one build), so the wires of every other net on
+# Metal4 and Metal5 are binned with the supply shapes.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_double"} continue
+  foreach shape [::repair_shapes $net] {
+    lassign $shape layer x1 y1 x2 y2
+    if {[$layer getName] ni {Metal4 Metal5}} continue
+    for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+      for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+        dict lappend obstacles "[$layer getName],$bx,$by" [list $layer $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+}
+
 # TRUNKS TO ROUTE AGAIN
-# The router keeps the double-spacing rule of clock trunks to signal wires
-# but only the normal spacing to the supply via stacks. Trunks that pass a
-# stack too closely are routed again around temporary obstructions, one
-# spacing wider than the stack, which are removed afterwards. A caller can
+# The router keeps the double-spacing rule of clock trunks to most signal
+# wires but only the normal spacing to the supply via stacks. Trunks that pass
+# a stack or a wire too closely are routed again around temporary
+# obstructions, one spacing wider than the shape, which are removed
+# afterwards. A caller can
 # widen them by more spacings (::clock_repair_widen) and stretch them up and
 # down (::clock_repair_stretch, in database units), keep them for its next
 # round (::clock_repair_keep, which then lists them) or only count the trunks
@@ -70,8 +90,8 @@ foreach net [$block getNets] {
     set nearby {}
     for {set bx [expr {($x1 - $need) / $bin}]} {$bx <= ($x2 + $need) / $bin} {incr bx} {
       for {set by [expr {($y1 - $need) / $bin}]} {$by <= ($y2 + $need) / $bin} {incr by} {
-        if {[dict exists $supply "[$layer getName],$bx,$by"]} {
-          lappend nearby {*}[dict get $supply "[$layer getName],$bx,$by"]
+        if {[dict exists $obstacles "[$layer getName],$bx,$by"]} {
+          lappend nearby {*}[dict get $obstacles "[$layer getName],$bx,$by"]
         }
       }
     }

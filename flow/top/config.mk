@@ -76,6 +76,7 @@ export SCAN_LINK_CHAINS = 19
 export SCAN_NO_CHAIN_END = *stage1*
 export SPARE_REACH = 100
 export SPARE_CLOCKS = clk_core clk_link
+export SPARE_SCAN_DELAY = 1
 export PLACE_DENSITY = 0.55
 # Timing-driven placement adds buffers that join no strip group, and the
 # placer then keeps them in the channels. Repair after placement does that work.

@@ -41,10 +41,18 @@ for {set bus 0} {$bus < 32} {incr bus} {
 
 # BOTTOM EDGE: CLOCKS
 # clk_core enters at the centre, under the channel between partitions 1 and 2.
-# Each clock pin is alone in its row, so its neighbour tracks stay free for
-# the double spacing of the trunk.
-::place_row clk_core 1760.0 1 $bottom
-::place_row clk_link 1900.0 1 $bottom
+# Each clock pin stands on the middle track between two reserved tracks, so
+# that a chip line on either keeps the double spacing of a clock net from it,
+# and its neighbour tracks stay free for the double spacing of the trunk.
+proc ::place_clock_pin {port centre y} {
+  upvar 1 pitch pitch phase phase pin_width pin_width pin_length pin_length
+  set track [expr {round($centre / $pitch)}]
+  while {$track % 4 != ($phase + 2) % 4} { incr track }
+  place_pin -pin_name $port -layer Metal4 -location [list [expr {$track * $pitch}] $y] \
+    -pin_size [list $pin_width $pin_length]
+}
+::place_clock_pin clk_core 1760.0 $bottom
+::place_clock_pin clk_link 1900.0 $bottom
 
 # BOTTOM EDGE: SERIALIZER
 ::place_row [concat command_valid command_ready [::bus_bits command_data 0 15]] 1860.0 2 $bottom
