@@ -390,13 +390,14 @@ first stage of a synchronizer.
      - Flops
    * - 0 to 15, in the partitions
      - ``clk_core``
-     - 862 and 863 in turn (3,450 in each partition)
+     - 877, 877, 877 and 878 in each partition (3,450 flops and 59 spare
+       flops)
    * - 16 to 18
      - ``clk_core``
-     - 1,889 each
+     - 1,910, 1,910 and 1,911 (5,667 flops and 64 spare flops)
    * - 19
      - ``clk_link``
-     - 334
+     - 337 (334 flops and 3 spare flops)
 
 For a scan test, hold ``test_mode`` high for the whole test. It opens every
 clock gate and takes the reset synchronizers out of the path, so the reset

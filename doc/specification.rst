@@ -1156,6 +1156,67 @@ wide, under the kit's minimum fill width of 2.0 um, so there is no Metal4 fill
 outside the memories, and Metal4 density rests on the block's own wiring and
 the memories' Metal4. The section Density gives the figures.
 
+Density
+~~~~~~~
+
+Density of each layer after fill, global and in the least dense 800 um window
+(stepped by 400 um), measured by ``scripts/measure_density.py`` on the final
+GDS of commit a58e659. The kit's density deck in sign-off's DRC agrees on every
+rule that it flags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Kit's bounds, global / window
+     - ``cru_partition``
+     - ``cru``
+   * - Activ
+     - 35-55% / 25-65%
+     - 35.45% / 35.07%
+     - 35.12% / 33.52%
+   * - GatPoly
+     - at least 15% / none
+     - 17.81%
+     - 17.57%
+   * - Metal1
+     - 35-60% / 25-75%
+     - 44.37% / 43.21%
+     - 44.98% / 43.24%
+   * - Metal2
+     - 35-60% / 25-75%
+     - 36.49% / 30.14%
+     - 36.09% / 26.46%
+   * - Metal3
+     - 35-60% / 25-75%
+     - 37.96% / 31.21%
+     - 37.11% / 27.68%
+   * - Metal4
+     - 35-60% / 25-75%
+     - 24.16% / 17.51% (fails)
+     - 20.94% / 10.85% (fails)
+   * - Metal5
+     - 35-60% / 25-75%
+     - 42.05% / 37.13%
+     - 41.09% / 34.45%
+   * - TopMetal1
+     - 25-70% / none
+     - 48.77%
+     - 44.12%
+   * - TopMetal2
+     - 25-70% / none
+     - 32.69%
+     - 57.82%
+
+Before fill (release 1.0) only GatPoly met its minimum at both levels, and
+TopMetal2 at the top. Activ and Metal2 pass with less than 1.5 points to
+spare. Metal4 stays under its minimum at both levels, since no Metal4 fill
+fits between the reserved tracks. Drawn Metal4 supply straps in the free
+bands between the reserved tracks (four bands in eight in the partition) gave
+38.3% and 35.7%, but took half of Metal4's routing room: the partition's
+global route overflowed by 10,196 and clock trunks were pushed onto Metal3.
+The rule stays open (run record 016).
+
 Spare cells
 ~~~~~~~~~~~
 

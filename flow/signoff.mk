@@ -67,20 +67,21 @@ decks-extra-top: $(SIGNOFF_OUT)/cru_partition/report.json
 	  status=$$?; tail -8 $(SIGNOFF_OUT)/cru_extra_rules.log; exit $$status
 
 # Both layouts are built first. The whole runs go one at a time. The top's
-# DRC with the extra rules takes over an hour on one core, so it starts in the
-# background, with a log of its own, as soon as the partition's run has
-# passed judgement on the partition's GDS, and the other steps go on while it
-# runs.
+# DRC with the extra rules takes over an hour on one core, so it runs in the
+# background, with a log of its own, while the other steps go on. It starts
+# after the top's whole run, because the two DRC runs of the top side by side
+# ran out of memory where the partition is not signed off and is checked
+# inside.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory $(TOP)/final/cru.gds || failed="$$failed layout"; \
 	$(MAKE) --no-print-directory signoff-partition || failed="$$failed signoff-partition"; \
 	mkdir -p $(SIGNOFF_OUT)/steps; \
+	$(MAKE) --no-print-directory signoff-top || failed="$$failed signoff-top"; \
 	for step in $(SIGNOFF_BACKGROUND_STEPS); do \
 	  ( $(MAKE) --no-print-directory $$step > $(SIGNOFF_OUT)/steps/$$step.log 2>&1; \
 	    echo $$? > $(SIGNOFF_OUT)/steps/$$step.status ) & \
 	done; \
-	$(MAKE) --no-print-directory signoff-top || failed="$$failed signoff-top"; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

@@ -123,3 +123,12 @@ without fill.
      - 0
      - density and partition pin grid only
      - 553,390
+   * - 016 release 1.1 first whole run, make signoff of fb37ef7
+     - partition SIGNOFF OPEN (Metal4 density only); top FAIL on DRC (out of
+       memory) and LVS inside the unsigned partition
+     - +0.899 (top), +0.491 (partition)
+     - 0
+     - +0.001 (top), +0.067 (partition)
+     - 0
+     - Metal4 density at both levels
+     - 576,830 (top), 380,180 (partition)
