@@ -232,8 +232,11 @@ where the link port registers are.
 The insertion delay below is the mean clock arrival at the port registers, from
 the clock pin, and the skew is the spread of those arrivals, both as the
 sign-off clocks check measures them on the routed block with extracted
-parasitics. The chip's tree should deliver its matching edge at the mean
-arrival. The hand-off Liberty views carry the same delays in their timing arcs.
+parasitics (release 1.1 layout of commit a58e659, whose extraction does not
+see the fill). The chip's tree should deliver its matching edge at the mean
+arrival. The ``clk_link`` tree has one tap for its six clock gates and one for
+its other registers, balanced to each other, which took its port skew from
+0.416 ns in release 1.0 to 0.072 ns. The hand-off Liberty views carry the same delays in their timing arcs.
 
 .. list-table::
    :header-rows: 1
@@ -246,33 +249,33 @@ arrival. The hand-off Liberty views carry the same delays in their timing arcs.
    * - ``clk_core``
      - 915
      - slow, 1.08 V, 125 C
-     - 2.065 ns
-     - 0.137 ns
+     - 2.209 ns
+     - 0.119 ns
    * - ``clk_core``
      - 915
      - typical, 1.20 V, 25 C
-     - 1.351 ns
-     - 0.106 ns
+     - 1.449 ns
+     - 0.086 ns
    * - ``clk_core``
      - 915
      - fast, 1.32 V, -40 C
-     - 0.952 ns
-     - 0.089 ns
+     - 1.019 ns
+     - 0.098 ns
    * - ``clk_link``
      - 85
      - slow
-     - 0.779 ns
-     - 0.076 ns
+     - 0.794 ns
+     - 0.072 ns
    * - ``clk_link``
      - 85
      - typical
-     - 0.502 ns
-     - 0.052 ns
+     - 0.512 ns
+     - 0.042 ns
    * - ``clk_link``
      - 85
      - fast
-     - 0.347 ns
-     - 0.043 ns
+     - 0.353 ns
+     - 0.021 ns
 
 Resets and clocks
 -----------------

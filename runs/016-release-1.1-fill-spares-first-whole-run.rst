@@ -187,8 +187,12 @@ delay cells at the top only. The layout checks then found three trunk shapes
 routing now also reroutes trunks that pass signal wires too closely. On the
 layout of commit a58e659 the layout checks and compliance reports of both
 levels pass, and sign-off's slack check gives +0.403 / +0.067 ns (partition,
-setup slow / hold fast) and +2.016 / +0.051 ns (top). No whole run has been
-made of that commit.
+setup slow / hold fast) and +2.016 / +0.051 ns (top). Sign-off's clocks check
+on the top gives the mean arrival at the 915 ``clk_core`` port registers, the
+hit registers of the top strip, as 2.209 ns at the slow corner and 1.019 ns at
+the fast one (2.075 and 0.961 ns in release 1.0), with 0.119 and 0.098 ns of
+skew, and ``clk_link``'s 85 at 0.794 ns with 0.072 ns of skew. No whole run
+has been made of that commit.
 
 Not run or not met
 ------------------
