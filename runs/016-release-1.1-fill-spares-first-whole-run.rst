@@ -54,6 +54,43 @@ a synchronizer's first stage) rose to +0.051 ns on commit a58e659.
 The records of this run were not committed: the release compares with the
 routine run of the commit that it releases.
 
+Own checks of the same run
+--------------------------
+
+.. code-block:: text
+
+   cru_partition, DRC with the extra rules:  OPEN drc 3 of 5 items passed, 1015 s (M4.j and M4Fil.h only)
+   layout: FAIL clock-spacing: 4214 trunk shapes on Metal4 and Metal5, 6 closer than twice the spacing to another net   (partition)
+   layout: FAIL clock-layers: 686 trunk nets of 1733 clock nets, ... 5.0 um elsewhere on 1 nets                         (top)
+   scan: PASS (both levels)
+   xcheck: PASS (both levels)
+   idle check: 64 cycles, 582 clock gates and 36 memory ports probed (RTL, partition and top netlists, BENCH PASS)
+   flat: func setup slow all 0.688 ns, func hold fast all 0.001 ns, shift setup slow across 12.486 ns
+
+The partition's six trunk shapes were 0.22 um from leaf nets on Metal5,
+which the router had left at the normal spacing. The clock repair after
+routing now reroutes trunks that pass signal wires too closely, and on
+commit a58e659 both levels' layout checks pass (0 shapes too close, 0 um of
+trunk off Metal4 and Metal5). The run's later steps gave:
+
+.. code-block:: text
+
+   antenna: worst ratio 0.9937 of the limit: Ant.b to Metal4 198.7 against 200 ... in u_config.g_partition\[2\].port_data\[7\]$_DFF_P_
+   antenna: 0 markers, 0 gates at or above their limit
+   compliance: clock-spacing    FAIL   0.330 um (limit 0.420 um)                 (partition)
+   compliance: clock-layers     FAIL   5 shapes below Metal4 away from pins      (top)
+   readback: PASS cru_partition
+   readback: PASS cru
+   signoff: failed: signoff-top check-layout-partition check-layout-top compliance-partition compliance-top decks-extra-top
+
+The worst antenna ratio is now inside the block, at a flop of the bottom
+strip, and no input port's net is among the worst: every input has its
+diode. The compliance failures are the two layout check failures above, and
+both pass on commit a58e659 (clock spacing 0.425 um in the partition and
+0.420 um at the top, no trunk shape off Metal4 and Metal5, fill 0.840 um
+from the trunks). The hand-off views of both levels read back, with 802
+open spare outputs listed at the top.
+
 Fill
 ----
 
