@@ -199,7 +199,7 @@ Three attempts:
    the kit's memory arrays. Not kept.
 3. Drawn Metal4 supply straps, 1.24 um wide on the band centres between the
    reserved tracks (4 bands in 8 in the partition, 2 in 5 at the top),
-   joined by Metal5 straps (branch ``m4``, commit 8ef4d68). Metal4 reached
+   joined by Metal5 straps, in a build beside the flow. Metal4 reached
    38.25% / 37.72% in the partition and 35.73% / 33.34% at the top. The
    partition's global route overflowed by 10,196 (1,631 before), clock
    trunks jogged onto Metal3 at both levels, the top's Metal2 and Activ fell
