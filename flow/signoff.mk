@@ -13,9 +13,10 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_RECORD ?= --record
 SIGNOFF_RELEASE ?=
 SIGNOFF_BACKGROUND_STEPS := decks-extra-top
+SIGNOFF_FIRST_STEPS := antenna-top
 SIGNOFF_STEPS := decks-extra-partition check-layout-partition check-layout-top scan-final-partition scan-final-top \
   xcheck-partition xcheck-final-top enables-rtl enables-final-partition enables-final-top flat-final-top \
-  antenna-top compliance-partition compliance-top handoff
+  compliance-partition compliance-top handoff
 
 signoff-partition: $(PARTITION)/final/cru_partition.gds $(PARTITION)/views/cru_partition.lef
 	mkdir -p $(SIGNOFF_OUT)
@@ -71,13 +72,17 @@ decks-extra-top: $(SIGNOFF_OUT)/cru_partition/report.json
 # background, with a log of its own, while the other steps go on. It starts
 # after the top's whole run, because the two DRC runs of the top side by side
 # ran out of memory where the partition is not signed off and is checked
-# inside.
+# inside. The antenna check of the merged top needs about 10 GB as well, so it
+# runs before the background DRC starts.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory $(TOP)/final/cru.gds || failed="$$failed layout"; \
 	$(MAKE) --no-print-directory signoff-partition || failed="$$failed signoff-partition"; \
 	mkdir -p $(SIGNOFF_OUT)/steps; \
 	$(MAKE) --no-print-directory signoff-top || failed="$$failed signoff-top"; \
+	for step in $(SIGNOFF_FIRST_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
 	for step in $(SIGNOFF_BACKGROUND_STEPS); do \
 	  ( $(MAKE) --no-print-directory $$step > $(SIGNOFF_OUT)/steps/$$step.log 2>&1; \
 	    echo $$? > $(SIGNOFF_OUT)/steps/$$step.status ) & \
