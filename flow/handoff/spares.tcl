@@ -13,9 +13,15 @@ proc ::read_text {path} {
   return $text
 }
 
+# A group in a channel has no flop, so its clock field reads none.
 set spares {}
-foreach {- name master group region clock} [regexp -all -inline -line \
-    {^spares: cell (\S+)\s+(\S+)\s+group\s+(\d+) (.+?)\s+(clk_\w+) at } [::read_text $report_file]] {
+foreach line [split [::read_text $report_file] \n] {
+  if {![string match "spares: cell *" $line]} continue
+  if {![regexp {^spares: cell (\S+)\s+(\S+)\s+group\s+(\d+) (.+?)\s+(\S+)\s+at\s+[0-9.]+\s+[0-9.]+$} \
+      $line - name master group region clock]} {
+    puts stderr "spares: unparsed line in [file tail $report_file]: $line"
+    exit 1
+  }
   dict set spares $name [list $master $group $region $clock]
 }
 if {![dict size $spares]} {
@@ -31,7 +37,7 @@ foreach {- name master x y orient} [regexp -all -inline -line \
   dict set placed $name [list $master [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $orient]
 }
 
-set lines [list "# Spare cells of $level: instance, cell, lower left corner (um), orientation, group, region, clock"]
+set lines [list "# Spare cells of $level: instance, cell, lower left corner (um), orientation, group, region, clock (none in a group without a flop)"]
 dict for {name spare} $spares {
   lassign $spare master group region clock
   if {![dict exists $placed $name] || [lindex [dict get $placed $name] 0] ne $master} {
