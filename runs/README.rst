@@ -132,3 +132,13 @@ without fill.
      - 0
      - Metal4 density at both levels
      - 576,830 (top), 380,180 (partition)
+   * - 017 release 1.1 whole run, make signoff of 2f9cc0b from a clean
+       checkout
+     - SIGNOFF OPEN at both levels (pending rows only); own checks and
+       hand-off pass; top extra-rules DRC out of memory
+     - +2.016 (top), +0.403 (partition)
+     - 0
+     - +0.051 (top), +0.067 (partition)
+     - 0
+     - Metal4 density at both levels; top memory-cell pins (tool)
+     - 568,620 (top), 380,088 (partition)
