@@ -61,9 +61,12 @@ decks-extra-partition: $(SIGNOFF_OUT)/cru_partition/report.json
 	  --out $(SIGNOFF_OUT)/cru_partition_extra_rules > $(SIGNOFF_OUT)/cru_partition_extra_rules.log 2>&1; \
 	  status=$$?; tail -8 $(SIGNOFF_OUT)/cru_partition_extra_rules.log; exit $$status
 
-# It reads the top's GDS as built, and needs only the partition's run.
+# It reads the top's GDS as built, and needs only the partition's run. Four
+# deck jobs side by side reached the machine's 48 GB in run 017, and the
+# longest of them was stopped, so it runs three.
+SIGNOFF_EXTRA_TOP_JOBS ?= 3
 decks-extra-top: $(SIGNOFF_OUT)/cru_partition/report.json
-	$(SIGNOFF) run signoff/cru_extra_rules.toml --only drc -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF) run signoff/cru_extra_rules.toml --only drc -j $(SIGNOFF_EXTRA_TOP_JOBS) \
 	  --out $(SIGNOFF_OUT)/cru_extra_rules > $(SIGNOFF_OUT)/cru_extra_rules.log 2>&1; \
 	  status=$$?; tail -8 $(SIGNOFF_OUT)/cru_extra_rules.log; exit $$status
 
