@@ -430,9 +430,11 @@ last column names the testbench runs (``+test=NAME``) that cover the case.
      - The hand-off LEF gives partial metal areas from Metal2 up, while the
        kit's ratios count Metal1 as well.
      - low
-     - The block routes no Metal1. The notes say that the cells' own Metal1
-       pin shapes on a net are not counted. Open.
-     - none
+     - The block routes no Metal1. The abstract gives each signal pin the
+       Metal1 of the cells' own pins on its net.
+     - the hand-off read-back (every pin of ``cru.lef`` has a Metal1
+       figure), seen failing on an abstract with one pin's Metal1 figure
+       taken out (``make test-handoff-antenna``)
    * - R36
      - The notes said chip fill drawn up to the outline keeps the kit's
        spaces, but the pins and the TopMetal2 straps reach the edges.

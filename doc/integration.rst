@@ -60,10 +60,10 @@ wire that it adds:
 - ``ANTENNADIFFAREA``: the diode on an input's net, or the drain of an
   output's buffer.
 - ``ANTENNAGATEAREA``: the gates that an input drives inside the block.
-- ``ANTENNAPARTIALMETALAREA``: the net's routed metal inside the block on
-  each layer from Metal2 to Metal5, vias not counted. The block routes no
-  Metal1, and the Metal1 of the cells' own pins on the net is not counted,
-  so the figures fall short of the kit's count by that pin metal.
+- ``ANTENNAPARTIALMETALAREA``: the net's metal inside the block on each
+  layer, vias not counted. The block routes no Metal1, so the Metal1 figure
+  is the metal of the cells' own pins on the net (0.64 to 3.11 um2 a pin,
+  1.26 um2 on a hit input with its diode and buffer).
 
 The read-back of the hand-off fails if a pin of ``cru.lef`` lacks any of them.
 

@@ -258,20 +258,26 @@ test-handoff-check: $(HANDOFF)/cru_partition/manifest.txt
 	  || { echo "test: the read-back check failed, but not on the missing pin"; exit 1; }
 	echo "test: the read-back check fails on cru_partition_slow.lib without $(HANDOFF_FAULT_PIN)"
 
-# The check must fail on the top's views with the diffusion figure taken out
-# of one input pin of the abstract, and name that pin.
+# The check must fail on the top's views with one antenna figure taken out
+# of one input pin of the abstract, and name that pin and figure: the
+# diffusion, and the Metal1 of the cells' pins.
 HANDOFF_ANTENNA_FAULT_PIN := hit_data[79]
+define handoff_antenna_fault
+rm -rf $(HANDOFF_FAULTS)/cru
+mkdir -p $(HANDOFF_FAULTS)/cru
+for file in $(call handoff_files,cru); do ln -s $(CURDIR)/$$file $(HANDOFF_FAULTS)/cru/; done
+rm $(HANDOFF_FAULTS)/cru/cru.lef
+tclsh tests/cases/drop_lef_antenna.tcl $(HANDOFF)/cru/cru.lef '$(HANDOFF_ANTENNA_FAULT_PIN)' '$(1)' \
+  $(HANDOFF_FAULTS)/cru/cru.lef
+$(MAKE) --no-print-directory handoff-check-cru HANDOFF_CHECK_VIEWS=$(HANDOFF_FAULTS)/cru \
+  HANDOFF_CHECK_LOGS=$(HANDOFF_FAULTS)/readback > $(HANDOFF_FAULTS)/cru_check.log 2>&1 \
+  && { echo "test: the read-back check passed an abstract without $(2) on $(HANDOFF_ANTENNA_FAULT_PIN)"; exit 1; }; \
+  grep "^readback: FAIL" $(HANDOFF_FAULTS)/cru_check.log; \
+  grep -qF "$(HANDOFF_ANTENNA_FAULT_PIN) has no $(2)" $(HANDOFF_FAULTS)/cru_check.log \
+  || { echo "test: the read-back check failed, but not on the missing $(2)"; exit 1; }
+echo "test: the read-back check fails on cru.lef without $(2) on $(HANDOFF_ANTENNA_FAULT_PIN)"
+endef
+
 test-handoff-antenna: $(HANDOFF)/cru/manifest.txt
-	rm -rf $(HANDOFF_FAULTS)/cru
-	mkdir -p $(HANDOFF_FAULTS)/cru
-	for file in $(call handoff_files,cru); do ln -s $(CURDIR)/$$file $(HANDOFF_FAULTS)/cru/; done
-	rm $(HANDOFF_FAULTS)/cru/cru.lef
-	tclsh tests/cases/drop_lef_antenna.tcl $(HANDOFF)/cru/cru.lef '$(HANDOFF_ANTENNA_FAULT_PIN)' ANTENNADIFFAREA \
-	  $(HANDOFF_FAULTS)/cru/cru.lef
-	$(MAKE) --no-print-directory handoff-check-cru HANDOFF_CHECK_VIEWS=$(HANDOFF_FAULTS)/cru \
-	  HANDOFF_CHECK_LOGS=$(HANDOFF_FAULTS)/readback > $(HANDOFF_FAULTS)/cru_check.log 2>&1 \
-	  && { echo "test: the read-back check passed an abstract without the diffusion of $(HANDOFF_ANTENNA_FAULT_PIN)"; exit 1; }; \
-	  grep "^readback: FAIL" $(HANDOFF_FAULTS)/cru_check.log; \
-	  grep -qF "$(HANDOFF_ANTENNA_FAULT_PIN) has no ANTENNADIFFAREA" $(HANDOFF_FAULTS)/cru_check.log \
-	  || { echo "test: the read-back check failed, but not on the missing diffusion"; exit 1; }
-	echo "test: the read-back check fails on cru.lef without the diffusion of $(HANDOFF_ANTENNA_FAULT_PIN)"
+	$(call handoff_antenna_fault,ANTENNADIFFAREA,ANTENNADIFFAREA)
+	$(call handoff_antenna_fault,ANTENNAPARTIALMETALAREA [0-9.]* LAYER Metal1,ANTENNAPARTIALMETALAREA on Metal1)

@@ -46,7 +46,8 @@ foreach name $bare {
 
 # ANTENNA FIGURES
 # A level that carries them must give on every signal pin the pin's metal and
-# the diffusion on its net, and on every input the gate area behind it.
+# the diffusion on its net, on Metal1 the cells' own pin metal, and on every
+# input the gate area behind it.
 proc ::area_sum {pairs} {
   set sum 0.0
   foreach pair $pairs {
@@ -61,6 +62,12 @@ if {$::env(READBACK_ANTENNA)} {
     set name [$mterm getName]
     set missing {}
     if {[::area_sum [$mterm getPartialMetalArea]] <= 0} { lappend missing ANTENNAPARTIALMETALAREA }
+    set metal1 0.0
+    foreach pair [$mterm getPartialMetalArea] {
+      set layer [lindex $pair 1]
+      if {$layer ne "NULL" && [$layer getName] eq "Metal1"} { set metal1 [expr {$metal1 + [lindex $pair 0]}] }
+    }
+    if {$metal1 <= 0} { lappend missing "ANTENNAPARTIALMETALAREA on Metal1" }
     if {[::area_sum [$mterm getDiffArea]] <= 0} { lappend missing ANTENNADIFFAREA }
     if {[$mterm getIoType] eq "INPUT" && (![$mterm hasDefaultAntennaModel]
         || [::area_sum [[$mterm getDefaultAntennaModel] getGateArea]] <= 0)} {

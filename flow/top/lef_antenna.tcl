@@ -3,7 +3,8 @@
 # and nothing where the router dropped from the pin to a lower layer at
 # once. Every signal pin is given here what the writer left out, from the
 # database: the diffusion and gate areas from the cells' LEF on the port's
-# net, and the metal of the net on each layer. Via shapes are not counted.
+# net, and the metal of the net on each layer, with the Metal1 of the cells'
+# own pins, which the kit's ratios count too. Via shapes are not counted.
 # Figures that the writer gave are kept as they are.
 set block [ord::get_db_block]
 set file $::env(VIEW_DIR)/cru.lef
@@ -47,6 +48,16 @@ foreach bterm [$block getBTerms] {
     }
   }
   set metal {}
+  foreach iterm [$net getITerms] {
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ne "Metal1"} continue
+        dict set metal Metal1 [expr {([dict exists $metal Metal1] ? [dict get $metal Metal1] : 0.0)
+          + [ord::dbu_to_microns [$box getDX]] * [ord::dbu_to_microns [$box getDY]]}]
+      }
+    }
+  }
   if {[$net getWire] ne "NULL"} {
     $shapes begin [$net getWire]
     while {[$shapes next $shape]} {
