@@ -309,7 +309,7 @@ last column names the testbench runs (``+test=NAME``) that cover the case.
        positions plus 3 um, from one set of strap figures that both levels
        read (Fill).
      - sign-off's DRC of the merged top (no TM2Fil.c marker) and the
-       density rules at both levels (run record 016)
+       density rules at both levels (run records 016 and 017)
    * - R24
      - A 0.20 um chip line on a reserved Metal4 track has its edge 0.10 um
        from the centre line. Fill kept 0.31 um from the centre line, as the
@@ -362,7 +362,9 @@ last column names the testbench runs (``+test=NAME``) that cover the case.
        hold with fill is signed off (Fill).
      - sign-off's parasitics and slack checks on the filled databases
        and on copies with the fill grounded (specification, Fill); the top
-       strip's clock arrival in the clocks check (run record 016)
+       strip's clock arrival in the clocks check (run record 016); hold
+       with fill at the fast corner, +0.067 ns in the partition and
+       +0.051 ns at the top (run record 017)
    * - R28
      - Metal4 cannot reach the kit's minimum density. Fill must keep 0.52 um
        from each reserved centre line, which leaves 0.88 um, under the 2.0 um
