@@ -142,3 +142,12 @@ without fill.
      - 0
      - Metal4 density at both levels; top memory-cell pins (tool)
      - 568,620 (top), 380,088 (partition)
+   * - 018 release 1.1, top DRC with the extra rules (run 017's GDS)
+     - DRC OPEN on the pending rows only; extra rules 0 markers;
+       hand-off read-back PASS
+     - +2.016 (top, run 017)
+     - 0
+     - +0.051 (top, run 017)
+     - 0
+     - Metal4 density; top memory-cell pins (tool)
+     - 568,620 (top), 380,088 (partition)
