@@ -151,3 +151,13 @@ without fill.
      - 0
      - Metal4 density; top memory-cell pins (tool)
      - 568,620 (top), 380,088 (partition)
+   * - 019 Metal4 density map of release 1.1 (run 017's layouts) and the
+       dummy pattern
+     - map only; no layout changed
+     - +2.016 (top), +0.403 (partition), run 017
+     - 0
+     - +0.051 (top), +0.067 (partition), run 017
+     - 0
+     - not run; Metal4 projected 39.19% / 38.04% (partition) and
+       40.61% / 37.60% (top), global / worst window
+     - 568,620 (top), 380,088 (partition)

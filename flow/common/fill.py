@@ -16,6 +16,7 @@ NOFILL_DATATYPE = 23
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 ACTIV, GATPOLY, CONT, NSD, PSD, TRANS, SALBLOCK, NWELL, NBULAY, PWELL = 1, 5, 6, 7, 14, 26, 28, 31, 32, 46
 BLOCK_DATATYPE = 21
+NARROW_STEP = 0.05
 
 
 def kit_rules():
@@ -217,6 +218,74 @@ def fill_metal(layout, allowed, rule, horizontal, height=None):
     return placed
 
 
+# DUMMY METAL
+# Floating rectangles on a layer's drawing datatype, in the room that the
+# routed design leaves between the reserved tracks. Bands run along the
+# layer: the whole width between two reserved tracks' keep-outs where it is
+# free, and otherwise the part beside a wire on the first or the last free
+# track. Each band is cut into pieces of the given length and gap, and a
+# piece shorter than the least length is dropped.
+def dummy_bands(layout, allowed, rules, centres, pitch, width, extent):
+    um = lambda value: round(value / layout.dbu)
+    keep = width / 2 + rules["Mn_e"]
+    beside = width / 2 + rules["MFil_c"]
+    spans = [(keep, 4 * pitch - keep), (pitch + beside, 4 * pitch - keep), (keep, 3 * pitch - beside)]
+    # Then the narrowest band that M4.e binds, stepped across the period,
+    # for the room left beside vias, pins and trunks off the tracks.
+    narrow = round((math.floor(rules["Mn_e_w"] / NARROW_STEP + 1e-9) + 1) * NARROW_STEP, 3)
+    offset = keep
+    while offset + narrow <= 4 * pitch - keep + 1e-9:
+        spans.append((offset, offset + narrow))
+        offset += NARROW_STEP
+    bands = []
+    for left, right in spans:
+        if right - left < rules["Mn_e_w"]:
+            sys.exit("dummy: band %.3f to %.3f um is narrower than M4.e's width" % (left, right))
+        stripes = db.Region()
+        for centre in centres:
+            stripes.insert(db.Box(centre + um(left), extent.bottom, centre + um(right), extent.top))
+        bands.append((um(right - left), stripes))
+    return bands
+
+
+def draw_dummy(layout, allowed, bands, length, gap, shortest, extent):
+    pieces = db.Region()
+    cuts = db.Region()
+    y = extent.bottom + length
+    while y < extent.top:
+        cuts.insert(db.Box(extent.left, y, extent.right, y + gap))
+        y += length + gap
+    for width, stripes in bands:
+        half = width // 2 - 1
+        room = (allowed & stripes).sized(-half, 0, 2).sized(half, 0, 2)
+        room = (room - cuts).sized(0, -(shortest // 2), 2).sized(0, shortest // 2, 2)
+        room = room & stripes
+        for polygon in room.each():
+            if not polygon.is_box() or polygon.bbox().width() != width:
+                sys.exit("dummy: piece %s is not a band-wide rectangle" % polygon)
+        pieces += room
+        allowed = allowed - room.sized(gap)
+    return pieces
+
+
+def dummy_metal(layout, rules, outline, blocks, macros, metal, filler, fill_drawn, nofill, trunk, pins, centres,
+                pitch, width):
+    um = lambda value: round(value / layout.dbu)
+    to_metal = rules["MFil_c"]
+    area = outline.sized(-um(ARGS.dummy_inside)) - blocks.sized(um(ARGS.dummy_outside)) - \
+        macros.sized(um(ARGS.dummy_halo))
+    blocked = (metal + filler + fill_drawn).sized(um(to_metal)) + nofill
+    blocked += (trunk + pins).sized(um(2 * to_metal))
+    allowed = (area - blocked).merged()
+    extent = outline.bbox()
+    bands = dummy_bands(layout, allowed, rules, centres, pitch, width, extent)
+    room = (allowed & bands[0][1]).area() * layout.dbu ** 2 / (outline.area() * layout.dbu ** 2)
+    print("fill: %s dummy room %.1f%% of the outline between the reserved tracks' keep-outs" % (
+        ARGS.dummy_layer, 100 * room), flush=True)
+    return draw_dummy(layout, allowed, bands, um(ARGS.dummy_length), um(ARGS.dummy_gap), um(ARGS.dummy_shortest),
+                      extent)
+
+
 def main():
     started = time.time()
     rules = kit_rules()
@@ -249,8 +318,10 @@ def main():
     keep_out = float(lef_layer(ARGS.tech_lef, "Metal4", "WIDTH")) / 2 + rules["MFil_c"]
     reserved = db.Region()
     x = ARGS.reserved_phase * pitch
+    reserved_centres = [um(x - period)]
     while x < die.right * dbu:
         reserved.insert(db.Box(um(x - keep_out), die.bottom, um(x + keep_out), die.top))
+        reserved_centres.append(um(x))
         x += period
 
     # TOPMETAL2 STRAPS
@@ -361,6 +432,29 @@ def main():
         report.append("fill: %-9s %7d shapes, drawn %5.1f%%, fill %5.1f%%, %.0f s" % (
             name, count, 100 * drawn, 100 * filled, time.time() - started))
         print(report[-1], flush=True)
+        if name == ARGS.dummy_layer:
+            dummy_shapes = dummy_metal(layout, rules, outline, blocks, macros, metal, shapes, fill_drawn, nofill,
+                                       trunk, pins.get(name, db.Region()), reserved_centres, pitch,
+                                       float(lef_layer(ARGS.tech_lef, name, "WIDTH")))
+            dummy_out = open(os.path.join(ARGS.out, "%s_dummy.txt" % name.lower()), "w")
+            # The platform's stream map writes database fill to the filler
+            # datatype, so the dummy is kept out of the database and goes
+            # into the GDS's top cell on the drawing datatype.
+            dummy_gds = db.Layout()
+            dummy_gds.dbu = dbu
+            dummy_top = dummy_gds.create_cell(top.name)
+            dummy_index = dummy_gds.layer(drawing[name], 0)
+            for polygon in dummy_shapes.each():
+                box = polygon.bbox()
+                dummy_out.write("%s %d %d %d %d\n" % (name, box.left, box.bottom, box.right, box.top))
+                dummy_top.shapes(dummy_index).insert(box)
+            dummy_out.close()
+            if not dummy_shapes.count():
+                sys.exit("dummy: no %s dummy drawn" % name)
+            dummy_gds.write(os.path.join(ARGS.out, "dummy_metal.gds"))
+            report.append("fill: %-9s %7d dummy pieces, dummy %5.1f%%, %.0f s" % (
+                name, dummy_shapes.count(), 100 * dummy_shapes.area() * scale / outline_area, time.time() - started))
+            print(report[-1], flush=True)
     metal_out.close()
 
     # BASE LAYERS
@@ -450,6 +544,13 @@ if __name__ == "__main__":
     parser.add_argument("--strap-pitch", type=float, default=0.0)
     parser.add_argument("--strap-phase", type=float, default=0.0)
     parser.add_argument("--layers", nargs="*", default=[])
+    parser.add_argument("--dummy-layer", default="")
+    parser.add_argument("--dummy-length", type=float, default=20.0)
+    parser.add_argument("--dummy-gap", type=float, default=0.42)
+    parser.add_argument("--dummy-shortest", type=float, default=1.0)
+    parser.add_argument("--dummy-inside", type=float, default=0.84)
+    parser.add_argument("--dummy-outside", type=float, default=0.42)
+    parser.add_argument("--dummy-halo", type=float, default=0.0)
     parser.add_argument("--no-base-fill", dest="base_fill", action="store_false")
     ARGS = parser.parse_args()
     os.makedirs(ARGS.out, exist_ok=True)
