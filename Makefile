@@ -63,10 +63,12 @@ VIEW_SCRIPTS := flow/partition/views.tcl constraints/cru_partition.sdc
 # into the GDS alone. A level's BASE_FILL may name the base-layer fill of an
 # earlier release, which a metal-only change must keep as it was taped out.
 include flow/common/topmetal2_straps.mk
+include flow/common/dummy_metal.mk
 PYTHON_EXE ?= python3
-FILL_SCRIPTS := flow/common/fill.py flow/common/topmetal2_straps.mk
+FILL_SCRIPTS := flow/common/fill.py flow/common/topmetal2_straps.mk flow/common/dummy_metal.mk
 FINAL_FILL_SCRIPTS := flow/common/metal_fill.tcl flow/common/merge_fill.py
 PARTITION_BASE_FILL ?=
+
 define run_fill
 mkdir -p $(1)
 $(PYTHON_EXE) flow/common/fill.py --def $(2) --tech-lef $(TECH_LEF_FILE) --map $(PLATFORM_DIR)/sg13g2.map \
@@ -146,6 +148,7 @@ $(PARTITION)/fill/metal_fill.txt: $(PARTITION)/stamps/fill.sha256 $(PARTITION)/r
 	$(call run_fill,$(PARTITION)/fill,$(PARTITION)/route.def,flow/partition/config.mk,$(PARTITION_BASE_FILL),\
 	  --lef $(SYNTH_LEFS) --cell-gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(MEMORIES),$(SRAM_DIR)/gds/$(m).gds) \
 	  --macro-cells $(MEMORIES) --macro-layers Metal1 Metal2 Metal3 Metal4 \
+	  $(DUMMY_ARGS) --dummy-halo $$(awk '/^export MACRO_HALO/ { print $$NF }' flow/partition/config.mk) \
 	  --strap-width $(TOPMETAL2_STRAP_WIDTH) --strap-pitch $(TOPMETAL2_STRAP_PITCH) --strap-phase $(TOPMETAL2_STRAP_PHASE))
 
 # The final DEF is the one that the GDS is streamed from, with the memories'
@@ -161,7 +164,7 @@ $(PARTITION)/final/cru_partition.gds: $(PARTITION)/stamps/final.sha256 $(PARTITI
 	tclsh scripts/check_spares.tcl $(PARTITION_REPORTS)/spares.rpt $(PARTITION)/final/cru_partition.def \
 	  $(PARTITION)/final/cru_partition.v $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 	$(PYTHON_EXE) flow/common/merge_fill.py $(PARTITION_RESULTS)/6_final.gds \
-	  $(or $(PARTITION_BASE_FILL),$(PARTITION)/fill/base_fill.gds) $@
+	  $(or $(PARTITION_BASE_FILL),$(PARTITION)/fill/base_fill.gds) $(PARTITION)/fill/dummy_metal.gds $@
 
 # Timing views for the top, one corner a session, and the abstract.
 views-partition: $(PARTITION)/views/cru_partition.lef

@@ -1150,11 +1150,46 @@ spares and shared ties were merged, and are not read again on the final
 layouts. Hold moves by less than 3 ps in either direction, and setup stays
 positive.
 
-Metal4 does not reach the kit's minimum densities (35% global, 25% in each
+Dummy metal
+~~~~~~~~~~~
+
+Kit fill cannot reach Metal4's minimum densities (35% global, 25% in each
 window). Fill between the keep-outs of two reserved tracks would be 0.88 um
 wide, under the kit's minimum fill width of 2.0 um, so there is no Metal4 fill
-outside the memories, and Metal4 density rests on the block's own wiring and
-the memories' Metal4. The section Density gives the figures.
+outside the memories. The memories' own layouts hold about 47% Metal4, and the
+shortfall is in the logic, where Metal4 carries only the block's sparse
+wiring.
+
+The fill script therefore also draws floating Metal4 dummy metal on the
+drawing layer (GDS 50/0) in the room that the routed design leaves. It is
+drawn from the kit's Metal4 rule values read at build time:
+
+- Dummy pieces run along Metal4 in bands across each 1.92 um period of the
+  reserved tracks: the whole 1.24 um between two keep-outs where it is free,
+  then 0.58 um beside a wire on the first or the last free track, then 0.40 um
+  wherever a band of that width fits, stepped by 0.05 um.
+- Bands are cut into pieces of 50 um at 0.42 um gaps, and no piece is shorter
+  than 1.0 um. Pieces keep 0.42 um from each other.
+- Every piece is wider than 0.39 um, so it keeps 0.34 um from each reserved
+  centre line (half the 0.20 um chip line plus M4.e, 0.24 um). That is also
+  clear of the hand-off LEF's slots (0.31 um).
+- It keeps 0.42 um (MFil.c) from every other Metal4 shape, so that no signal
+  sees more coupling than it would from fill, and 0.84 um from clock trunks,
+  their via pads and each pin's access, as the fill does.
+- None lies in a memory or its 20 um halo.
+- In a partition the dummy stays 0.84 um inside the outline on every side, and
+  at the top it stays 0.42 um outside each partition outline, so that a top
+  clock trunk beside a partition keeps 0.84 um from the partition's dummy and
+  the two levels' dummy cannot meet at an outline.
+
+The dummy is not kept in the layout database: the platform's stream map
+writes database fill onto the filler datatype, whose rules (1.0 um width,
+0.42 um to any Metal4) the dummy does not meet. The script writes it as a
+GDS of its own (``fill/dummy_metal.gds``) and a list (``fill/metal4_dummy.txt``),
+and the final GDS merges it into the level's top cell beside the base-layer
+fill. A metal-only change redraws it after its own routing, as it does the
+metal fill. Run record 019 gives the density map and the room that chose the
+pattern. The section Density gives the figures.
 
 Density
 ~~~~~~~

@@ -131,7 +131,7 @@ fill-top: $(TOP)/fill/metal_fill.txt
 $(TOP)/fill/metal_fill.txt: $(TOP)/stamps/fill.sha256 $(TOP)/route.def
 	$(call run_fill,$(TOP)/fill,$(TOP)/route.def,flow/top/config.mk,$(TOP_BASE_FILL),\
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(PARTITION_VIEWS)/cru_partition.lef \
-	  --cell-gds $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds --block-cells cru_partition)
+	  --cell-gds $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds --block-cells cru_partition $(DUMMY_ARGS))
 
 # The final DEF is the one that the GDS is streamed from. The partitions'
 # layout, which holds the memories', is merged into it.
@@ -144,7 +144,8 @@ $(TOP)/final/cru.gds: $(TOP)/stamps/final.sha256 $(TOP)/fill/metal_fill.txt
 	cp $(TOP_RESULTS)/6_final.spef $(TOP)/final/cru.spef
 	tclsh scripts/check_spares.tcl $(TOP_REPORTS)/spares.rpt $(TOP)/final/cru.def $(TOP)/final/cru.v \
 	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
-	$(PYTHON_EXE) flow/common/merge_fill.py $(TOP_RESULTS)/6_final.gds $(or $(TOP_BASE_FILL),$(TOP)/fill/base_fill.gds) $@
+	$(PYTHON_EXE) flow/common/merge_fill.py $(TOP_RESULTS)/6_final.gds $(or $(TOP_BASE_FILL),$(TOP)/fill/base_fill.gds) \
+	  $(TOP)/fill/dummy_metal.gds $@
 
 # CHECKS
 # Padding, clock layers, reserved tracks and utilization on the final layout,

@@ -279,11 +279,10 @@ def dummy_metal(layout, rules, outline, blocks, macros, metal, filler, fill_draw
     allowed = (area - blocked).merged()
     extent = outline.bbox()
     bands = dummy_bands(layout, allowed, rules, centres, pitch, width, extent)
-    room = (allowed & bands[0][1]).area() * layout.dbu ** 2 / (outline.area() * layout.dbu ** 2)
-    print("fill: %s dummy room %.1f%% of the outline between the reserved tracks' keep-outs" % (
-        ARGS.dummy_layer, 100 * room), flush=True)
-    return draw_dummy(layout, allowed, bands, um(ARGS.dummy_length), um(ARGS.dummy_gap), um(ARGS.dummy_shortest),
-                      extent)
+    room = (allowed & bands[0][1]).area() / outline.area()
+    pieces = draw_dummy(layout, allowed, bands, um(ARGS.dummy_length), um(ARGS.dummy_gap), um(ARGS.dummy_shortest),
+                        extent)
+    return pieces, room
 
 
 def main():
@@ -433,7 +432,7 @@ def main():
             name, count, 100 * drawn, 100 * filled, time.time() - started))
         print(report[-1], flush=True)
         if name == ARGS.dummy_layer:
-            dummy_shapes = dummy_metal(layout, rules, outline, blocks, macros, metal, shapes, fill_drawn, nofill,
+            dummy_shapes, room = dummy_metal(layout, rules, outline, blocks, macros, metal, shapes, fill_drawn, nofill,
                                        trunk, pins.get(name, db.Region()), reserved_centres, pitch,
                                        float(lef_layer(ARGS.tech_lef, name, "WIDTH")))
             dummy_out = open(os.path.join(ARGS.out, "%s_dummy.txt" % name.lower()), "w")
@@ -452,8 +451,9 @@ def main():
             if not dummy_shapes.count():
                 sys.exit("dummy: no %s dummy drawn" % name)
             dummy_gds.write(os.path.join(ARGS.out, "dummy_metal.gds"))
-            report.append("fill: %-9s %7d dummy pieces, dummy %5.1f%%, %.0f s" % (
-                name, dummy_shapes.count(), 100 * dummy_shapes.area() * scale / outline_area, time.time() - started))
+            report.append("fill: %-9s %7d dummy pieces, room %5.1f%%, dummy %5.1f%%, %.0f s" % (
+                name, dummy_shapes.count(), 100 * room, 100 * dummy_shapes.area() * scale / outline_area,
+                time.time() - started))
             print(report[-1], flush=True)
     metal_out.close()
 
