@@ -1,9 +1,9 @@
 # LAYOUT COMPLIANCE
-# Padding, clock layers, reserved tracks, utilization, channels and the fill's
-# distance to the reserved tracks and the clock trunks, measured on each
-# level's final layout with the rule values of the kit's LEF and, for fill,
-# of its DRC deck. The report of each level is written under
-# build/compliance/NAME.
+# Padding, clock layers, reserved tracks, utilization, channels, the fill's
+# distance to the reserved tracks and the clock trunks, and the dummy metal's
+# distances and datatype, measured on each level's final layout with the rule
+# values of the kit's LEF and, for fill and dummy metal, of its DRC deck. The
+# reports of each level are written under build/compliance/NAME.
 .PHONY: compliance-partition compliance-top test-compliance-report
 
 COMPLIANCE := build/compliance
@@ -14,21 +14,27 @@ COMPLIANCE_TOP_REPORT := $(COMPLIANCE_TOP_DIR)/compliance.rpt
 COMPLIANCE_CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 COMPLIANCE_MEMORY_LEFS := $(foreach m,$(MEMORIES),$(SRAM_DIR)/lef/$(m).lef)
 COMPLIANCE_FILL_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+COMPLIANCE_PARTITION_DUMMY = $(PARTITION)/fill/metal4_dummy.txt
+COMPLIANCE_TOP_DUMMY = $(TOP)/fill/metal4_dummy.txt
 
 # The halo and the reserved track phase are read from the level's flow
 # configuration, so that the report measures the layout as it was built.
 compliance_setting = $(strip $(shell sed -n 's/^export $(2) *= *//p' $(1)))
+COMPLIANCE_PARTITION_HALO = $(call compliance_setting,$(PARTITION_CONFIG),MACRO_HALO)
 COMPLIANCE_PARTITION_SETTINGS = ADDITIONAL_LEFS="$(COMPLIANCE_MEMORY_LEFS)" \
-  MACRO_HALO=$(call compliance_setting,$(PARTITION_CONFIG),MACRO_HALO) \
+  MACRO_HALO=$(COMPLIANCE_PARTITION_HALO) MEMORY_HALO=$(COMPLIANCE_PARTITION_HALO) \
+  DUMMY_FILE=$(COMPLIANCE_PARTITION_DUMMY) \
   RESERVED_TRACK_PHASE=$(call compliance_setting,$(PARTITION_CONFIG),RESERVED_TRACK_PHASE) \
   UTILIZATION_TARGET=$(PARTITION_UTILIZATION)
 
 # The top reads the partition's abstract, and its final layout for the
-# memories' places. A plain channel between partitions is 30 um at most.
+# memories' places and its clock trunks. A plain channel between partitions is 30 um at most.
 COMPLIANCE_CHANNEL_LIMIT := 30
 COMPLIANCE_TOP_SETTINGS = ADDITIONAL_LEFS="$(PARTITION_VIEWS)/cru_partition.lef $(COMPLIANCE_MEMORY_LEFS)" \
   RESERVED_TRACK_PHASE=$(call compliance_setting,$(TOP_CONFIG),RESERVED_TRACK_PHASE) \
-  PARTITION_DEF=$(PARTITION)/final/cru_partition.def CHANNEL_LIMIT=$(COMPLIANCE_CHANNEL_LIMIT)
+  PARTITION_DEF=$(PARTITION)/final/cru_partition.def CHANNEL_LIMIT=$(COMPLIANCE_CHANNEL_LIMIT) \
+  MEMORY_HALO=$(COMPLIANCE_PARTITION_HALO) DUMMY_FILE=$(COMPLIANCE_TOP_DUMMY) \
+  PARTITION_DUMMY_FILE=$(COMPLIANCE_PARTITION_DUMMY)
 
 # The first argument is the report's folder, the second the layout and the
 # third the level's settings.
@@ -41,14 +47,30 @@ compliance_run = mkdir -p $(1) && env TECH_LEF=$(TECH_LEF_FILE) SC_LEF=$(COMPLIA
 compliance_result = status=$$?; grep "^compliance:" $(1)/compliance.log || tail -20 $(1)/compliance.log; \
   test $$status -eq 0 && test "$$(tail -1 $(1)/compliance.rpt)" = "compliance: PASS"
 
-# The layouts have no rule of their own here, so that no layout step runs.
+# The dummy metal of each level is listed by the fill stage and drawn into
+# its final GDS, and the GDS must hold every listed rectangle on the Metal4
+# drawing datatype in the cell of its level. The first argument is the
+# report's folder, the second the GDS, the third the level's cell, the fourth
+# its list and the fifth the partition's cell and list at the top.
+COMPLIANCE_MAP := $(PLATFORM_DIR)/sg13g2.map
+COMPLIANCE_PARTITION_BLOCK = --block cru_partition --block-list $(COMPLIANCE_PARTITION_DUMMY)
+compliance_gds = $(PYTHON_EXE) scripts/check_dummy_metal.py --gds $(2) --top $(3) --list $(4) $(5) \
+  --map $(COMPLIANCE_MAP) --report $(1)/dummy_metal.rpt > $(1)/dummy_metal.log 2>&1; \
+  status=$$?; cat $(1)/dummy_metal.log; test $$status -eq 0 && test "$$(tail -1 $(1)/dummy_metal.rpt)" = "compliance: PASS"
+
+# The layouts, the dummy lists and the final GDS have no rule of their own
+# here, so that no layout step runs. A missing one fails the check.
 compliance-partition: $(PARTITION)/final/cru_partition.def
 	$(call compliance_run,$(COMPLIANCE_PARTITION_DIR),$<,$(COMPLIANCE_PARTITION_SETTINGS)); \
-	$(call compliance_result,$(COMPLIANCE_PARTITION_DIR))
+	$(call compliance_result,$(COMPLIANCE_PARTITION_DIR)); layout=$$?; \
+	$(call compliance_gds,$(COMPLIANCE_PARTITION_DIR),$(PARTITION)/final/cru_partition.gds,cru_partition,\
+	  $(COMPLIANCE_PARTITION_DUMMY)) && test $$layout -eq 0
 
 compliance-top: $(TOP)/final/cru.def $(PARTITION)/final/cru_partition.def
 	$(call compliance_run,$(COMPLIANCE_TOP_DIR),$<,$(COMPLIANCE_TOP_SETTINGS)); \
-	$(call compliance_result,$(COMPLIANCE_TOP_DIR))
+	$(call compliance_result,$(COMPLIANCE_TOP_DIR)); layout=$$?; \
+	$(call compliance_gds,$(COMPLIANCE_TOP_DIR),$(TOP)/final/cru.gds,cru,$(COMPLIANCE_TOP_DUMMY),\
+	  $(COMPLIANCE_PARTITION_BLOCK)) && test $$layout -eq 0
 
 # FAULTS
 # The partition's final layout passes, and each fault of the layout checks'

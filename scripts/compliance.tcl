@@ -5,6 +5,25 @@ set started [clock milliseconds]
 set layout $::env(COMPLIANCE_DEF)
 set report_file $::env(COMPLIANCE_REPORT)
 file delete -force $report_file
+
+# At the top, the partition's own Metal4 trunk shapes are taken from its
+# layout before the top is read, because the top's dummy metal must keep its
+# distance from them across the partition outline.
+set partition_trunks {}
+if {[info exists ::env(PARTITION_DEF)] && $::env(PARTITION_DEF) ne ""} {
+  ::read_layout $::env(PARTITION_DEF)
+  set block [ord::get_db_block]
+  set ports [lmap port {clk_core clk_link} { if {[$block findBTerm $port] eq "NULL"} continue; set port }]
+  if {![llength $ports]} { error "no clock port (clk_core, clk_link) in $::env(PARTITION_DEF)" }
+  foreach net [lindex [::clock_network $block $ports] 1] {
+    foreach shape [::net_shapes $net] {
+      lassign $shape layer x1 y1 x2 y2
+      if {$layer eq "Metal4"} { lappend partition_trunks [list [$net getName] $x1 $y1 $x2 $y2] }
+    }
+  }
+  if {![llength $partition_trunks]} { error "no Metal4 trunk shape in $::env(PARTITION_DEF)" }
+  ord::clear
+}
 ::read_layout $layout
 
 set block [ord::get_db_block]
@@ -62,11 +81,11 @@ proc ::table {rows} {
   }
   ::line
 }
-proc ::rule {name ok measured limit} {
+proc ::rule {name ok measured limit {label Result}} {
   upvar #0 summary summary
   set result [expr {$ok ? "pass" : "FAIL"}]
   lappend summary [list $name $measured $limit $result]
-  ::line "Result: $result"
+  ::line "$label: $result"
 }
 
 # KIT RULES
@@ -776,6 +795,343 @@ if {$fill_short} {
 }
 set fill_measured [expr {$least eq "" ? "none within [::um $fill_reach 1] um" : "[::um $least] um, $fill_short shapes closer"}]
 ::rule clock-fill [expr {$fill_short == 0}] $fill_measured "[::um $fill_trunk] um"
+
+# DUMMY METAL
+# The fill stage draws floating Metal4 rectangles on the drawing layer into
+# the GDS alone and lists them in DEF units of 1 nm, in the level's own
+# coordinates. They are block metal, so they keep the drawn spacing from the
+# reserved centre lines and the fill space from everything else.
+proc ::read_dummy {file} {
+  if {![file readable $file]} { error "cannot read the dummy metal list '$file'" }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  if {$dbu % 1000} { error "$dbu database units a micron is no multiple of the list's 1000" }
+  set scale [expr {$dbu / 1000}]
+  set channel [open $file]
+  set boxes {}
+  set number 0
+  while {[gets $channel text] >= 0} {
+    incr number
+    if {![regexp {^Metal4\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*$} $text -> x1 y1 x2 y2]
+        || [scan "$x1 $y1 $x2 $y2" "%d %d %d %d" x1 y1 x2 y2] != 4 || $x1 >= $x2 || $y1 >= $y2} {
+      close $channel
+      error "line $number of $file is no Metal4 rectangle: '$text'"
+    }
+    lappend boxes [list [expr {$x1 * $scale}] [expr {$y1 * $scale}] [expr {$x2 * $scale}] [expr {$y2 * $scale}]]
+  }
+  close $channel
+  if {![llength $boxes]} { error "$file lists no dummy metal" }
+  return $boxes
+}
+
+# Each rule value comes from the kit's DRC values read above.
+foreach {name key} {dummy_width Mn_a dummy_area Mn_d dummy_space Mn_b dummy_wide_space Mn_e dummy_wide Mn_e_w} {
+  if {![regexp "\"$key\"\\s*:\\s*(\[0-9.\]+)" $rule_text -> value] || $value <= 0} {
+    error "no Metal4 rule $key in $fill_rules"
+  }
+  set ${name}_um $value
+  set $name [ord::microns_to_dbu $value]
+}
+set dummy_area [expr {round($dummy_area_um * $dbu * $dbu)}]
+set half_width [expr {[$metal4 getWidth] / 2}]
+set dummy_track [expr {$half_width + $dummy_space}]
+set dummy_wide_track [expr {$half_width + $dummy_wide_space}]
+set dummy_trunk [expr {2 * $fill_space}]
+set memory_halo_um [expr {[info exists ::env(MEMORY_HALO)] ? $::env(MEMORY_HALO) : ""}]
+if {![string is double -strict $memory_halo_um]} { error "MEMORY_HALO is not set" }
+set memory_halo [ord::microns_to_dbu $memory_halo_um]
+if {![llength $memory_boxes]} { error "no memory footprint for the dummy metal to keep out of" }
+
+# The level's own dummy, and at the top each partition's, placed by the
+# partition instance's transform. Each entry is {owner x1 y1 x2 y2}.
+if {![info exists ::env(DUMMY_FILE)] || $::env(DUMMY_FILE) eq ""} { error "DUMMY_FILE is not set" }
+set level_name [$block getName]
+set dummies [lmap box [::read_dummy $::env(DUMMY_FILE)] { list $level_name {*}$box }]
+set level_count [llength $dummies]
+if {$partition_master ne ""} {
+  if {![info exists ::env(PARTITION_DUMMY_FILE)] || $::env(PARTITION_DUMMY_FILE) eq ""} {
+    error "PARTITION_DUMMY_FILE is not set"
+  }
+  set partition_dummy [::read_dummy $::env(PARTITION_DUMMY_FILE)]
+  foreach inst $partitions {
+    set transform [$inst getTransform]
+    foreach box $partition_dummy {
+      set rect [odb::Rect]
+      $rect init {*}$box
+      $transform apply $rect
+      lappend dummies [list [$inst getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+}
+
+set dummy_bin [ord::microns_to_dbu 5]
+set dummy_index {}
+set id 0
+foreach dummy $dummies {
+  lassign $dummy - x1 y1 x2 y2
+  for {set bx [expr {$x1 / $dummy_bin}]} {$bx <= $x2 / $dummy_bin} {incr bx} {
+    for {set by [expr {$y1 / $dummy_bin}]} {$by <= $y2 / $dummy_bin} {incr by} {
+      dict lappend dummy_index "$bx,$by" $id
+    }
+  }
+  incr id
+}
+
+# Nearest dummy to each of a list of shapes {owner x1 y1 x2 y2}, looked for
+# within a reach, and the dummies closer than the limit. The first argument
+# lists the dummies that count: all, or the level's own.
+proc ::dummy_distance {which shapes limit reach} {
+  upvar #0 dummies dummies dummy_index index dummy_bin bin level_count level_count
+  set nearest ""
+  set closer {}
+  foreach shape $shapes {
+    lassign $shape owner x1 y1 x2 y2
+    for {set bx [expr {($x1 - $reach) / $bin}]} {$bx <= ($x2 + $reach) / $bin} {incr bx} {
+      for {set by [expr {($y1 - $reach) / $bin}]} {$by <= ($y2 + $reach) / $bin} {incr by} {
+        if {![dict exists $index "$bx,$by"]} continue
+        foreach id [dict get $index "$bx,$by"] {
+          if {$which eq "level" && $id >= $level_count} continue
+          lassign [lindex $dummies $id] - u1 v1 u2 v2
+          set dx [expr {max(0, max($u1 - $x2, $x1 - $u2))}]
+          set dy [expr {max(0, max($v1 - $y2, $y1 - $v2))}]
+          set gap [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
+          if {$gap > $reach} continue
+          if {$nearest eq "" || $gap < [lindex $nearest 0]} { set nearest [list $gap $owner $id] }
+          if {$gap < $limit} { dict incr closer $id }
+        }
+      }
+    }
+  }
+  return [list $nearest [dict keys $closer]]
+}
+proc ::dummy_at {id} {
+  upvar #0 dummies dummies
+  lassign [lindex $dummies $id] owner x1 y1 x2 y2
+  return "$owner dummy from [::at $x1 $y1] to [::at $x2 $y2]"
+}
+proc ::dummy_measured {nearest closer} {
+  if {$nearest eq ""} { return "none within reach, 0 closer" }
+  return "[::um [lindex $nearest 0]] um, [llength $closer] closer"
+}
+
+# Size, and the space between dummies: the wide space applies when either
+# is wider than the kit's wide width.
+set dummy_total 0.0
+set dummy_level_area 0.0
+set small {}
+set id 0
+foreach dummy $dummies {
+  lassign $dummy - x1 y1 x2 y2
+  set area [expr {double($x2 - $x1) * ($y2 - $y1)}]
+  set dummy_total [expr {$dummy_total + $area}]
+  if {$id < $level_count} { set dummy_level_area [expr {$dummy_level_area + $area}] }
+  if {min($x2 - $x1, $y2 - $y1) < $dummy_width || $area < $dummy_area} { lappend small $id }
+  incr id
+}
+set space_reach [ord::microns_to_dbu 1.0]
+set nearest_pair ""
+set crowded {}
+set id 0
+foreach dummy $dummies {
+  lassign $dummy - x1 y1 x2 y2
+  set wide [expr {min($x2 - $x1, $y2 - $y1) > $dummy_wide}]
+  for {set bx [expr {($x1 - $space_reach) / $dummy_bin}]} {$bx <= ($x2 + $space_reach) / $dummy_bin} {incr bx} {
+    for {set by [expr {($y1 - $space_reach) / $dummy_bin}]} {$by <= ($y2 + $space_reach) / $dummy_bin} {incr by} {
+      if {![dict exists $dummy_index "$bx,$by"]} continue
+      foreach other [dict get $dummy_index "$bx,$by"] {
+        if {$other <= $id} continue
+        lassign [lindex $dummies $other] - u1 v1 u2 v2
+        set dx [expr {max(0, max($u1 - $x2, $x1 - $u2))}]
+        set dy [expr {max(0, max($v1 - $y2, $y1 - $v2))}]
+        set gap [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
+        if {$gap > $space_reach} continue
+        if {$nearest_pair eq "" || $gap < [lindex $nearest_pair 0]} { set nearest_pair [list $gap $id $other] }
+        set need [expr {$wide || min($u2 - $u1, $v2 - $v1) > $dummy_wide ? $dummy_wide_space : $dummy_space}]
+        if {$gap < $need} { dict set crowded $id,$other 1 }
+      }
+    }
+  }
+  incr id
+}
+
+# Reserved tracks, counted from the level's own x = 0 as the flow counts them.
+set track_nearest {narrow "" wide ""}
+set track_closer {narrow {} wide {}}
+set id 0
+foreach dummy $dummies {
+  lassign $dummy - x1 y1 x2 y2
+  set class [expr {min($x2 - $x1, $y2 - $y1) > $dummy_wide ? "wide" : "narrow"}]
+  set gap [::clearance $x1 $x2 $offset $step]
+  set best [dict get $track_nearest $class]
+  if {$best eq "" || $gap < [lindex $best 0]} { dict set track_nearest $class [list $gap $id] }
+  if {$gap < ($class eq "wide" ? $dummy_wide_track : $dummy_track)} { dict lappend track_closer $class $id }
+  incr id
+}
+set track_closer_all [concat {*}[dict values $track_closer]]
+
+# Clock trunks: the level's Metal4 trunk shapes, via pads and pin access
+# included, against every dummy, and at the top the partitions' trunks
+# against the top's own dummy.
+set dummy_reach [ord::microns_to_dbu 2.0]
+set level_trunks [lmap item $trunk_shapes {
+  lassign $item owner access layer x1 y1 x2 y2
+  if {$layer ne "Metal4"} continue
+  list $owner $x1 $y1 $x2 $y2
+}]
+lassign [::dummy_distance all $level_trunks $dummy_trunk $dummy_reach] trunk_nearest trunk_closer
+set placed_trunks {}
+foreach inst $partitions {
+  if {$partition_master eq ""} break
+  set transform [$inst getTransform]
+  foreach shape $partition_trunks {
+    lassign $shape owner x1 y1 x2 y2
+    set rect [odb::Rect]
+    $rect init $x1 $y1 $x2 $y2
+    $transform apply $rect
+    lappend placed_trunks [list "[$inst getName]/$owner" [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+  }
+}
+lassign [::dummy_distance level $placed_trunks $dummy_trunk $dummy_reach] cross_nearest cross_closer
+
+# Every other Metal4 shape of the level, and its Metal4 fill.
+set metal4_fill [lmap box [expr {[dict exists $fills Metal4] ? [dict get $fills Metal4] : {}}] { list fill {*}$box }]
+lassign [::dummy_distance all [list {*}$shapes {*}$metal4_fill] $fill_space $dummy_reach] metal_nearest metal_closer
+
+# Memories: no dummy overlaps a footprint grown by the halo on each side.
+set memory_nearest ""
+set memory_closer {}
+set id 0
+foreach dummy $dummies {
+  lassign $dummy - x1 y1 x2 y2
+  set gap [lindex [lsort -integer [lmap box $memory_boxes {
+    expr {max(0, [$box xMin] - $x2, $x1 - [$box xMax], [$box yMin] - $y2, $y1 - [$box yMax])}
+  }]] 0]
+  if {$memory_nearest eq "" || $gap < [lindex $memory_nearest 0]} { set memory_nearest [list $gap $id] }
+  if {$gap < $memory_halo} { lappend memory_closer $id }
+  incr id
+}
+
+# Outlines. A partition's dummy stays twice the fill space inside its
+# outline, so that a top trunk along the outline keeps the trunk distance,
+# and the top's dummy stays the fill space outside every partition.
+set outline_nearest {inside "" outside ""}
+set outline_closer {}
+set id 0
+foreach dummy $dummies {
+  lassign $dummy owner x1 y1 x2 y2
+  set box [expr {$id < $level_count ? $die : [[$block findInst $owner] getBBox]}]
+  set inside [expr {min($x1 - [$box xMin], $y1 - [$box yMin], [$box xMax] - $x2, [$box yMax] - $y2)}]
+  if {$partition_master eq "" || $id >= $level_count} {
+    set side inside
+    set gap $inside
+    set need $dummy_trunk
+  } else {
+    set side outside
+    set gap ""
+    foreach inst $partitions {
+      set box [$inst getBBox]
+      set dx [expr {max(0, max([$box xMin] - $x2, $x1 - [$box xMax]))}]
+      set dy [expr {max(0, max([$box yMin] - $y2, $y1 - [$box yMax]))}]
+      set distance [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
+      if {$gap eq "" || $distance < $gap} { set gap $distance }
+    }
+    set need $fill_space
+  }
+  set best [dict get $outline_nearest $side]
+  if {$best eq "" || $gap < [lindex $best 0]} { dict set outline_nearest $side [list $gap $id] }
+  if {$gap < $need || $inside < 0} { dict lappend outline_closer $side $id }
+  incr id
+}
+
+::heading "Dummy metal"
+::line "The fill stage draws floating Metal4 rectangles on the drawing layer into"
+::line "the GDS alone. They are block metal, so each is [::um $dummy_width] um wide and"
+::line "[format %.3f $dummy_area_um] um2 at least (M4.a, M4.d), and keeps [::um $dummy_space] um from another dummy,"
+::line "[::um $dummy_wide_space] um when either is wider than [::um $dummy_wide] um (M4.b, M4.e). From a reserved"
+::line "centre line a dummy keeps half the Metal4 width plus that space, [::um $dummy_track] um, or"
+::line "[::um $dummy_wide_track] um when wider than [::um $dummy_wide] um. It keeps the fill space of [::um $fill_space] um"
+::line "(MFil.c) from every other Metal4 shape and fill, twice that from every Metal4"
+::line "shape of a clock trunk, and stays out of the memories and their [format %g $memory_halo_um] um halos."
+if {$partition_master eq ""} {
+  ::line "It stays [::um $dummy_trunk] um inside the outline on every side, so that a top trunk"
+  ::line "along the outline keeps the trunk distance."
+} else {
+  ::line "The top's dummy stays [::um $fill_space] um outside every partition outline, and the"
+  ::line "partitions' dummy [::um $dummy_trunk] um inside it. The top's trunks are measured against"
+  ::line "the partitions' dummy, and the partitions' Metal4 trunks, from their layout,"
+  ::line "against the top's dummy. The partitions' dummy against their own wiring is"
+  ::line "in the partition's report."
+}
+::line
+set rows [list [list Dummy Rectangles "Area (um2)" "Dummy list"]]
+lappend rows [list $level_name $level_count [::um2 $dummy_level_area] $::env(DUMMY_FILE)]
+if {$partition_master ne ""} {
+  lappend rows [list "$partition_master, [llength $partitions] placed" [expr {[llength $dummies] - $level_count}] \
+    [::um2 [expr {$dummy_total - $dummy_level_area}]] $::env(PARTITION_DUMMY_FILE)]
+}
+::table $rows
+
+set rows [list [list Check Nearest Limit Closer "Nearest at"]]
+set pair_text [expr {$nearest_pair eq "" ? "none within [::um $space_reach 1] um" : "[::um [lindex $nearest_pair 0]] um"}]
+lappend rows [list "Between dummies" $pair_text "[::um $dummy_space] / [::um $dummy_wide_space] um" [dict size $crowded] \
+  [expr {$nearest_pair eq "" ? "" : [::dummy_at [lindex $nearest_pair 1]]}]]
+foreach class {narrow wide} title {"Reserved line, narrow" "Reserved line, wide"} \
+    limit [list $dummy_track $dummy_wide_track] {
+  set best [dict get $track_nearest $class]
+  if {$best eq ""} {
+    lappend rows [list $title "no such dummy" "[::um $limit] um" 0 ""]
+    continue
+  }
+  lappend rows [list $title "[::um [lindex $best 0]] um" "[::um $limit] um" [llength [dict get $track_closer $class]] \
+    [::dummy_at [lindex $best 1]]]
+}
+foreach title {"Trunks of this level" "Partitions' trunks" "Other Metal4 and fill"} \
+    nearest [list $trunk_nearest $cross_nearest $metal_nearest] closer [list $trunk_closer $cross_closer $metal_closer] \
+    limit [list $dummy_trunk $dummy_trunk $fill_space] {
+  if {$title eq "Partitions' trunks" && $partition_master eq ""} continue
+  if {$nearest eq ""} {
+    lappend rows [list $title "none within [::um $dummy_reach 1] um" "[::um $limit] um" 0 ""]
+    continue
+  }
+  lassign $nearest gap owner id
+  lappend rows [list $title "[::um $gap] um" "[::um $limit] um" [llength $closer] "$owner, [::dummy_at $id]"]
+}
+lappend rows [list "Memory footprints" "[::um [lindex $memory_nearest 0]] um" "[::um $memory_halo] um" \
+  [llength $memory_closer] [::dummy_at [lindex $memory_nearest 1]]]
+foreach side {inside outside} title {"Inside the outline" "Outside the partitions"} \
+    limit [list $dummy_trunk $fill_space] {
+  set best [dict get $outline_nearest $side]
+  if {$best eq ""} continue
+  set count [expr {[dict exists $outline_closer $side] ? [llength [dict get $outline_closer $side]] : 0}]
+  lappend rows [list $title "[::um [lindex $best 0]] um" "[::um $limit] um" $count [::dummy_at [lindex $best 1]]]
+}
+::table $rows
+set outline_closer_all [concat {*}[dict values $outline_closer]]
+foreach id [lrange [lsort -integer -unique [list {*}$small {*}$track_closer_all {*}$trunk_closer {*}$cross_closer \
+    {*}$metal_closer {*}$memory_closer {*}$outline_closer_all]] 0 9] {
+  ::line "- [::dummy_at $id]"
+}
+
+::rule dummy-shapes [expr {![llength $small] && ![dict size $crowded]}] \
+  "[llength $dummies] rectangles, [::um2 $dummy_total] um2, [llength $small] too small, [dict size $crowded] pairs too close" \
+  "[::um $dummy_width] um, [format %.3f $dummy_area_um] um2, [::um $dummy_space] um" dummy-shapes
+set least [lindex [lsort -real [lmap best [dict values $track_nearest] { if {$best eq ""} continue; lindex $best 0 }]] 0]
+::rule dummy-tracks [expr {![llength $track_closer_all]}] "[::um $least] um, [llength $track_closer_all] closer" \
+  "[::um $dummy_track] um, [::um $dummy_wide_track] um wide" dummy-tracks
+set nearest [lindex [lsort -real -index 0 [lmap best [list $trunk_nearest $cross_nearest] { if {$best eq ""} continue; set best }]] 0]
+::rule dummy-trunks [expr {![llength $trunk_closer] && ![llength $cross_closer]}] \
+  [::dummy_measured $nearest [lsort -unique [list {*}$trunk_closer {*}$cross_closer]]] "[::um $dummy_trunk] um" dummy-trunks
+::rule dummy-metal [expr {![llength $metal_closer]}] [::dummy_measured $metal_nearest $metal_closer] "[::um $fill_space] um" \
+  dummy-metal
+::rule dummy-memories [expr {![llength $memory_closer]}] \
+  "[::um [lindex $memory_nearest 0]] um, [llength $memory_closer] closer" "[::um $memory_halo] um" dummy-memories
+set measured [join [lmap side {inside outside} {
+  set best [dict get $outline_nearest $side]
+  if {$best eq ""} continue
+  format "%s um %s" [::um [lindex $best 0]] $side
+}] ", "]
+::rule dummy-outline [expr {![llength $outline_closer_all]}] "$measured, [llength $outline_closer_all] closer" \
+  [expr {$partition_master eq "" ? "[::um $dummy_trunk] um inside" : "[::um $fill_space] um outside, [::um $dummy_trunk] um inside"}] \
+  dummy-outline
 
 # REPORT
 set failed [lmap row $summary { if {[lindex $row 3] eq "pass"} continue; lindex $row 0 }]
