@@ -75,28 +75,42 @@ compliance-top: $(TOP)/final/cru.def $(PARTITION)/final/cru_partition.def
 # FAULTS
 # The partition's final layout passes, and each fault of the layout checks'
 # cases must fail the rule of its name with a figure that differs from the
-# real layout's. A layout that cannot be read, one without Metal4 tracks, one
-# without a clock port and one without fill must stop the script with no
-# report.
+# real layout's. The dummy metal's faults change its list, and the GDS fault
+# moves the listed dummy to the fill datatype. A layout that cannot be read,
+# one without Metal4 tracks, one without a clock port and one without fill
+# must stop the script with no report, and so must a dummy list that is
+# missing, empty or holds a line of another form, in either check.
 COMPLIANCE_FAULTS := build/compliance_faults
-COMPLIANCE_FAULT_CASES := utilization padding clock-layers clock-spacing reserved-tracks reserved-fill clock-fill
+COMPLIANCE_FAULT_CASES := utilization padding clock-layers clock-spacing reserved-tracks reserved-fill clock-fill \
+  dummy-tracks dummy-trunks
 test-compliance-report: $(PARTITION)/final/cru_partition.def
 	rm -rf $(COMPLIANCE_FAULTS)
-	mkdir -p $(COMPLIANCE_FAULTS)
+	mkdir -p $(COMPLIANCE_FAULTS)/real
 	$(call compliance_run,$(COMPLIANCE_FAULTS)/real,$<,$(COMPLIANCE_PARTITION_SETTINGS)); \
 	{ $(call compliance_result,$(COMPLIANCE_FAULTS)/real); } > /dev/null || { echo "real layout: fails"; exit 1; }
+	{ $(call compliance_gds,$(COMPLIANCE_FAULTS)/real,$(PARTITION)/final/cru_partition.gds,cru_partition,\
+	  $(COMPLIANCE_PARTITION_DUMMY)); } > /dev/null || { echo "real GDS: fails"; exit 1; }
 	for fault in $(COMPLIANCE_FAULT_CASES); do \
 	  env TECH_LEF=$(TECH_LEF_FILE) SC_LEF=$(COMPLIANCE_CELL_LEF) $(COMPLIANCE_PARTITION_SETTINGS) PROJECT_DIR=$(PROJECT) \
-	    FAULT=$$fault FAULT_DEF=$(PROJECT)/$(COMPLIANCE_FAULTS)/$$fault.def \
+	    FAULT=$$fault FAULT_DEF=$(PROJECT)/$(COMPLIANCE_FAULTS)/$$fault.def FAULT_DUMMY=$(COMPLIANCE_FAULTS)/$$fault.txt \
 	    $(LAYOUT_TOOL) -exit -no_init -threads $(LAYOUT_THREADS) tests/cases/layout_faults.tcl \
 	    > $(COMPLIANCE_FAULTS)/$$fault.log 2>&1 || { tail -20 $(COMPLIANCE_FAULTS)/$$fault.log; exit 1; }; \
-	  $(call compliance_run,$(COMPLIANCE_FAULTS)/$$fault,$(COMPLIANCE_FAULTS)/$$fault.def,$(COMPLIANCE_PARTITION_SETTINGS)) \
+	  $(call compliance_run,$(COMPLIANCE_FAULTS)/$$fault,$(COMPLIANCE_FAULTS)/$$fault.def,\
+	    $(COMPLIANCE_PARTITION_SETTINGS) DUMMY_FILE=$(COMPLIANCE_FAULTS)/$$fault.txt) \
 	    && { echo "$$fault: not found"; exit 1; }; \
 	  row=$$(grep -E "^  $$fault +.* FAIL$$" $(COMPLIANCE_FAULTS)/$$fault/compliance.rpt) \
 	    || { echo "$$fault: not found"; exit 1; }; \
 	  grep -qxF -- "$$row" $(COMPLIANCE_FAULTS)/real/compliance.rpt && { echo "$$fault: no change from the real layout"; exit 1; }; \
 	  echo "$$row" | tr -s " "; \
 	done
+	mkdir -p $(COMPLIANCE_FAULTS)/dummy-datatype
+	$(PYTHON_EXE) tests/cases/dummy_datatype.py --gds $(PARTITION)/final/cru_partition.gds --top cru_partition \
+	  --list $(COMPLIANCE_PARTITION_DUMMY) --out $(COMPLIANCE_FAULTS)/dummy-datatype.gds
+	{ $(call compliance_gds,$(COMPLIANCE_FAULTS)/dummy-datatype,$(COMPLIANCE_FAULTS)/dummy-datatype.gds,cru_partition,\
+	  $(COMPLIANCE_PARTITION_DUMMY)); } > /dev/null && { echo "dummy-datatype: not found"; exit 1; }; \
+	row=$$(grep -E "^  dummy-datatype +.* FAIL$$" $(COMPLIANCE_FAULTS)/dummy-datatype/dummy_metal.rpt) \
+	  || { echo "dummy-datatype: not found"; exit 1; }; \
+	echo "$$row" | tr -s " "
 	grep -v "^TRACKS .* LAYER Metal4 ;" $< > $(COMPLIANCE_FAULTS)/no_tracks.def
 	sed "s/clk_core/clk_main/g" $< > $(COMPLIANCE_FAULTS)/no_clock.def
 	sed "/^FILLS /,/^END FILLS/d" $< > $(COMPLIANCE_FAULTS)/no_fill.def
@@ -106,7 +120,20 @@ test-compliance-report: $(PARTITION)/final/cru_partition.def
 	  test ! -e $(COMPLIANCE_FAULTS)/$$broken/compliance.rpt || { echo "$$broken: a report was written"; exit 1; }; \
 	  grep -m 1 "^Error:" $(COMPLIANCE_FAULTS)/$$broken/compliance.log || { echo "$$broken: no error"; exit 1; }; \
 	done
-	rm -f $(COMPLIANCE_FAULTS)/*.def
+	: > $(COMPLIANCE_FAULTS)/empty_dummy.txt
+	sed "1s/^Metal4 /Metal5 /" $(COMPLIANCE_PARTITION_DUMMY) > $(COMPLIANCE_FAULTS)/unparsed_dummy.txt
+	for broken in missing_dummy empty_dummy unparsed_dummy; do \
+	  $(call compliance_run,$(COMPLIANCE_FAULTS)/$$broken,$<,\
+	    $(COMPLIANCE_PARTITION_SETTINGS) DUMMY_FILE=$(COMPLIANCE_FAULTS)/$$broken.txt) \
+	    && { echo "$$broken: no failure"; exit 1; }; \
+	  test ! -e $(COMPLIANCE_FAULTS)/$$broken/compliance.rpt || { echo "$$broken: a report was written"; exit 1; }; \
+	  grep -m 1 "^Error:" $(COMPLIANCE_FAULTS)/$$broken/compliance.log || { echo "$$broken: no error"; exit 1; }; \
+	  { $(call compliance_gds,$(COMPLIANCE_FAULTS)/$$broken,$(PARTITION)/final/cru_partition.gds,cru_partition,\
+	    $(COMPLIANCE_FAULTS)/$$broken.txt); } > /dev/null && { echo "$$broken: no GDS failure"; exit 1; }; \
+	  test ! -e $(COMPLIANCE_FAULTS)/$$broken/dummy_metal.rpt || { echo "$$broken: a GDS report was written"; exit 1; }; \
+	  grep -m 1 "^Error:" $(COMPLIANCE_FAULTS)/$$broken/dummy_metal.log || { echo "$$broken: no GDS error"; exit 1; }; \
+	done
+	rm -f $(COMPLIANCE_FAULTS)/*.def $(COMPLIANCE_FAULTS)/*.gds
 
 # RESERVED LINES
 # A copy of the filled top GDS gets the chip's Metal4 line on every reserved

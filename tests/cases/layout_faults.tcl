@@ -7,6 +7,13 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set fault $::env(FAULT)
 
+# The dummy metal list in nm, one {x1 y1 x2 y2} a line, written out again
+# with the fault.
+set dummy_scale [expr {[$tech getDbUnitsPerMicron] / 1000}]
+set channel [open $::env(DUMMY_FILE)]
+set dummies [lmap line [split [string trim [read $channel]] "\n"] { lrange $line 1 4 }]
+close $channel
+
 proc ::add_wire {net layer x1 y1 x2 y2} {
   set encoder [odb::dbWireEncoder]
   set wire [$net getWire]
@@ -140,8 +147,33 @@ switch $fault {
     odb::dbFill_destroy $fill
     puts "fault: fill at [::um_box $rect] moved onto Metal4 0.6 um beside [$net getName]"
   }
+  dummy-tracks {
+    # the first dummy moved towards its nearer reserved centre line until
+    # its edge is 0.30 um from it, inside the 0.31 um that the narrowest
+    # dummy keeps
+    set pitch [[$tech findLayer Metal4] getPitch]
+    set offset [expr {$::env(RESERVED_TRACK_PHASE) * $pitch / $dummy_scale}]
+    set step [expr {4 * $pitch / $dummy_scale}]
+    lassign [lindex $dummies 0] x1 y1 x2 y2
+    set left [expr {$offset + ($x1 - $offset) / $step * $step}]
+    set shift [expr {$x1 - $left <= $left + $step - $x2 ? $left + 300 - $x1 : $left + $step - 300 - $x2}]
+    lset dummies 0 [list [expr {$x1 + $shift}] $y1 [expr {$x2 + $shift}] $y2]
+    puts "fault: dummy at ($x1, $y1) moved by $shift nm towards the reserved track"
+  }
+  dummy-trunks {
+    # the first dummy moved beside a trunk, 0.20 um wide and 0.60 um from
+    # it: clear of the fill space, inside twice that
+    lassign [::trunk_segment] net x y1 y2 width
+    set right [expr {($x - $width / 2) / $dummy_scale - 600}]
+    set bottom [expr {($y1 + [ord::microns_to_dbu 20]) / $dummy_scale}]
+    lset dummies 0 [list [expr {$right - 200}] $bottom $right [expr {$bottom + 2000}]]
+    puts "fault: dummy moved 0.6 um beside [$net getName]"
+  }
   default {
     error "unknown fault $fault"
   }
 }
 write_def $::env(FAULT_DEF)
+set channel [open $::env(FAULT_DUMMY) w]
+foreach box $dummies { puts $channel "Metal4 [join $box]" }
+close $channel
