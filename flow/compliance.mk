@@ -79,11 +79,13 @@ compliance-top: $(TOP)/final/cru.def $(PARTITION)/final/cru_partition.def
 # moves the listed dummy to the fill datatype. A layout that cannot be read,
 # one without Metal4 tracks, one without a clock port and one without fill
 # must stop the script with no report, and so must a dummy list that is
-# missing, empty or holds a line of another form, in either check.
+# missing, empty or holds a line of another form, in either check. At the
+# top, a dummy 0.50 um outside a partition beside its clock pin must be found
+# too close to the partition's own trunk.
 COMPLIANCE_FAULTS := build/compliance_faults
 COMPLIANCE_FAULT_CASES := utilization padding clock-layers clock-spacing reserved-tracks reserved-fill clock-fill \
   dummy-tracks dummy-trunks
-test-compliance-report: $(PARTITION)/final/cru_partition.def
+test-compliance-report: $(PARTITION)/final/cru_partition.def $(TOP)/final/cru.def
 	rm -rf $(COMPLIANCE_FAULTS)
 	mkdir -p $(COMPLIANCE_FAULTS)/real
 	$(call compliance_run,$(COMPLIANCE_FAULTS)/real,$<,$(COMPLIANCE_PARTITION_SETTINGS)); \
@@ -133,6 +135,17 @@ test-compliance-report: $(PARTITION)/final/cru_partition.def
 	  test ! -e $(COMPLIANCE_FAULTS)/$$broken/dummy_metal.rpt || { echo "$$broken: a GDS report was written"; exit 1; }; \
 	  grep -m 1 "^Error:" $(COMPLIANCE_FAULTS)/$$broken/dummy_metal.log || { echo "$$broken: no GDS error"; exit 1; }; \
 	done
+	$(call compliance_run,$(COMPLIANCE_FAULTS)/top,$(TOP)/final/cru.def,$(COMPLIANCE_TOP_SETTINGS)); \
+	{ $(call compliance_result,$(COMPLIANCE_FAULTS)/top); } > /dev/null || { echo "real top layout: fails"; exit 1; }
+	env TECH_LEF=$(TECH_LEF_FILE) SC_LEF=$(COMPLIANCE_CELL_LEF) $(COMPLIANCE_TOP_SETTINGS) PROJECT_DIR=$(PROJECT) \
+	  COMPLIANCE_DEF=$(TOP)/final/cru.def FAULT_DUMMY=$(COMPLIANCE_FAULTS)/dummy-across.txt \
+	  $(LAYOUT_TOOL) -exit -no_init -threads $(LAYOUT_THREADS) tests/cases/dummy_across.tcl \
+	  > $(COMPLIANCE_FAULTS)/dummy-across.log 2>&1 || { tail -20 $(COMPLIANCE_FAULTS)/dummy-across.log; exit 1; }
+	$(call compliance_run,$(COMPLIANCE_FAULTS)/dummy-across,$(TOP)/final/cru.def,\
+	  $(COMPLIANCE_TOP_SETTINGS) DUMMY_FILE=$(COMPLIANCE_FAULTS)/dummy-across.txt) \
+	  && { echo "dummy-across: not found"; exit 1; }; \
+	grep -E "^  Partitions' trunks +[0-9.]+ um +[0-9.]+ um +[1-9]" $(COMPLIANCE_FAULTS)/dummy-across/compliance.rpt \
+	  || { echo "dummy-across: not found"; exit 1; }
 	rm -f $(COMPLIANCE_FAULTS)/*.def $(COMPLIANCE_FAULTS)/*.gds
 
 # RESERVED LINES

@@ -6,6 +6,24 @@ set layout $::env(COMPLIANCE_DEF)
 set report_file $::env(COMPLIANCE_REPORT)
 file delete -force $report_file
 
+# A trunk's Metal4 shapes: wires, via pads and the level's own pins.
+proc ::trunk_metal4 {net} {
+  set shapes {}
+  foreach shape [::net_shapes $net] {
+    lassign $shape layer x1 y1 x2 y2
+    if {$layer eq "Metal4"} { lappend shapes [list [$net getName] $x1 $y1 $x2 $y2] }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "Metal4"} continue
+        lappend shapes [list [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
 # At the top, the partition's own Metal4 trunk shapes are taken from its
 # layout before the top is read, because the top's dummy metal must keep its
 # distance from them across the partition outline.
@@ -15,12 +33,7 @@ if {[info exists ::env(PARTITION_DEF)] && $::env(PARTITION_DEF) ne ""} {
   set block [ord::get_db_block]
   set ports [lmap port {clk_core clk_link} { if {[$block findBTerm $port] eq "NULL"} continue; set port }]
   if {![llength $ports]} { error "no clock port (clk_core, clk_link) in $::env(PARTITION_DEF)" }
-  foreach net [lindex [::clock_network $block $ports] 1] {
-    foreach shape [::net_shapes $net] {
-      lassign $shape layer x1 y1 x2 y2
-      if {$layer eq "Metal4"} { lappend partition_trunks [list [$net getName] $x1 $y1 $x2 $y2] }
-    }
-  }
+  foreach net [lindex [::clock_network $block $ports] 1] { lappend partition_trunks {*}[::trunk_metal4 $net] }
   if {![llength $partition_trunks]} { error "no Metal4 trunk shape in $::env(PARTITION_DEF)" }
   ord::clear
 }
@@ -968,15 +981,12 @@ foreach dummy $dummies {
 }
 set track_closer_all [concat {*}[dict values $track_closer]]
 
-# Clock trunks: the level's Metal4 trunk shapes, via pads and pin access
-# included, against every dummy, and at the top the partitions' trunks
+# Clock trunks: the level's Metal4 trunk shapes, via pads, pin access and
+# pins included, against every dummy, and at the top the partitions' trunks
 # against the top's own dummy.
 set dummy_reach [ord::microns_to_dbu 2.0]
-set level_trunks [lmap item $trunk_shapes {
-  lassign $item owner access layer x1 y1 x2 y2
-  if {$layer ne "Metal4"} continue
-  list $owner $x1 $y1 $x2 $y2
-}]
+set level_trunks {}
+foreach net $trunks { lappend level_trunks {*}[::trunk_metal4 $net] }
 lassign [::dummy_distance all $level_trunks $dummy_trunk $dummy_reach] trunk_nearest trunk_closer
 set placed_trunks {}
 foreach inst $partitions {
