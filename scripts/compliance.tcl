@@ -139,6 +139,7 @@ if {![llength $cells]} { error "$layout has no placed standard cells" }
 set partition_master ""
 set partitions $macros
 set memory_boxes {}
+set memory_outlines {}
 if {[info exists ::env(PARTITION_DEF)] && $::env(PARTITION_DEF) ne ""} {
   set partition_def $::env(PARTITION_DEF)
   if {![file readable $partition_def]} { error "cannot read $partition_def" }
@@ -181,10 +182,12 @@ if {[info exists ::env(PARTITION_DEF)] && $::env(PARTITION_DEF) ne ""} {
         [expr {round($x * $scale) + $width}] [expr {round($y * $scale) + $height}]
       $transform apply $box
       lappend memory_boxes $box
+      lappend memory_outlines [$inst getBBox]
     }
   }
 } else {
   set memory_boxes [lmap inst $macros { $inst getBBox }]
+  set memory_outlines [lmap inst $macros { set die }]
 }
 set memory_list [lmap box $memory_boxes { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
 
@@ -1007,18 +1010,31 @@ set metal4_fill [lmap box [expr {[dict exists $fills Metal4] ? [dict get $fills 
 lassign [::dummy_distance all [list {*}$shapes {*}$metal4_fill] $fill_space $dummy_reach] metal_nearest metal_closer
 
 # Memories: no dummy overlaps a footprint grown by the halo on each side.
+# The halo is the keep-out of the level that holds the memory and ends at
+# that level's outline, as its placement halo does, so a top dummy beyond a
+# partition's outline is only counted.
 set memory_nearest ""
 set memory_closer {}
+set across_nearest ""
+set across_closer {}
 set id 0
 foreach dummy $dummies {
   lassign $dummy - x1 y1 x2 y2
-  set gap [lindex [lsort -integer [lmap box $memory_boxes {
-    expr {max(0, [$box xMin] - $x2, $x1 - [$box xMax], [$box yMin] - $y2, $y1 - [$box yMax])}
-  }]] 0]
-  if {$memory_nearest eq "" || $gap < [lindex $memory_nearest 0]} { set memory_nearest [list $gap $id] }
-  if {$gap < $memory_halo} { lappend memory_closer $id }
+  foreach box $memory_boxes outline $memory_outlines {
+    set gap [expr {max(0, [$box xMin] - $x2, $x1 - [$box xMax], [$box yMin] - $y2, $y1 - [$box yMax])}]
+    if {$x1 < [$outline xMax] && $x2 > [$outline xMin] && $y1 < [$outline yMax] && $y2 > [$outline yMin]} {
+      if {$memory_nearest eq "" || $gap < [lindex $memory_nearest 0]} { set memory_nearest [list $gap $id] }
+      if {$gap < $memory_halo} { dict set memory_closer $id 1 }
+    } else {
+      if {$across_nearest eq "" || $gap < [lindex $across_nearest 0]} { set across_nearest [list $gap $id] }
+      if {$gap < $memory_halo} { dict set across_closer $id 1 }
+    }
+  }
   incr id
 }
+set memory_closer [dict keys $memory_closer]
+set across_closer [dict keys $across_closer]
+if {$memory_nearest eq ""} { error "no dummy inside an outline that holds a memory" }
 
 # Outlines. A partition's dummy stays twice the fill space inside its
 # outline, so that a top trunk along the outline keeps the trunk distance,
@@ -1069,7 +1085,9 @@ if {$partition_master eq ""} {
   ::line "partitions' dummy [::um $dummy_trunk] um inside it. The top's trunks are measured against"
   ::line "the partitions' dummy, and the partitions' Metal4 trunks, from their layout,"
   ::line "against the top's dummy. The partitions' dummy against their own wiring is"
-  ::line "in the partition's report."
+  ::line "in the partition's report. A memory's halo is the partition's keep-out and"
+  ::line "ends at its outline, so the top's dummy near a partition's memory is only"
+  ::line "counted, in the row of memories beyond an outline."
 }
 ::line
 set rows [list [list Dummy Rectangles "Area (um2)" "Dummy list"]]
@@ -1107,6 +1125,10 @@ foreach title {"Trunks of this level" "Partitions' trunks" "Other Metal4 and fil
 }
 lappend rows [list "Memory footprints" "[::um [lindex $memory_nearest 0]] um" "[::um $memory_halo] um" \
   [llength $memory_closer] [::dummy_at [lindex $memory_nearest 1]]]
+if {$across_nearest ne ""} {
+  lappend rows [list "Memories beyond an outline" "[::um [lindex $across_nearest 0]] um" "none" \
+    [llength $across_closer] [::dummy_at [lindex $across_nearest 1]]]
+}
 foreach side {inside outside} title {"Inside the outline" "Outside the partitions"} \
     limit [list $dummy_trunk $fill_space] {
   set best [dict get $outline_nearest $side]
