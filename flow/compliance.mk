@@ -84,7 +84,7 @@ compliance-top: $(TOP)/final/cru.def $(PARTITION)/final/cru_partition.def
 # too close to the partition's own trunk.
 COMPLIANCE_FAULTS := build/compliance_faults
 COMPLIANCE_FAULT_CASES := utilization padding clock-layers clock-spacing reserved-tracks reserved-fill clock-fill \
-  dummy-tracks dummy-trunks
+  dummy-shapes dummy-tracks dummy-trunks dummy-metal dummy-memories dummy-outline
 test-compliance-report: $(PARTITION)/final/cru_partition.def $(TOP)/final/cru.def
 	rm -rf $(COMPLIANCE_FAULTS)
 	mkdir -p $(COMPLIANCE_FAULTS)/real

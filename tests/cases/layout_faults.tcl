@@ -1,4 +1,5 @@
 # DESIGN
+source $::env(PROJECT_DIR)/scripts/layout_rules.tcl
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
@@ -168,6 +169,70 @@ switch $fault {
     set bottom [expr {($y1 + [ord::microns_to_dbu 20]) / $dummy_scale}]
     lset dummies 0 [list [expr {$right - 200}] $bottom $right [expr {$bottom + 2000}]]
     puts "fault: dummy moved 0.6 um beside [$net getName]"
+  }
+  dummy-shapes {
+    # the first dummy narrowed to 0.15 um
+    lassign [lindex $dummies 0] x1 y1 x2 y2
+    lset dummies 0 [list $x1 $y1 [expr {$x1 + 150}] $y2]
+    puts "fault: dummy at ($x1, $y1) narrowed to 0.15 um"
+  }
+  dummy-metal {
+    # the first dummy moved 0.30 um beside a signal wire on Metal4, at a
+    # place where no other Metal4 shape comes nearer
+    set metal4 {}
+    set wires {}
+    foreach net [$block getNets] {
+      foreach shape [::net_shapes $net] {
+        lassign $shape layer x1 y1 x2 y2 via
+        if {$layer ne "Metal4"} continue
+        lappend metal4 [list $x1 $y1 $x2 $y2]
+        if {!$via && [$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] eq "NULL" && $y2 - $y1 > 5000} {
+          lappend wires [list [$net getName] $x1 $y1]
+        }
+      }
+    }
+    set found ""
+    foreach wire $wires {
+      lassign $wire name x y
+      set box [list [expr {$x - 500}] $y [expr {$x - 300}] [expr {$y + 2000}]]
+      lassign $box u1 v1 u2 v2
+      set clear 1
+      foreach shape $metal4 {
+        lassign $shape x1 y1 x2 y2
+        if {$x2 > $u1 - 300 && $x1 < $u2 + 300 && $y2 > $v1 - 300 && $y1 < $v2 + 300 && $x1 != $x} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set found [list $name {*}$box]
+        break
+      }
+    }
+    if {$found eq ""} { error "no Metal4 signal wire with room beside it" }
+    lassign $found name u1 v1 u2 v2
+    lset dummies 0 [list [expr {$u1 / $dummy_scale}] [expr {$v1 / $dummy_scale}] [expr {$u2 / $dummy_scale}] \
+      [expr {$v2 / $dummy_scale}]]
+    puts "fault: dummy moved 0.3 um beside $name"
+  }
+  dummy-memories {
+    # the first dummy moved 10 um beside a memory, inside its 20 um halo
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      set left [expr {[$box xMax] / $dummy_scale + 10000}]
+      set bottom [expr {[$box yMin] / $dummy_scale}]
+      lset dummies 0 [list $left $bottom [expr {$left + 200}] [expr {$bottom + 2000}]]
+      puts "fault: dummy moved 10 um beside [$inst getName]"
+      break
+    }
+  }
+  dummy-outline {
+    # the first dummy moved to 0.50 um from the outline's left edge
+    lassign [lindex $dummies 0] x1 y1 x2 y2
+    set left [expr {[[$block getDieArea] xMin] / $dummy_scale + 500}]
+    lset dummies 0 [list $left $y1 [expr {$left + $x2 - $x1}] $y2]
+    puts "fault: dummy at ($x1, $y1) moved to 0.5 um from the left edge"
   }
   default {
     error "unknown fault $fault"
