@@ -1,9 +1,9 @@
 # LAYOUT COMPLIANCE
-# Padding, clock layers, reserved tracks, utilization, channels and the fill's
-# distance to the reserved tracks and the clock trunks, measured on each
-# level's final layout with the rule values of the kit's LEF and, for fill,
-# of its DRC deck. The report of each level is written under
-# build/compliance/NAME.
+# Padding, clock layers, reserved tracks, utilization, channels, the fill's
+# distance to the reserved tracks and the clock trunks, and the dummy metal's
+# distances and datatype, measured on each level's final layout with the rule
+# values of the kit's LEF and, for fill and dummy metal, of its DRC deck. The
+# reports of each level are written under build/compliance/NAME.
 .PHONY: compliance-partition compliance-top test-compliance-report
 
 COMPLIANCE := build/compliance
@@ -14,21 +14,27 @@ COMPLIANCE_TOP_REPORT := $(COMPLIANCE_TOP_DIR)/compliance.rpt
 COMPLIANCE_CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 COMPLIANCE_MEMORY_LEFS := $(foreach m,$(MEMORIES),$(SRAM_DIR)/lef/$(m).lef)
 COMPLIANCE_FILL_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+COMPLIANCE_PARTITION_DUMMY = $(PARTITION)/fill/metal4_dummy.txt
+COMPLIANCE_TOP_DUMMY = $(TOP)/fill/metal4_dummy.txt
 
 # The halo and the reserved track phase are read from the level's flow
 # configuration, so that the report measures the layout as it was built.
 compliance_setting = $(strip $(shell sed -n 's/^export $(2) *= *//p' $(1)))
+COMPLIANCE_PARTITION_HALO = $(call compliance_setting,$(PARTITION_CONFIG),MACRO_HALO)
 COMPLIANCE_PARTITION_SETTINGS = ADDITIONAL_LEFS="$(COMPLIANCE_MEMORY_LEFS)" \
-  MACRO_HALO=$(call compliance_setting,$(PARTITION_CONFIG),MACRO_HALO) \
+  MACRO_HALO=$(COMPLIANCE_PARTITION_HALO) MEMORY_HALO=$(COMPLIANCE_PARTITION_HALO) \
+  DUMMY_FILE=$(COMPLIANCE_PARTITION_DUMMY) \
   RESERVED_TRACK_PHASE=$(call compliance_setting,$(PARTITION_CONFIG),RESERVED_TRACK_PHASE) \
   UTILIZATION_TARGET=$(PARTITION_UTILIZATION)
 
 # The top reads the partition's abstract, and its final layout for the
-# memories' places. A plain channel between partitions is 30 um at most.
+# memories' places and its clock trunks. A plain channel between partitions is 30 um at most.
 COMPLIANCE_CHANNEL_LIMIT := 30
 COMPLIANCE_TOP_SETTINGS = ADDITIONAL_LEFS="$(PARTITION_VIEWS)/cru_partition.lef $(COMPLIANCE_MEMORY_LEFS)" \
   RESERVED_TRACK_PHASE=$(call compliance_setting,$(TOP_CONFIG),RESERVED_TRACK_PHASE) \
-  PARTITION_DEF=$(PARTITION)/final/cru_partition.def CHANNEL_LIMIT=$(COMPLIANCE_CHANNEL_LIMIT)
+  PARTITION_DEF=$(PARTITION)/final/cru_partition.def CHANNEL_LIMIT=$(COMPLIANCE_CHANNEL_LIMIT) \
+  MEMORY_HALO=$(COMPLIANCE_PARTITION_HALO) DUMMY_FILE=$(COMPLIANCE_TOP_DUMMY) \
+  PARTITION_DUMMY_FILE=$(COMPLIANCE_PARTITION_DUMMY)
 
 # The first argument is the report's folder, the second the layout and the
 # third the level's settings.
@@ -41,40 +47,72 @@ compliance_run = mkdir -p $(1) && env TECH_LEF=$(TECH_LEF_FILE) SC_LEF=$(COMPLIA
 compliance_result = status=$$?; grep "^compliance:" $(1)/compliance.log || tail -20 $(1)/compliance.log; \
   test $$status -eq 0 && test "$$(tail -1 $(1)/compliance.rpt)" = "compliance: PASS"
 
-# The layouts have no rule of their own here, so that no layout step runs.
+# The dummy metal of each level is listed by the fill stage and drawn into
+# its final GDS, and the GDS must hold every listed rectangle on the Metal4
+# drawing datatype in the cell of its level. The first argument is the
+# report's folder, the second the GDS, the third the level's cell, the fourth
+# its list and the fifth the partition's cell and list at the top.
+COMPLIANCE_MAP := $(PLATFORM_DIR)/sg13g2.map
+COMPLIANCE_PARTITION_BLOCK = --block cru_partition --block-list $(COMPLIANCE_PARTITION_DUMMY)
+compliance_gds = $(PYTHON_EXE) scripts/check_dummy_metal.py --gds $(2) --top $(3) --list $(4) $(5) \
+  --map $(COMPLIANCE_MAP) --report $(1)/dummy_metal.rpt > $(1)/dummy_metal.log 2>&1; \
+  status=$$?; cat $(1)/dummy_metal.log; test $$status -eq 0 && test "$$(tail -1 $(1)/dummy_metal.rpt)" = "compliance: PASS"
+
+# The layouts, the dummy lists and the final GDS have no rule of their own
+# here, so that no layout step runs. A missing one fails the check.
 compliance-partition: $(PARTITION)/final/cru_partition.def
 	$(call compliance_run,$(COMPLIANCE_PARTITION_DIR),$<,$(COMPLIANCE_PARTITION_SETTINGS)); \
-	$(call compliance_result,$(COMPLIANCE_PARTITION_DIR))
+	$(call compliance_result,$(COMPLIANCE_PARTITION_DIR)); layout=$$?; \
+	$(call compliance_gds,$(COMPLIANCE_PARTITION_DIR),$(PARTITION)/final/cru_partition.gds,cru_partition,\
+	  $(COMPLIANCE_PARTITION_DUMMY)) && test $$layout -eq 0
 
 compliance-top: $(TOP)/final/cru.def $(PARTITION)/final/cru_partition.def
 	$(call compliance_run,$(COMPLIANCE_TOP_DIR),$<,$(COMPLIANCE_TOP_SETTINGS)); \
-	$(call compliance_result,$(COMPLIANCE_TOP_DIR))
+	$(call compliance_result,$(COMPLIANCE_TOP_DIR)); layout=$$?; \
+	$(call compliance_gds,$(COMPLIANCE_TOP_DIR),$(TOP)/final/cru.gds,cru,$(COMPLIANCE_TOP_DUMMY),\
+	  $(COMPLIANCE_PARTITION_BLOCK)) && test $$layout -eq 0
 
 # FAULTS
 # The partition's final layout passes, and each fault of the layout checks'
 # cases must fail the rule of its name with a figure that differs from the
-# real layout's. A layout that cannot be read, one without Metal4 tracks, one
-# without a clock port and one without fill must stop the script with no
-# report.
+# real layout's. The dummy metal's faults change its list, and the GDS fault
+# moves the listed dummy to the fill datatype. A layout that cannot be read,
+# one without Metal4 tracks, one without a clock port and one without fill
+# must stop the script with no report, and so must a dummy list that is
+# missing, empty or holds a line of another form, in either check. At the
+# top, a dummy 0.50 um outside a partition beside its clock pin must be found
+# too close to the partition's own trunk.
 COMPLIANCE_FAULTS := build/compliance_faults
-COMPLIANCE_FAULT_CASES := utilization padding clock-layers clock-spacing reserved-tracks reserved-fill clock-fill
-test-compliance-report: $(PARTITION)/final/cru_partition.def
+COMPLIANCE_FAULT_CASES := utilization padding clock-layers clock-spacing reserved-tracks reserved-fill clock-fill \
+  dummy-shapes dummy-tracks dummy-trunks dummy-metal dummy-memories dummy-outline
+test-compliance-report: $(PARTITION)/final/cru_partition.def $(TOP)/final/cru.def
 	rm -rf $(COMPLIANCE_FAULTS)
-	mkdir -p $(COMPLIANCE_FAULTS)
+	mkdir -p $(COMPLIANCE_FAULTS)/real
 	$(call compliance_run,$(COMPLIANCE_FAULTS)/real,$<,$(COMPLIANCE_PARTITION_SETTINGS)); \
 	{ $(call compliance_result,$(COMPLIANCE_FAULTS)/real); } > /dev/null || { echo "real layout: fails"; exit 1; }
+	{ $(call compliance_gds,$(COMPLIANCE_FAULTS)/real,$(PARTITION)/final/cru_partition.gds,cru_partition,\
+	  $(COMPLIANCE_PARTITION_DUMMY)); } > /dev/null || { echo "real GDS: fails"; exit 1; }
 	for fault in $(COMPLIANCE_FAULT_CASES); do \
 	  env TECH_LEF=$(TECH_LEF_FILE) SC_LEF=$(COMPLIANCE_CELL_LEF) $(COMPLIANCE_PARTITION_SETTINGS) PROJECT_DIR=$(PROJECT) \
-	    FAULT=$$fault FAULT_DEF=$(PROJECT)/$(COMPLIANCE_FAULTS)/$$fault.def \
+	    FAULT=$$fault FAULT_DEF=$(PROJECT)/$(COMPLIANCE_FAULTS)/$$fault.def FAULT_DUMMY=$(COMPLIANCE_FAULTS)/$$fault.txt \
 	    $(LAYOUT_TOOL) -exit -no_init -threads $(LAYOUT_THREADS) tests/cases/layout_faults.tcl \
 	    > $(COMPLIANCE_FAULTS)/$$fault.log 2>&1 || { tail -20 $(COMPLIANCE_FAULTS)/$$fault.log; exit 1; }; \
-	  $(call compliance_run,$(COMPLIANCE_FAULTS)/$$fault,$(COMPLIANCE_FAULTS)/$$fault.def,$(COMPLIANCE_PARTITION_SETTINGS)) \
+	  $(call compliance_run,$(COMPLIANCE_FAULTS)/$$fault,$(COMPLIANCE_FAULTS)/$$fault.def,\
+	    $(COMPLIANCE_PARTITION_SETTINGS) DUMMY_FILE=$(COMPLIANCE_FAULTS)/$$fault.txt) \
 	    && { echo "$$fault: not found"; exit 1; }; \
 	  row=$$(grep -E "^  $$fault +.* FAIL$$" $(COMPLIANCE_FAULTS)/$$fault/compliance.rpt) \
 	    || { echo "$$fault: not found"; exit 1; }; \
 	  grep -qxF -- "$$row" $(COMPLIANCE_FAULTS)/real/compliance.rpt && { echo "$$fault: no change from the real layout"; exit 1; }; \
 	  echo "$$row" | tr -s " "; \
 	done
+	mkdir -p $(COMPLIANCE_FAULTS)/dummy-datatype
+	$(PYTHON_EXE) tests/cases/dummy_datatype.py --gds $(PARTITION)/final/cru_partition.gds --top cru_partition \
+	  --list $(COMPLIANCE_PARTITION_DUMMY) --out $(COMPLIANCE_FAULTS)/dummy-datatype.gds
+	{ $(call compliance_gds,$(COMPLIANCE_FAULTS)/dummy-datatype,$(COMPLIANCE_FAULTS)/dummy-datatype.gds,cru_partition,\
+	  $(COMPLIANCE_PARTITION_DUMMY)); } > /dev/null && { echo "dummy-datatype: not found"; exit 1; }; \
+	row=$$(grep -E "^  dummy-datatype +.* FAIL$$" $(COMPLIANCE_FAULTS)/dummy-datatype/dummy_metal.rpt) \
+	  || { echo "dummy-datatype: not found"; exit 1; }; \
+	echo "$$row" | tr -s " "
 	grep -v "^TRACKS .* LAYER Metal4 ;" $< > $(COMPLIANCE_FAULTS)/no_tracks.def
 	sed "s/clk_core/clk_main/g" $< > $(COMPLIANCE_FAULTS)/no_clock.def
 	sed "/^FILLS /,/^END FILLS/d" $< > $(COMPLIANCE_FAULTS)/no_fill.def
@@ -84,7 +122,31 @@ test-compliance-report: $(PARTITION)/final/cru_partition.def
 	  test ! -e $(COMPLIANCE_FAULTS)/$$broken/compliance.rpt || { echo "$$broken: a report was written"; exit 1; }; \
 	  grep -m 1 "^Error:" $(COMPLIANCE_FAULTS)/$$broken/compliance.log || { echo "$$broken: no error"; exit 1; }; \
 	done
-	rm -f $(COMPLIANCE_FAULTS)/*.def
+	: > $(COMPLIANCE_FAULTS)/empty_dummy.txt
+	sed "1s/^Metal4 /Metal5 /" $(COMPLIANCE_PARTITION_DUMMY) > $(COMPLIANCE_FAULTS)/unparsed_dummy.txt
+	for broken in missing_dummy empty_dummy unparsed_dummy; do \
+	  $(call compliance_run,$(COMPLIANCE_FAULTS)/$$broken,$<,\
+	    $(COMPLIANCE_PARTITION_SETTINGS) DUMMY_FILE=$(COMPLIANCE_FAULTS)/$$broken.txt) \
+	    && { echo "$$broken: no failure"; exit 1; }; \
+	  test ! -e $(COMPLIANCE_FAULTS)/$$broken/compliance.rpt || { echo "$$broken: a report was written"; exit 1; }; \
+	  grep -m 1 "^Error:" $(COMPLIANCE_FAULTS)/$$broken/compliance.log || { echo "$$broken: no error"; exit 1; }; \
+	  { $(call compliance_gds,$(COMPLIANCE_FAULTS)/$$broken,$(PARTITION)/final/cru_partition.gds,cru_partition,\
+	    $(COMPLIANCE_FAULTS)/$$broken.txt); } > /dev/null && { echo "$$broken: no GDS failure"; exit 1; }; \
+	  test ! -e $(COMPLIANCE_FAULTS)/$$broken/dummy_metal.rpt || { echo "$$broken: a GDS report was written"; exit 1; }; \
+	  grep -m 1 "^Error:" $(COMPLIANCE_FAULTS)/$$broken/dummy_metal.log || { echo "$$broken: no GDS error"; exit 1; }; \
+	done
+	$(call compliance_run,$(COMPLIANCE_FAULTS)/top,$(TOP)/final/cru.def,$(COMPLIANCE_TOP_SETTINGS)); \
+	{ $(call compliance_result,$(COMPLIANCE_FAULTS)/top); } > /dev/null || { echo "real top layout: fails"; exit 1; }
+	env TECH_LEF=$(TECH_LEF_FILE) SC_LEF=$(COMPLIANCE_CELL_LEF) $(COMPLIANCE_TOP_SETTINGS) PROJECT_DIR=$(PROJECT) \
+	  COMPLIANCE_DEF=$(TOP)/final/cru.def FAULT_DUMMY=$(COMPLIANCE_FAULTS)/dummy-across.txt \
+	  $(LAYOUT_TOOL) -exit -no_init -threads $(LAYOUT_THREADS) tests/cases/dummy_across.tcl \
+	  > $(COMPLIANCE_FAULTS)/dummy-across.log 2>&1 || { tail -20 $(COMPLIANCE_FAULTS)/dummy-across.log; exit 1; }
+	$(call compliance_run,$(COMPLIANCE_FAULTS)/dummy-across,$(TOP)/final/cru.def,\
+	  $(COMPLIANCE_TOP_SETTINGS) DUMMY_FILE=$(COMPLIANCE_FAULTS)/dummy-across.txt) \
+	  && { echo "dummy-across: not found"; exit 1; }; \
+	grep -E "^  Partitions' trunks +[0-9.]+ um +[0-9.]+ um +[1-9]" $(COMPLIANCE_FAULTS)/dummy-across/compliance.rpt \
+	  || { echo "dummy-across: not found"; exit 1; }
+	rm -f $(COMPLIANCE_FAULTS)/*.def $(COMPLIANCE_FAULTS)/*.gds
 
 # RESERVED LINES
 # A copy of the filled top GDS gets the chip's Metal4 line on every reserved
