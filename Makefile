@@ -238,4 +238,5 @@ include flow/checks.mk
 include flow/signoff.mk
 include flow/compliance.mk
 include flow/handoff.mk
+include flow/grounded.mk
 include flow/antenna.mk

@@ -191,17 +191,25 @@ ci: signoff-ci-partition signoff-ci-top equiv-partition scan-partition early-par
 FLAT_TOP_RUN ?= build/signoff/cru_timing
 FLAT_PARTITION_RUN ?= build/signoff/cru_partition_timing
 FLAT_SPEF = $(1)/parasitics/$(if $(filter slow,$(2)),slow_1p08V_125C,fast_1p32V_m40C).spef
+
+# The first argument is the report's folder, the second and third the top's
+# and the partition's netlist, the fourth to seventh the top's and the
+# partition's parasitics at the slow and fast corners, and the eighth the
+# thread count.
+define flat_timing
+mkdir -p $(1)
+for mode in func shift; do \
+  env FLAT_MODE=$$mode FLAT_SDC=$(TOP_SDC) FLOW_HOME=$(FLOW_HOME) FLAT_TOP_NETLIST=$(strip $(2)) FLAT_PARTITION_NETLIST=$(strip $(3)) \
+    FLAT_TOP_SPEF_SLOW=$(strip $(4)) FLAT_TOP_SPEF_FAST=$(strip $(5)) FLAT_PARTITION_SPEF_SLOW=$(strip $(6)) FLAT_PARTITION_SPEF_FAST=$(strip $(7)) \
+    $(LAYOUT_TOOL) -exit -threads $(strip $(8)) scripts/flat_timing.tcl > $(1)/$$mode.log 2>&1 \
+    || { tail -20 $(1)/$$mode.log; exit 1; }; \
+done
+grep -h "^flat:" $(1)/func.log $(1)/shift.log > $(1)/summary.txt; cat $(1)/summary.txt
+endef
+
 flat-top:
-	mkdir -p $(TOP)/flat
-	for mode in func shift; do \
-	  env FLAT_MODE=$$mode FLAT_SDC=$(TOP_SDC) FLOW_HOME=$(FLOW_HOME) \
-	    FLAT_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_RUN)/layout/final.v \
-	    FLAT_TOP_SPEF_SLOW=$(call FLAT_SPEF,$(FLAT_TOP_RUN),slow) FLAT_TOP_SPEF_FAST=$(call FLAT_SPEF,$(FLAT_TOP_RUN),fast) \
-	    FLAT_PARTITION_SPEF_SLOW=$(call FLAT_SPEF,$(FLAT_PARTITION_RUN),slow) \
-	    FLAT_PARTITION_SPEF_FAST=$(call FLAT_SPEF,$(FLAT_PARTITION_RUN),fast) \
-	    $(LAYOUT_TOOL) -exit -threads $(LAYOUT_THREADS) scripts/flat_timing.tcl > $(TOP)/flat/$$mode.log 2>&1 \
-	    || { tail -20 $(TOP)/flat/$$mode.log; exit 1; }; \
-	done
-	grep -h "^flat:" $(TOP)/flat/func.log $(TOP)/flat/shift.log > $(TOP)/flat/summary.txt; cat $(TOP)/flat/summary.txt
+	$(call flat_timing,$(TOP)/flat,$(FLAT_TOP_RUN)/layout/final.v,$(FLAT_PARTITION_RUN)/layout/final.v,\
+	  $(call FLAT_SPEF,$(FLAT_TOP_RUN),slow),$(call FLAT_SPEF,$(FLAT_TOP_RUN),fast),\
+	  $(call FLAT_SPEF,$(FLAT_PARTITION_RUN),slow),$(call FLAT_SPEF,$(FLAT_PARTITION_RUN),fast),$(LAYOUT_THREADS))
 	test $$(grep -c "^flat: .* tns " $(TOP)/flat/summary.txt) -eq 6
 	! grep -q "^flat: .* -[0-9.]* ns" $(TOP)/flat/summary.txt
