@@ -17,10 +17,7 @@ HANDOFF_DIODE := sg13g2_antennanp
 HANDOFF_LEVELS := cru_partition cru
 
 # CORNERS
-# Sign-off's extraction corners, and the libraries of each corner.
-EXTRACTION_slow := slow_1p08V_125C
-EXTRACTION_typ := typ_1p20V_25C
-EXTRACTION_fast := fast_1p32V_m40C
+# The libraries of each corner.
 CELL_LIB_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CELL_LIB_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CELL_LIB_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -59,8 +56,10 @@ $(HANDOFF)/cru/cru.gds: $(HANDOFF_FROM)/top/final/cru.gds $(HANDOFF_FROM)/partit
 
 # NETLISTS AND PARASITICS
 # The netlist is the one that sign-off wrote from the final DEF and timed
-# with its own extraction, so its names match the parasitics. It must agree
-# with the flow's netlist.
+# with its own extraction. It must agree with the flow's netlist. The
+# parasitics are those of the grounded timing, extracted from the same final
+# DEF with the metal fill and the dummy Metal4 as grounded shapes, so their
+# names match the netlist. Sign-off's extraction leaves both out.
 $(HANDOFF)/cru_partition/cru_partition.v: $(HANDOFF_FROM)/signoff/cru_partition/layout/final.v \
     $(HANDOFF_FROM)/partition/final/cru_partition.v flow/handoff/compare_netlists.tcl
 	mkdir -p $(@D)
@@ -74,7 +73,7 @@ $(HANDOFF)/cru/cru.v: $(HANDOFF_FROM)/signoff/cru/layout/final.v $(HANDOFF_FROM)
 	cp $< $@
 
 $(foreach level,$(HANDOFF_LEVELS),$(foreach c,$(HANDOFF_CORNERS),$(eval \
-  $(HANDOFF)/$(level)/$(level)_$(c).spef: $(HANDOFF_FROM)/signoff/$(level)/parasitics/$(EXTRACTION_$(c)).spef ; \
+  $(HANDOFF)/$(level)/$(level)_$(c).spef: $(HANDOFF_FROM)/grounded/$(level)/parasitics/$(level)_$(c).spef ; \
   mkdir -p $$(@D) && cp $$< $$@)))
 
 # PARTITION VIEWS
