@@ -445,7 +445,8 @@ netlist is in the LEF and in each Liberty view.
      - the routed netlist that sign-off timed, with the antenna diodes
      - chip gate-level simulation, equivalence and LVS reference
    * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
-     - sign-off's parasitics for the three corners
+     - parasitics for the three corners, with the metal fill and the dummy
+       Metal4 extracted as grounded shapes
      - chip timing with the block flat
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the constraints of each mode
@@ -463,9 +464,14 @@ netlist is in the LEF and in each Liberty view.
 
 Note the following when the views are read:
 
-- The kit's extraction rules are nominal only. The slow and fast SPEF files
-  scale every capacitance by 1.12 and 0.88 through their ``*C_UNIT`` line,
-  which the reading tool must honour.
+- The SPEF files are extracted from a copy of the final layout in which
+  every metal fill shape and every dummy Metal4 shape is a grounded shape,
+  the pessimistic case for floating metal. Sign-off's own extraction leaves
+  both out, so these files carry more capacitance than sign-off timed with.
+  ``make grounded-timing`` times the same files at both levels and flat.
+- The kit's extraction rules are nominal only. As in sign-off's parasitics,
+  the slow and fast SPEF files scale every capacitance by 1.12 and 0.88
+  through their ``*C_UNIT`` line, which the reading tool must honour.
 - The port delays of each SDC are counted from the clock pin of one named
   register (``-reference_pin``), the one nearest the mean clock arrival over
   the three corners, so the SDC must be read with the netlist and with
