@@ -1146,9 +1146,16 @@ floating fill:
      - +0.0384 ns
 
 These figures are from the layouts that were first filled, before the
-spares and shared ties were merged, and are not read again on the final
-layouts. Hold moves by less than 3 ps in either direction, and setup stays
-positive.
+spares and shared ties were merged. Hold moves by less than 3 ps in either
+direction, and setup stays positive.
+
+Since release 1.2 such a copy of each final layout is timed in every
+``make signoff`` (``make grounded-timing``), with the dummy Metal4 of the GDS
+grounded as well, at the partition, at the top and flat, and any negative
+slack fails. The hand-off SPEF files are extracted from the same copies. On
+the release 1.1 layouts with the dummy Metal4, setup at the slow corner is
++0.203 ns in the partition, +1.927 ns at the top and +0.380 ns flat, and hold
+at the fast corner +0.067, +0.054 and +0.054 ns (run record 019).
 
 Metal4 does not reach the kit's minimum densities (35% global, 25% in each
 window). Fill between the keep-outs of two reserved tracks would be 0.88 um

@@ -151,3 +151,13 @@ without fill.
      - 0
      - Metal4 density; top memory-cell pins (tool)
      - 568,620 (top), 380,088 (partition)
+   * - 019 timing with the fill and the dummy Metal4 grounded (run 017's
+       databases)
+     - grounded timing PASS at the partition, the top and flat; hand-off
+       read-back PASS
+     - +1.927 (top), +0.203 (partition), +0.380 (flat)
+     - 0
+     - +0.054 (top), +0.067 (partition)
+     - 0
+     - not run
+     - 568,620 (top), 380,088 (partition)
