@@ -1,7 +1,13 @@
-# Arguments: the report, then either "level" with the level's name and the
-# names of its shape files, or "flat".
 lassign $argv report kind level
 set shapes [lrange $argv 3 end]
+if {$kind ni {level flat}} {
+  puts stderr "usage: tclsh grounded_verdict.tcl REPORT level LEVEL SHAPE_FILE... | REPORT flat"
+  exit 1
+}
+
+# SECTIONS
+# A level's report holds its extraction and both modes' sessions, and the
+# flat report the worst paths of each scope.
 set checks {{setup slow} {hold slow} {hold fast}}
 set sections {}
 foreach mode {func shift} {
