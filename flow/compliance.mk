@@ -154,7 +154,10 @@ test-compliance-report: $(PARTITION)/final/cru_partition.def $(TOP)/final/cru.de
 # partition's abstract leaves its slots. The kit's DRC deck then runs on the
 # copy, and a marker within 1 um of a line fails. reserved-lines-top runs the
 # Metal4 and Metal4 fill tables on the top GDS, on the copy and on a second
-# copy whose lines stop one Metal4 spacing short of each memory.
+# copy whose lines stop one Metal4 spacing short of each memory, as the
+# integration notes ask of the chip's lines. That second copy decides. Lines
+# drawn right up to the memories meet the memories' own Metal4 supply stripes
+# at their ends, so the first copy's markers are reported and do not fail.
 # reserved-lines-top-full runs the whole deck on the copy without the extra
 # rules, as sign-off's drc does on a design of over 10,000 cells.
 .PHONY: reserved-lines-top reserved-lines-top-full test-reserved-lines
@@ -189,8 +192,8 @@ reserved-lines-top:
 	$(call reserved_lines_drc,$(RESERVED_LINES)/cru_lines_short.gds,$(RESERVED_LINES)/metal4_short,$(RESERVED_LINES_TABLES))
 	$(call reserved_lines_drc,$(RESERVED_LINES)/cru_lines.gds,$(RESERVED_LINES)/metal4,$(RESERVED_LINES_TABLES))
 	-$(call reserved_lines_markers,$(RESERVED_LINES)/cru_lines.gds,$(RESERVED_LINES)/metal4_before)
-	-$(call reserved_lines_markers,$(RESERVED_LINES)/cru_lines_short.gds,$(RESERVED_LINES)/metal4_short)
-	$(call reserved_lines_markers,$(RESERVED_LINES)/cru_lines.gds,$(RESERVED_LINES)/metal4)
+	-$(call reserved_lines_markers,$(RESERVED_LINES)/cru_lines.gds,$(RESERVED_LINES)/metal4)
+	$(call reserved_lines_markers,$(RESERVED_LINES)/cru_lines_short.gds,$(RESERVED_LINES)/metal4_short)
 
 reserved-lines-top-full:
 	$(call reserved_lines_draw,$(TOP)/final/cru.gds,$(RESERVED_LINES)/full/cru_lines.gds,$(RESERVED_LINES_TOP))
@@ -214,3 +217,10 @@ test-reserved-lines:
 	-$(call reserved_lines_markers,$(RESERVED_LINES_FAULT)/cru_partition_lines.gds,$(RESERVED_LINES_FAULT)/metal4)
 	grep -E "^reserved lines: M4Fil.c +[0-9]+ markers, [1-9][0-9]* along a line" $(RESERVED_LINES_FAULT)/metal4.rpt \
 	  || { echo "reserved lines: the fill beside the lines was not found"; exit 1; }
+	$(PYTHON_EXE) tests/cases/reserved_line_fill.py --gds $(RESERVED_LINES_FAULT)/cru_partition_lines.gds \
+	  --top cru_partition --lines $(RESERVED_LINES_FAULT)/cru_partition_lines.gds.txt --map $(PLATFORM_DIR)/sg13g2.map \
+	  --out $(RESERVED_LINES_FAULT)/cru_partition_dummy_fault.gds --drawing
+	$(call reserved_lines_drc,$(RESERVED_LINES_FAULT)/cru_partition_dummy_fault.gds,$(RESERVED_LINES_FAULT)/metal4_dummy,$(RESERVED_LINES_TABLES))
+	-$(call reserved_lines_markers,$(RESERVED_LINES_FAULT)/cru_partition_lines.gds,$(RESERVED_LINES_FAULT)/metal4_dummy)
+	grep -E "^reserved lines: M4.e +[0-9]+ markers, [1-9][0-9]* along a line" $(RESERVED_LINES_FAULT)/metal4_dummy.rpt \
+	  || { echo "reserved lines: the dummy beside the lines was not found"; exit 1; }
