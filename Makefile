@@ -11,7 +11,7 @@ SYNTH_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(MEMORIES),$(S
 include tools/flow.mk
 
 .PHONY: all synth-partition floorplan-partition place-partition cts-partition grt-partition \
-  route-partition fill-partition final-partition views-partition picture-partition check-partition \
+  route-partition fill-partition final-partition views-partition picture-partition picture-metal4 check-partition \
   check-layout-partition test-layout-checks \
   ci-partition ci clean-partition FORCE
 all: place-partition
@@ -186,6 +186,15 @@ doc/images/cru_partition.png: $(PARTITION)/final/cru_partition.gds flow/partitio
 	  PICTURE_LEFS="$(foreach m,$(MEMORIES),$(SRAM_DIR)/lef/$(m).lef)" QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash flow/partition/picture.tcl > $(PARTITION)/picture.log 2>&1 \
 	  || (tail -20 $(PARTITION)/picture.log; exit 1)
+
+# The final GDS's Metal4 with the dummy metal drawn over it, whole and in a
+# window of the top strip.
+picture-metal4: doc/images/cru_partition_metal4.png
+doc/images/cru_partition_metal4.png: $(PARTITION)/final/cru_partition.gds scripts/metal4_picture.py
+	mkdir -p doc/images
+	$(PYTHON_EXE) scripts/metal4_picture.py --gds $< --dummy $(PARTITION)/fill/metal4_dummy.txt --out $@ --width 900
+	$(PYTHON_EXE) scripts/metal4_picture.py --gds $< --dummy $(PARTITION)/fill/metal4_dummy.txt \
+	  --out doc/images/cru_partition_metal4_detail.png --window 600 1700 660 1740 --width 1200
 
 # CHECKS
 check-partition: $(PARTITION)/place.def

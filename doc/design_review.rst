@@ -8,8 +8,9 @@ is fixed in the Maseru-CRU specification and the Maseru-CRU interface, except
 R3, which is defined instead, and the rows marked open. R1 to R8 come from the
 first pass and R9 to R14 from a second pass over the revised plan. R15 to R22
 come from the review of the later architecture changes described below, R23
-to R27 from the review of the plan of release 1.1, and R28 to R36 from the
-review of its implementation. The
+to R27 from the review of the plan of release 1.1, R28 to R36 from the
+review of its implementation, and R37 to R40 from the review of the plan of
+release 1.2. The
 last column names the testbench runs (``+test=NAME``) that cover the case.
 
 .. list-table::
@@ -373,10 +374,13 @@ last column names the testbench runs (``+test=NAME``) that cover the case.
        gives 31.25% outside the memories, under the 35% global minimum. DRC
        allows no waiver.
      - high
-     - Drawn Metal4 supply straps in the 1.30 um bands between the 0.31 um
-       keep-outs, which the fill width does not bind. Open: the rule stays
-       in the pending list with its best figure until it is met.
-     - the density rules at both levels (sign-off's DRC)
+     - Floating Metal4 dummy metal on the drawing layer, drawn after routing
+       in the room between the reserved tracks' keep-outs (R37 to R40).
+       Metal4 is 39.19% global and 38.04% in the worst window in the
+       partition, and 40.61% and 37.60% in the merged top (run record 019
+       and the specification, Density).
+     - the density rules at both levels (sign-off's DRC; the partition's
+       passes with the dummy)
    * - R29
      - The partition holds 377,255 um2 of cells in 780,042 um2 free of macros
        and halos with the spares, 48.4%, over the 48% target by 2,835 um2.
@@ -445,6 +449,60 @@ last column names the testbench runs (``+test=NAME``) that cover the case.
        and straps of the hand-off LEF, and chip shapes on a strap to stay
        within it.
      - none (document)
+   * - R37
+     - Dummy kept in the database as fill is streamed by the platform's map
+       onto the filler datatype (50/22). A 0.58 um dummy beside a wire on the
+       outer track then breaks M4Fil.a1 (1.0 um), and a dummy 0.34 um from a
+       centre line sits 0.24 um from the chip's line, under M4Fil.c
+       (0.42 um).
+     - medium
+     - The dummy never enters the database. The fill script writes it to a
+       GDS of its own on the drawing datatype (50/0), merged into the level's
+       top cell, and the compliance report checks the datatype of every
+       piece in the final GDS.
+     - the compliance report (``dummy-datatype``: 13,642 of 13,642 pieces on
+       50/0 in the partition and 50,914 of 50,914 in the merged top, none on
+       50/22), seen failing on a GDS with the dummy on 50/22
+       (``make test-compliance-report``); sign-off's DRC of the partition
+       (M4 rules, no marker); ``make reserved-lines-top``
+   * - R38
+     - Sign-off's extraction does not see fill, so sign-off timing, flat
+       timing and the hand-off SPEF would leave out about 14 points of
+       Metal4 beside the logic's wires, in the release and in every later
+       change.
+     - medium
+     - ``make grounded-timing`` extracts a copy of each level with the fill
+       and the dummy as grounded shapes and times setup and hold at the slow
+       and fast corners in both modes, at the partition, at the top and
+       flat. ``make signoff`` runs it, and the hand-off SPEF comes from it.
+     - ``make grounded-timing`` (run record 020: setup +0.203, +1.927 and
+       +0.380 ns, hold +0.067, +0.054 and +0.054 ns), seen failing on
+       scaled parasitics, a missing dummy list and a report with a missing
+       or unreadable line (``make test-grounded-timing``); the hand-off
+       read-back
+   * - R39
+     - Nothing joined the two levels at the partition outline. A top clock
+       trunk at its double spacing beside a partition could sit 0.42 um from
+       partition dummy, and top and partition dummy could meet at the outline
+       under M4.e.
+     - medium
+     - The partition's dummy stays 0.84 um inside its outline and the top's
+       0.42 um outside each partition outline. The compliance report of the
+       top places the partition's dummy in every copy and measures the
+       trunks of both levels against the dummy of both.
+     - the compliance report of the top (partitions' trunks 1.115 um from
+       the top's dummy, top trunks 0.840 um from all dummy, 0.840 um inside
+       and 0.420 um outside the outlines), seen failing on a top dummy
+       0.5 um from a partition's clock pin; the top's DRC
+   * - R40
+     - The dummy keeps 0.42 um from the block's signals for coupling but only
+       0.24 um from the chip's lines, which release 1.1's fill kept at
+       0.42 um.
+     - low
+     - No change. The chip's lines are static, and drawn metal is bound by
+       M4.b and M4.e, which 0.31 and 0.34 um from the centre line meet. The
+       integration notes give the clearance.
+     - ``make reserved-lines-top`` with the kit's deck, M4.e included
 
 The budget checks that were recomputed and found to close are the partition
 pitch, channel and margins, the side column and its Metal4 room after the

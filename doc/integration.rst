@@ -80,19 +80,26 @@ own fill must stay out of the whole outline.
 - On a reserved track the chip may draw a Metal4 line of the minimum width,
   0.20 um, centred on the track. The block's fill keeps 0.52 um from each
   centre line, which is the kit's fill-to-metal space from such a line, and
-  the block's own shapes keep 0.31 um.
+  the block's own shapes keep 0.31 um. The block's Metal4 dummy metal (drawn
+  metal on the drawing layer, every piece wider than 0.39 um) keeps 0.34 um,
+  so it stands 0.24 um from the line's edge, which is M4.e for wide metal. The
+  chip's lines are static bias and slow-control lines, already 0.28 um from
+  the block's wires on the next track, so the drawn-metal spacing binds there
+  and not the filler's 0.42 um.
 - TopMetal1 and TopMetal2 inside the outline carry the block's own straps and
   fill. The chip connects to the TopMetal2 straps (8 um wide, VDD and VSS in
   turn every 30 um, as the hand-off LEF gives them) and routes nothing else there. The block's TopMetal2
   fill keeps the kit's 3 um fill space from them.
 - The chip's density windows that overlap the block see the block's own
-  densities, which the section Density of the specification gives. Metal4
-  stays under the kit's minimum inside the outline.
+  densities, which the section Density of the specification gives. Every
+  layer, Metal4 included, is within the kit's bounds inside the outline.
 - The block needs no halo of its own beyond the outline. Its outermost cell
   rows are one row (3.78 um) inside the top and bottom edges, and its
   outermost shapes are the pins on the edges and the TopMetal2 straps, which
   reach the left and right edges. Its fill keeps 0.42 um (the thin metals),
-  1.1 um (Activ and GatPoly) and 3 um (the top metals) inside the outline.
+  1.1 um (Activ and GatPoly) and 3 um (the top metals) inside the outline,
+  and its Metal4 dummy metal 0.84 um, so that a chip clock wire running
+  along the outline keeps 0.84 um from it.
   Chip fill must keep the kit's spaces from the pins and straps as the
   hand-off LEF gives them, and a chip shape on a TopMetal2 strap must stay
   within the strap's footprint, or it comes within 3 um of the block's

@@ -1203,7 +1203,8 @@ Density
 
 Density of each layer after fill, global and in the least dense 800 um window
 (stepped by 400 um), measured by ``scripts/measure_density.py`` on the final
-GDS of commit a58e659. The kit's density deck in sign-off's DRC agrees on every
+GDS of commit a58e659, and for Metal4 on the final GDS with the dummy metal
+of commit 98b9550. The kit's density deck in sign-off's DRC agrees on every
 rule that it flags.
 
 .. list-table::
@@ -1235,8 +1236,8 @@ rule that it flags.
      - 37.11% / 27.68%
    * - Metal4
      - 35-60% / 25-75%
-     - 24.16% / 17.51% (fails)
-     - 20.94% / 10.85% (fails)
+     - 39.19% / 38.04% (24.16% / 17.51% without the dummy)
+     - 40.61% / 37.60% (20.94% / 10.85% without the dummy)
    * - Metal5
      - 35-60% / 25-75%
      - 42.05% / 37.13%
@@ -1252,12 +1253,11 @@ rule that it flags.
 
 Before fill (release 1.0) only GatPoly met its minimum at both levels, and
 TopMetal2 at the top. Activ and Metal2 pass with less than 1.5 points to
-spare. Metal4 stays under its minimum at both levels, since no Metal4 fill
-fits between the reserved tracks. Drawn Metal4 supply straps in the free
-bands between the reserved tracks (four bands in eight in the partition) gave
-38.3% and 35.7%, but took half of Metal4's routing room: the partition's
-global route overflowed by 10,196 and clock trunks were pushed onto Metal3.
-The rule stays open (run record 016).
+spare. No Metal4 fill fits between the reserved tracks, and Metal4 reaches
+its minimums only with the dummy metal. The highest Metal4 window is 41.02% in
+the partition and 44.18% at the top. Drawn Metal4 supply straps placed before
+routing had given 38.3% and 35.7%, but took half of Metal4's routing room
+(run record 016). The dummy is drawn after routing and takes none.
 
 Spare cells
 ~~~~~~~~~~~
