@@ -9,8 +9,8 @@ R3, which is defined instead, and the rows marked open. R1 to R8 come from the
 first pass and R9 to R14 from a second pass over the revised plan. R15 to R22
 come from the review of the later architecture changes described below, R23
 to R27 from the review of the plan of release 1.1, R28 to R36 from the
-review of its implementation, and R37 to R40 from the review of the plan of
-release 1.2. The
+review of its implementation, R37 to R40 from the review of the plan of
+release 1.2 and R41 to R48 from the review of its implementation. The
 last column names the testbench runs (``+test=NAME``) that cover the case.
 
 .. list-table::
@@ -503,6 +503,72 @@ last column names the testbench runs (``+test=NAME``) that cover the case.
        M4.b and M4.e, which 0.31 and 0.34 um from the centre line meet. The
        integration notes give the clearance.
      - ``make reserved-lines-top`` with the kit's deck, M4.e included
+   * - R41
+     - The partition's Metal4 density rows were taken out of the pending list,
+       and the documents said its DRC and LVS pass with the dummy, before a
+       whole run of the partition had read the GDS with the dummy.
+     - medium
+     - The whole run of the partition on the GDS with the dummy is recorded
+       (run record 021) before the rows go.
+     - ``signoff run`` of the partition (SIGNOFF PASS, DRC and LVS among
+       its checks) and its DRC with the kit's extra rules (run record 021)
+   * - R42
+     - The dummy edge stands exactly M4.e (0.24 um) from the edge of a
+       0.20 um chip line centred on the track, so a wider or off-centre line
+       breaks M4.e along every wide piece.
+     - medium
+     - The integration notes require the chip's line to be exactly 0.20 um
+       wide and centred. The room for the dummy leaves no margin for more.
+     - ``make reserved-lines-top`` (lines held back from the memories,
+       0 markers, M4.e included), and ``make test-reserved-lines`` with a
+       piece 0.32 um from the centre lines giving M4.e markers along them
+   * - R43
+     - The hand-off Liberty views and the top's grounded timing read the
+       flow's extraction, without the dummy, while the hand-off SPEF has it.
+     - medium
+     - Open in part. The views stay those that the top was built and signed
+       off on, and the integration notes say which view holds what. The
+       flat grounded timing covers the paths across the outline.
+     - ``make grounded-timing-flat``; none for the views (document)
+   * - R44
+     - The hand-off SPEF was not tied to a grounded timing that passed, so a
+       hand-off after a layout change, or after a failed timing step, could
+       ship untimed parasitics.
+     - low
+     - The grounded timing writes a verdict file only when it passes, and
+       its extraction removes it. The hand-off copies a SPEF only beside a
+       verdict that reads PASS.
+     - ``make handoff`` after ``make grounded-timing``
+   * - R45
+     - The specification said no dummy lies in a memory's 20 um halo, but
+       the top's channel dummy comes within 3.22 um of memories that sit
+       1.92 um inside a partition's edge.
+     - low
+     - The halo is the partition's own and ends at its outline. The
+       specification says so, with the count.
+     - the compliance report of the top (1,392 pieces within 20 um of a
+       memory beyond an outline, reported)
+   * - R46
+     - The README, the specification and the pending list gave Metal4
+       figures of release 1.1 after the dummy was drawn.
+     - low
+     - Each is updated from the runs of release 1.2.
+     - none (document)
+   * - R47
+     - The hand-off carried the compliance report without the datatype check
+       of the dummy, and that check reads only the listed pieces.
+     - low
+     - The hand-off folder carries ``dummy_metal.rpt`` as well. Open: an
+       unlisted Metal4 rectangle in the top cell is not looked for.
+     - the hand-off manifest
+   * - R48
+     - Each level's grounded extraction sees only its own layout, so top
+       wires beside a partition miss the partition's edge wiring and dummy,
+       and the flat timing misses the same coupling.
+     - low
+     - Open. The partition's dummy stands at least 1.26 um from any top
+       wire outside its outline. The integration notes say so. Not measured.
+     - none
 
 The budget checks that were recomputed and found to close are the partition
 pitch, channel and margins, the side column and its Metal4 room after the
@@ -538,3 +604,15 @@ TopMetal2 bands in every partition copy, the sign of the hold and setup
 changes with fill, the reuse of the base-layer fill in a metal-only change,
 and the ``clk_link`` gate count and the setup cost of delaying its register
 tap.
+
+The review of the implementation of release 1.2 read the fill script's dummy
+metal, the compliance report's dummy section, the grounded timing, the
+hand-off rules and the documents against the requirements and the kit's
+Metal4 rules, while the first whole runs with the dummy were still going. It
+found R41 to R48. It recomputed and found to close the Metal4 density of both
+final GDS files (39.19% and 40.61% global, windows 38.04% to 41.02% and
+37.60% to 44.18%), the piece counts (13,642 in the partition, 91,840 in the
+merged top, all on 50/0), the piece sizes (0.40 um at least, area 0.40 um2
+at least), the 0.42 um from every other Metal4 shape in the flattened GDS,
+the band arithmetic (0.34, 0.92, 1.00 and 1.58 um), M4.f and the 45-degree
+rules never binding, and the corner scaling of the grounded parasitics.

@@ -82,7 +82,9 @@ own fill must stay out of the whole outline.
   centre line, which is the kit's fill-to-metal space from such a line, and
   the block's own shapes keep 0.31 um. The block's Metal4 dummy metal (drawn
   metal on the drawing layer, every piece wider than 0.39 um) keeps 0.34 um,
-  so it stands 0.24 um from the line's edge, which is M4.e for wide metal. The
+  so it stands 0.24 um from the line's edge, which is exactly M4.e for wide
+  metal. A line must therefore be exactly 0.20 um wide and centred on the
+  track. A wider or off-centre line breaks M4.e beside the dummy. The
   chip's lines are static bias and slow-control lines, already 0.28 um from
   the block's wires on the next track, so the drawn-metal spacing binds there
   and not the filler's 0.42 um.
@@ -476,6 +478,14 @@ Note the following when the views are read:
   the pessimistic case for floating metal. Sign-off's own extraction leaves
   both out, so these files carry more capacitance than sign-off timed with.
   ``make grounded-timing`` times the same files at both levels and flat.
+- The Liberty views are written from the layout flow's own extraction, in
+  which the metal fill is floating and the dummy Metal4 is absent, because
+  the top was built and signed off on them. A chip that times the block as
+  one cell therefore sees about 15% less net capacitance inside it than the
+  SPEF files give. The flat figures of the grounded timing (specification,
+  Fill) are the ones with both. Each level's extraction sees only its own
+  layout, so a top wire beside a partition's outline does not see the
+  partition's edge wiring or dummy, which stands at least 1.26 um away.
 - The kit's extraction rules are nominal only. As in sign-off's parasitics,
   the slow and fast SPEF files scale every capacitance by 1.12 and 0.88
   through their ``*C_UNIT`` line, which the reading tool must honour.

@@ -1183,7 +1183,11 @@ drawn from the kit's Metal4 rule values read at build time:
 - It keeps 0.42 um (MFil.c) from every other Metal4 shape, so that no signal
   sees more coupling than it would from fill, and 0.84 um from clock trunks,
   their via pads and each pin's access, as the fill does.
-- None lies in a memory or its 20 um halo.
+- None lies in a memory or, inside the partition, its 20 um halo. The halo
+  ends at the partition's outline, as the placement halo does, so the top's
+  dummy in the channels comes as close as 3.22 um to a memory that sits
+  1.92 um inside a partition's edge (1,392 pieces within 20 um, counted by
+  the compliance report).
 - In a partition the dummy stays 0.84 um inside the outline on every side, and
   at the top it stays 0.42 um outside each partition outline, so that a top
   clock trunk beside a partition keeps 0.84 um from the partition's dummy and

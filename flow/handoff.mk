@@ -33,7 +33,8 @@ handoff_corner_libs = $(foreach c,$(HANDOFF_CORNERS),$(2)_$(c)="$(call handoff_l
 # FILES OF A LEVEL
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _scan.stil _spares.txt \
   $(foreach c,$(HANDOFF_CORNERS),_$(c).lib _$(c).spef) $(foreach m,$(HANDOFF_MODES),_$(m).sdc)) \
-  $(if $(wildcard build/compliance/$(1)/$(HANDOFF_COMPLIANCE)),$(HANDOFF)/$(1)/$(HANDOFF_COMPLIANCE))
+  $(if $(wildcard build/compliance/$(1)/$(HANDOFF_COMPLIANCE)),$(HANDOFF)/$(1)/$(HANDOFF_COMPLIANCE)) \
+  $(if $(wildcard build/compliance/$(1)/$(HANDOFF_DUMMY_REPORT)),$(HANDOFF)/$(1)/$(HANDOFF_DUMMY_REPORT))
 
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/manifest.txt)
 	$(MAKE) --no-print-directory handoff-check
@@ -73,8 +74,16 @@ $(HANDOFF)/cru/cru.v: $(HANDOFF_FROM)/signoff/cru/layout/final.v $(HANDOFF_FROM)
 	cp $< $@
 
 $(foreach level,$(HANDOFF_LEVELS),$(foreach c,$(HANDOFF_CORNERS),$(eval \
-  $(HANDOFF)/$(level)/$(level)_$(c).spef: $(HANDOFF_FROM)/grounded/$(level)/parasitics/$(level)_$(c).spef ; \
+  $(HANDOFF)/$(level)/$(level)_$(c).spef: $(HANDOFF_FROM)/grounded/$(level)/parasitics/$(level)_$(c).spef \
+    $(HANDOFF_FROM)/grounded/$(level)/verdict.txt ; \
+  grep -qx PASS $$(word 2,$$^) || { echo "handoff: the grounded timing of $(level) did not pass"; exit 1; }; \
   mkdir -p $$(@D) && cp $$< $$@)))
+
+# The grounded timing writes its verdict only when it passes, and its
+# extraction removes it, so a hand-off cannot take parasitics that were not
+# timed.
+$(HANDOFF_FROM)/grounded/%/verdict.txt:
+	@echo "handoff: $@ is missing; make grounded-timing first"; exit 1
 
 # PARTITION VIEWS
 # The partition's views were written one corner a session from its
@@ -172,6 +181,12 @@ $(HANDOFF)/cru/cru_spares.txt: $(HANDOFF_FROM)/top/final/cru.def \
 # says that the folder has none.
 HANDOFF_COMPLIANCE ?= compliance.rpt
 $(HANDOFF)/%/$(HANDOFF_COMPLIANCE): $(HANDOFF_FROM)/compliance/%/$(HANDOFF_COMPLIANCE)
+	mkdir -p $(@D)
+	cp $< $@
+
+# The datatype check of the dummy metal in the final GDS goes with it.
+HANDOFF_DUMMY_REPORT ?= dummy_metal.rpt
+$(HANDOFF)/%/$(HANDOFF_DUMMY_REPORT): $(HANDOFF_FROM)/compliance/%/$(HANDOFF_DUMMY_REPORT)
 	mkdir -p $(@D)
 	cp $< $@
 
