@@ -33,7 +33,7 @@ GROUNDED_TOP_NETLIST ?= $(SIGNOFF_OUT)/cru/layout/final.v
 # third its final DEF, the fourth its fill folder and the fifth its LEFs
 # beyond the kit's cells.
 define grounded_extraction
-rm -rf $(2) $(dir $(2))verdict.txt
+rm -rf $(2)
 mkdir -p $(2)
 env TECH_LEF=$(TECH_LEF_FILE) SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef ADDITIONAL_LEFS="$(5)" FILLED_DEF=$(3) \
   GROUND_SHAPE_FILES="$(addprefix $(4)/,$(GROUNDED_SHAPES))" RCX_RULES=$(GROUNDED_RCX_RULES) \
@@ -79,7 +79,7 @@ done
 cat $(2)/summary.txt
 rm -f $(2)/verdict.txt
 tclsh scripts/grounded_verdict.tcl $(2)/summary.txt level $(1) $(7)
-echo PASS > $(2)/verdict.txt
+{ echo PASS; sha256sum $(foreach c,typ slow fast,$(strip $(4))/$(1)_$(c).spef); } > $(2)/verdict.txt
 endef
 
 GROUNDED_PARTITION_DIR ?= $(GROUNDED)/cru_partition

@@ -3,7 +3,7 @@
 # the last whole sign-off run. Those databases are named by absolute path,
 # which no layout rule matches, so that a hand-off takes them as they stand
 # and never starts a layout step. make signoff is what rebuilds them.
-.PHONY: handoff handoff-check test-handoff-check test-handoff-antenna
+.PHONY: handoff handoff-check test-handoff-check test-handoff-antenna test-handoff-grounded
 
 HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
@@ -76,12 +76,13 @@ $(HANDOFF)/cru/cru.v: $(HANDOFF_FROM)/signoff/cru/layout/final.v $(HANDOFF_FROM)
 $(foreach level,$(HANDOFF_LEVELS),$(foreach c,$(HANDOFF_CORNERS),$(eval \
   $(HANDOFF)/$(level)/$(level)_$(c).spef: $(HANDOFF_FROM)/grounded/$(level)/parasitics/$(level)_$(c).spef \
     $(HANDOFF_FROM)/grounded/$(level)/verdict.txt ; \
-  grep -qx PASS $$(word 2,$$^) || { echo "handoff: the grounded timing of $(level) did not pass"; exit 1; }; \
+  { head -1 $$(word 2,$$^) | grep -qx PASS && tail -n +2 $$(word 2,$$^) | sha256sum --check --quiet --strict; } \
+    || { echo "handoff: the grounded timing of $(level) did not pass on these parasitics"; exit 1; }; \
   mkdir -p $$(@D) && cp $$< $$@)))
 
-# The grounded timing writes its verdict only when it passes, and its
-# extraction removes it, so a hand-off cannot take parasitics that were not
-# timed.
+# The grounded timing writes its verdict only when it passes, with the hashes
+# of the parasitics that it timed, so a hand-off cannot take parasitics that
+# were not timed.
 $(HANDOFF_FROM)/grounded/%/verdict.txt:
 	@echo "handoff: $@ is missing; make grounded-timing first"; exit 1
 
@@ -295,3 +296,20 @@ endef
 test-handoff-antenna: $(HANDOFF)/cru/manifest.txt
 	$(call handoff_antenna_fault,ANTENNADIFFAREA,ANTENNADIFFAREA)
 	$(call handoff_antenna_fault,ANTENNAPARTIALMETALAREA [0-9.]* LAYER Metal1,ANTENNAPARTIALMETALAREA on Metal1)
+
+# The SPEF of a level must not be taken when the grounded timing's verdict
+# does not hold the hashes of the parasitics, here with one hash changed.
+HANDOFF_GROUNDED_FAULTS := build/handoff_grounded_faults
+test-handoff-grounded:
+	rm -rf $(HANDOFF_GROUNDED_FAULTS)
+	mkdir -p $(HANDOFF_GROUNDED_FAULTS)/from/grounded/cru_partition
+	ln -s $(CURDIR)/build/grounded/cru_partition/parasitics $(HANDOFF_GROUNDED_FAULTS)/from/grounded/cru_partition/
+	grep -qx PASS build/grounded/cru_partition/verdict.txt
+	awk 'NR == 2 { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) } { print }' \
+	  build/grounded/cru_partition/verdict.txt > $(HANDOFF_GROUNDED_FAULTS)/from/grounded/cru_partition/verdict.txt
+	$(MAKE) --no-print-directory $(HANDOFF_GROUNDED_FAULTS)/out/cru_partition/cru_partition_typ.spef \
+	  HANDOFF=$(HANDOFF_GROUNDED_FAULTS)/out HANDOFF_FROM=$(CURDIR)/$(HANDOFF_GROUNDED_FAULTS)/from \
+	  > $(HANDOFF_GROUNDED_FAULTS)/copy.log 2>&1 && { echo "test: the hand-off took parasitics that were not timed"; exit 1; }; \
+	  grep "^handoff: the grounded timing of cru_partition did not pass on these parasitics" $(HANDOFF_GROUNDED_FAULTS)/copy.log \
+	  && test ! -e $(HANDOFF_GROUNDED_FAULTS)/out/cru_partition/cru_partition_typ.spef \
+	  || { echo "test: the hand-off failed, but not on the verdict"; exit 1; }
