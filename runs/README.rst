@@ -171,3 +171,14 @@ without fill.
      - 0
      - not run
      - 568,620 (top), 380,088 (partition)
+   * - 021 release 1.2 layouts (run 017's with the dummy metal), sign-off
+       and own checks in a working build
+     - SIGNOFF PASS at both levels (not recorded, no release bars); own
+       checks, grounded timing and hand-off pass
+     - +2.016 (top), +0.403 (partition); grounded +1.927, +0.203, flat
+       +0.380
+     - 0
+     - +0.051 (top), +0.067 (partition); grounded +0.054, +0.067
+     - 0
+     - clean at both levels; partition extra rules clean
+     - 568,620 (top), 380,088 (partition)
