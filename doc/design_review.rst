@@ -558,9 +558,13 @@ last column names the testbench runs (``+test=NAME``) that cover the case.
      - The hand-off carried the compliance report without the datatype check
        of the dummy, and that check reads only the listed pieces.
      - low
-     - The hand-off folder carries ``dummy_metal.rpt`` as well. Open: an
-       unlisted Metal4 rectangle in the top cell is not looked for.
-     - the hand-off manifest
+     - The hand-off folder carries ``dummy_metal.rpt`` as well, and the
+       check compares the final GDS with the GDS as streamed from the
+       layout: the level's top cell may gain on Metal4 only the listed
+       pieces.
+     - the compliance report (``dummy-added``: 13,642 and 37,272 added,
+       as listed), seen failing on a GDS with one unlisted rectangle
+       (``make test-compliance-report``); the hand-off manifest
    * - R48
      - Each level's grounded extraction sees only its own layout, so top
        wires beside a partition miss the partition's edge wiring and dummy,

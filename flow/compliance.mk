@@ -55,6 +55,7 @@ compliance_result = status=$$?; grep "^compliance:" $(1)/compliance.log || tail 
 COMPLIANCE_MAP := $(PLATFORM_DIR)/sg13g2.map
 COMPLIANCE_PARTITION_BLOCK = --block cru_partition --block-list $(COMPLIANCE_PARTITION_DUMMY)
 compliance_gds = $(PYTHON_EXE) scripts/check_dummy_metal.py --gds $(2) --top $(3) --list $(4) $(5) \
+  --streamed $(if $(filter cru,$(3)),$(TOP_RESULTS),$(PARTITION_RESULTS))/6_final.gds \
   --map $(COMPLIANCE_MAP) --report $(1)/dummy_metal.rpt > $(1)/dummy_metal.log 2>&1; \
   status=$$?; cat $(1)/dummy_metal.log; test $$status -eq 0 && test "$$(tail -1 $(1)/dummy_metal.rpt)" = "compliance: PASS"
 
@@ -112,6 +113,14 @@ test-compliance-report: $(PARTITION)/final/cru_partition.def $(TOP)/final/cru.de
 	  $(COMPLIANCE_PARTITION_DUMMY)); } > /dev/null && { echo "dummy-datatype: not found"; exit 1; }; \
 	row=$$(grep -E "^  dummy-datatype +.* FAIL$$" $(COMPLIANCE_FAULTS)/dummy-datatype/dummy_metal.rpt) \
 	  || { echo "dummy-datatype: not found"; exit 1; }; \
+	echo "$$row" | tr -s " "
+	mkdir -p $(COMPLIANCE_FAULTS)/dummy-added
+	$(PYTHON_EXE) tests/cases/dummy_datatype.py --gds $(PARTITION)/final/cru_partition.gds --top cru_partition \
+	  --list $(COMPLIANCE_PARTITION_DUMMY) --out $(COMPLIANCE_FAULTS)/dummy-added.gds --unlisted
+	{ $(call compliance_gds,$(COMPLIANCE_FAULTS)/dummy-added,$(COMPLIANCE_FAULTS)/dummy-added.gds,cru_partition,\
+	  $(COMPLIANCE_PARTITION_DUMMY)); } > /dev/null && { echo "dummy-added: not found"; exit 1; }; \
+	row=$$(grep -E "^  dummy-added +.* FAIL$$" $(COMPLIANCE_FAULTS)/dummy-added/dummy_metal.rpt) \
+	  || { echo "dummy-added: not found"; exit 1; }; \
 	echo "$$row" | tr -s " "
 	grep -v "^TRACKS .* LAYER Metal4 ;" $< > $(COMPLIANCE_FAULTS)/no_tracks.def
 	sed "s/clk_core/clk_main/g" $< > $(COMPLIANCE_FAULTS)/no_clock.def

@@ -62,6 +62,7 @@ parser.add_argument("--top", required=True)
 parser.add_argument("--list", required=True)
 parser.add_argument("--block")
 parser.add_argument("--block-list")
+parser.add_argument("--streamed", required=True)
 parser.add_argument("--map", required=True)
 parser.add_argument("--report", required=True)
 args = parser.parse_args()
@@ -84,17 +85,37 @@ if args.block:
         fail("no dummy metal list for %s" % args.block)
     rows.append(check_cell(layout, args.block, read_dummy(args.block_list, layout.dbu), drawing, filler))
 
+# ADDED SHAPES
+# The level's top cell may gain on Metal4 only the listed pieces between the
+# GDS as streamed from the layout and the final GDS.
+if not os.access(args.streamed, os.R_OK):
+    fail("cannot read %s" % args.streamed)
+streamed = db.Layout()
+streamed.read(args.streamed)
+if streamed.cell(args.top) is None:
+    fail("no cell %s in %s" % (args.top, args.streamed))
+
+
+def count(target, number, datatype):
+    index = target.find_layer(number, datatype)
+    return 0 if index is None else target.cell(args.top).shapes(index).size()
+
+
+added_drawing = count(layout, *drawing_layer) - count(streamed, *drawing_layer)
+added_fill = count(layout, *fill_layer) - count(streamed, *fill_layer)
+
 # REPORT
 drawing_name = "%d/%d" % drawing_layer
 fill_name = "%d/%d" % fill_layer
 listed = sum(row[1] for row in rows)
 found = sum(row[2] for row in rows)
 on_fill = sum(row[4] for row in rows)
-passed = found == listed and on_fill == 0
+added_passed = added_drawing == rows[0][1] and added_fill == 0
+passed = found == listed and on_fill == 0 and added_passed
 title = "Dummy metal in the GDS of %s" % args.top
 summary = "%d of %d on %s, %d on %s" % (found, listed, drawing_name, on_fill, fill_name)
 limit = "all on %s, none on %s" % (drawing_name, fill_name)
-result = "pass" if passed else "FAIL"
+result = "pass" if found == listed and on_fill == 0 else "FAIL"
 
 
 def table(rows):
@@ -103,7 +124,10 @@ def table(rows):
 
 
 text = [title, "=" * len(title), "", "GDS: %s" % args.gds, ""]
-text += table([["Rule", "Measured", "Limit", "Result"], ["dummy-datatype", summary, limit, result]])
+added = "%d on %s, %d on %s added to %s" % (added_drawing, drawing_name, added_fill, fill_name, args.top)
+added_limit = "the %d listed on %s, none on %s" % (rows[0][1], drawing_name, fill_name)
+text += table([["Rule", "Measured", "Limit", "Result"], ["dummy-datatype", summary, limit, result],
+               ["dummy-added", added, added_limit, "pass" if added_passed else "FAIL"]])
 text += ["Each rectangle of a cell's dummy list must be drawn in that cell on the",
          "Metal4 drawing layer %s, and none may lie on the fill datatype %s." % (drawing_name, fill_name), ""]
 text += table([["Cell", "Listed", "On %s" % drawing_name, "Missing", "On %s" % fill_name]] +
@@ -112,5 +136,7 @@ text += ["compliance: %s" % ("PASS" if passed else "FAIL")]
 with open(args.report + ".tmp", "w") as stream:
     stream.write("\n".join(text) + "\n")
 os.replace(args.report + ".tmp", args.report)
-print("compliance: %-16s %-6s %s (limit %s)" % ("dummy-datatype", result, summary, limit))
+print("compliance: %-16s %-6s %s (limit %s)" % ("dummy-datatype", "pass" if found == listed and on_fill == 0 else "FAIL",
+                                                summary, limit))
+print("compliance: %-16s %-6s %s (limit %s)" % ("dummy-added", "pass" if added_passed else "FAIL", added, added_limit))
 sys.exit(0 if passed else 1)
