@@ -526,10 +526,12 @@ last column names the testbench runs (``+test=NAME``) that cover the case.
      - The hand-off Liberty views and the top's grounded timing read the
        flow's extraction, without the dummy, while the hand-off SPEF has it.
      - medium
-     - Open in part. The views stay those that the top was built and signed
-       off on, and the integration notes say which view holds what. The
-       flat grounded timing covers the paths across the outline.
-     - ``make grounded-timing-flat``; none for the views (document)
+     - The top's hand-off Liberty views are written from the grounded
+       SPEF of each corner. Open in part: the partition's views stay those
+       that the top was built and signed off on, and the integration notes
+       say which view holds what. The flat grounded timing covers the paths
+       across the outline.
+     - ``make handoff`` and its read-back; ``make grounded-timing-flat``
    * - R44
      - The hand-off SPEF was not tied to a grounded timing that passed, so a
        hand-off after a layout change, or after a failed timing step, could

@@ -478,12 +478,13 @@ Note the following when the views are read:
   the pessimistic case for floating metal. Sign-off's own extraction leaves
   both out, so these files carry more capacitance than sign-off timed with.
   ``make grounded-timing`` times the same files at both levels and flat.
-- The Liberty views are written from the layout flow's own extraction, in
-  which the metal fill is floating and the dummy Metal4 is absent, because
-  the top was built and signed off on them. A chip that times the block as
-  one cell therefore sees about 15% less net capacitance inside it than the
-  SPEF files give. The flat figures of the grounded timing (specification,
-  Fill) are the ones with both. Each level's extraction sees only its own
+- The top's Liberty views are written from the same grounded SPEF files,
+  one corner a session. The partition's Liberty views are those that the top
+  was built and signed off on, written from the layout flow's own
+  extraction, in which the metal fill is floating and the dummy Metal4 is
+  absent, so inside a partition they see about 15% less net capacitance
+  than its SPEF files give. The flat figures of the grounded timing
+  (specification, Fill) are the ones with both. Each level's extraction sees only its own
   layout, so a top wire beside a partition's outline does not see the
   partition's edge wiring or dummy, which stands at least 1.26 um away.
 - The kit's extraction rules are nominal only. As in sign-off's parasitics,

@@ -99,20 +99,22 @@ $(HANDOFF)/cru_partition/cru_partition_%.lib: $(HANDOFF_FROM)/partition/views/cr
 	cp $< $@
 
 # TOP VIEWS
-# Written like the partition's, from the top's final database and the
-# flow's parasitics, one corner a session. The constraints are read in the
-# layout flow's mode, which leaves scan_en and test_mode free, so that the
-# model holds the arcs of both modes.
+# Written like the partition's, from the top's final database, one corner a
+# session, but with the hand-off's own parasitics of that corner, in which
+# the fill and the dummy Metal4 are grounded, so that the top's Liberty and
+# SPEF agree. The constraints are read in the layout flow's mode, which
+# leaves scan_en and test_mode free, so that the model holds the arcs of
+# both modes.
 TOP_TRACK_PHASE := $(shell sed -n 's/^export RESERVED_TRACK_PHASE = //p' flow/top/config.mk)
 TOP_VIEWS := $(HANDOFF)/cru/cru.lef $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/cru/cru_$(c).lib)
 $(TOP_VIEWS) &: $(HANDOFF_FROM)/top/results/ihp-sg13g2/cru/base/6_final.odb \
-    $(HANDOFF_FROM)/top/results/ihp-sg13g2/cru/base/6_final.spef $(TOP_SDC) flow/top/views.tcl flow/top/lef_antenna.tcl \
+    $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/cru/cru_$(c).spef) $(TOP_SDC) flow/top/views.tcl flow/top/lef_antenna.tcl \
     $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/cru_partition/cru_partition_$(c).lib)
 	mkdir -p $(HANDOFF)/cru $(HANDOFF_WORK)
 	grep -v "set_driving_cell" $(TOP_SDC) > $(HANDOFF_WORK)/cru_views.sdc
 	for corner in $(HANDOFF_CORNERS); do \
 	  env MODE=flow VIEW_CORNER=$$corner $(call handoff_corner_libs,cru,VIEW_LIBS) \
-	    VIEW_DB=$(word 1,$^) VIEW_SPEF=$(word 2,$^) VIEW_SDC=$(HANDOFF_WORK)/cru_views.sdc \
+	    VIEW_DB=$(word 1,$^) VIEW_SPEF=$(HANDOFF)/cru/cru_$$corner.spef VIEW_SDC=$(HANDOFF_WORK)/cru_views.sdc \
 	    VIEW_DIR=$(HANDOFF)/cru PLATFORM_DIR=$(PLATFORM_DIR) RESERVED_TRACK_PHASE=$(TOP_TRACK_PHASE) PROJECT_DIR=$(CURDIR) \
 	    $(HANDOFF_TOOL) flow/top/views.tcl > $(HANDOFF_WORK)/cru_views_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/cru_views_$$corner.log; rm -f $(TOP_VIEWS); exit 1; }; \
