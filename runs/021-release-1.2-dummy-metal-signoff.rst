@@ -33,8 +33,34 @@ Density
 -------
 
 Measured by ``scripts/measure_density.py`` on the final GDS of each level,
-the top's with the partitions merged. Every other layer is unchanged from
+the top's with the partitions merged. Every layer but Metal4 reads as in
 release 1.1.
+
+.. code-block:: text
+
+   cru_partition
+   density: Activ     global  35.45%  window min  35.07% at (50, 1113)  max  37.51%  ok
+   density: GatPoly   global  17.81%  window min  17.57% at (0, 400)  max  17.90%  ok
+   density: Metal1    global  44.37%  window min  43.21% at (0, 1113)  max  44.73%  ok
+   density: Metal2    global  36.49%  window min  30.14% at (50, 1113)  max  42.45%  ok
+   density: Metal3    global  37.96%  window min  31.21% at (50, 1113)  max  44.15%  ok
+   density: Metal4    global  39.19%  window min  38.04% at (50, 1113)  max  41.02%  ok
+   density: Metal5    global  42.05%  window min  37.13% at (50, 1113)  max  47.22%  ok
+   density: TopMetal1 global  48.77%  window min  48.68% at (0, 1113)  max  49.40%  ok
+   density: TopMetal2 global  32.69%  window min  32.32% at (50, 0)  max  33.56%  ok
+   density: PASS
+
+   cru (merged)
+   density: Activ     global  35.12%  window min  33.52% at (2720, 0)  max  36.88%  ok
+   density: GatPoly   global  17.57%  window min  17.03% at (800, 800)  max  18.41%  ok
+   density: Metal1    global  44.98%  window min  43.24% at (0, 1200)  max  47.21%  ok
+   density: Metal2    global  36.09%  window min  26.46% at (1200, 1411)  max  44.23%  ok
+   density: Metal3    global  37.11%  window min  27.68% at (2720, 1411)  max  44.86%  ok
+   density: Metal4    global  40.61%  window min  37.60% at (1200, 1200)  max  44.18%  ok
+   density: Metal5    global  41.09%  window min  34.45% at (2720, 1411)  max  46.44%  ok
+   density: TopMetal1 global  44.12%  window min  41.52% at (1200, 1411)  max  48.45%  ok
+   density: TopMetal2 global  57.82%  window min  57.29% at (400, 1411)  max  59.65%  ok
+   density: PASS
 
 .. list-table::
    :header-rows: 1
