@@ -463,8 +463,8 @@ last column names the testbench runs (``+test=NAME``) that cover the case.
      - the compliance report (``dummy-datatype``: 13,642 of 13,642 pieces on
        50/0 in the partition and 50,914 of 50,914 in the merged top, none on
        50/22), seen failing on a GDS with the dummy on 50/22
-       (``make test-compliance-report``); sign-off's DRC of the partition
-       (M4 rules, no marker); ``make reserved-lines-top``
+       (``make test-compliance-report``); sign-off's DRC of both levels
+       with the kit's extra rules (run record 021); ``make reserved-lines-top``
    * - R38
      - Sign-off's extraction does not see fill, so sign-off timing, flat
        timing and the hand-off SPEF would leave out about 14 points of

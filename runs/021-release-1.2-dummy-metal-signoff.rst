@@ -26,8 +26,10 @@ With the partition signed off, the top's DRC keeps the partitions as black
 boxes and its LVS takes them, so the rows that followed from the unsigned
 partition fail nothing: the LVS inside the partition and the 2,048 off-grid
 Metal1 pin markers inside the kit's memory cell. LVS passes at both levels
-with the floating dummy in the layout. The partition's DRC with the kit's
-extra rules passed in 938 s.
+with the floating dummy in the layout. The DRC with the kit's extra rules
+passed at both levels: the partition's in 938 s, the top's
+(``make decks-extra-top``, three jobs, the partitions as signed black boxes)
+in 5,699 s.
 
 Density
 -------

@@ -180,5 +180,5 @@ without fill.
      - 0
      - +0.051 (top), +0.067 (partition); grounded +0.054, +0.067
      - 0
-     - clean at both levels; partition extra rules clean
+     - clean at both levels, extra rules included
      - 568,620 (top), 380,088 (partition)
