@@ -72,25 +72,35 @@ decks-extra-top: $(SIGNOFF_OUT)/cru_partition/report.json
 	  status=$$?; tail -8 $(SIGNOFF_OUT)/cru_extra_rules.log; exit $$status
 
 # Both layouts are built first. The whole runs go one at a time. The top's
-# DRC with the extra rules takes over an hour on one core, so it runs in the
-# background, with a log of its own, while the other steps go on. It starts
-# after the top's whole run, because the two DRC runs of the top side by side
-# ran out of memory where the partition is not signed off and is checked
-# inside. The antenna check of the merged top needs about 10 GB as well, so it
-# runs before the background DRC starts.
+# DRC with the extra rules takes over an hour and a half, so it runs in the
+# background, with a log of its own, while the other steps go on. With the
+# partition signed off, the top's decks keep the partitions as black boxes,
+# and the background DRC starts as soon as the partition's run has passed,
+# beside the top's whole run and the antenna check. Otherwise the decks check
+# inside the partitions, and two DRC runs of the top side by side ran out of
+# memory, so it starts only after the top's whole run and the antenna check,
+# which needs about 10 GB.
 signoff:
 	@failed=""; \
+	background() { \
+	  for step in $(SIGNOFF_BACKGROUND_STEPS); do \
+	    ( $(MAKE) --no-print-directory $$step > $(SIGNOFF_OUT)/steps/$$step.log 2>&1; \
+	      echo $$? > $(SIGNOFF_OUT)/steps/$$step.status ) & \
+	  done; \
+	}; \
 	$(MAKE) --no-print-directory $(TOP)/final/cru.gds || failed="$$failed layout"; \
 	$(MAKE) --no-print-directory signoff-partition || failed="$$failed signoff-partition"; \
 	mkdir -p $(SIGNOFF_OUT)/steps; \
+	rm -f $(SIGNOFF_OUT)/steps/*.status; \
+	early=""; \
+	if grep -q '"verdict": *"PASS"' $(SIGNOFF_OUT)/cru_partition/report.json 2>/dev/null; then \
+	  early=yes; echo "signoff: the partition is signed off, so the top's extra-rules DRC starts now"; background; \
+	fi; \
 	$(MAKE) --no-print-directory signoff-top || failed="$$failed signoff-top"; \
 	for step in $(SIGNOFF_FIRST_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	for step in $(SIGNOFF_BACKGROUND_STEPS); do \
-	  ( $(MAKE) --no-print-directory $$step > $(SIGNOFF_OUT)/steps/$$step.log 2>&1; \
-	    echo $$? > $(SIGNOFF_OUT)/steps/$$step.status ) & \
-	done; \
+	[ -n "$$early" ] || background; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
