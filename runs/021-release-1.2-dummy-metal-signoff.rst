@@ -163,6 +163,21 @@ the hashes of the parasitics that it timed (commit 26d66ae), and
 ``make test-handoff-grounded`` shows the hand-off refusing a SPEF whose hash
 was changed.
 
+Schedule of the background DRC
+-------------------------------
+
+With the partition signed off, the top's extra-rules DRC no longer checks
+inside the partitions, so it need not wait for the top's whole run. To see
+whether they fit side by side, the top's whole run (then the antenna check)
+and ``make decks-extra-top`` were started together at 01:24, while the test
+command (``.ci/run`` in a fresh clone) ran as well. The machine held
+18.8 GB at most (30 s samples). The top's whole run passed in 38 min
+(SIGNOFF PASS, 31 checks), the antenna check in 30 min after it (worst
+ratio 0.9923, 0 markers), and the test command passed. Commit 5177aa8 makes
+``make signoff`` start the background DRC as soon as the partition's run has
+passed, and keeps the old order when it has not. The DRC passed in 5,528 s (5,699 s alone), so a release run saves about
+an hour.
+
 Not done
 --------
 
