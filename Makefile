@@ -251,4 +251,5 @@ include flow/signoff.mk
 include flow/compliance.mk
 include flow/handoff.mk
 include flow/grounded.mk
+include flow/edge_coupling.mk
 include flow/antenna.mk
