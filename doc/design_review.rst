@@ -572,9 +572,14 @@ last column names the testbench runs (``+test=NAME``) that cover the case.
        wires beside a partition miss the partition's edge wiring and dummy,
        and the flat timing misses the same coupling.
      - low
-     - Open. The partition's dummy stands at least 1.26 um from any top
-       wire outside its outline. The integration notes say so. Not measured.
-     - none
+     - Measured: with the other level's shapes within 5 um of every
+       outline drawn in as grounded shapes, no slack moves by more than
+       3 ps and every slack stays positive (partition setup +0.203 to
+       +0.200 ns, top unchanged, flat +0.380 to +0.379 ns). Open in part:
+       the wires of two nets that both cross the outline are not counted
+       against each other, and the measurement is no step of
+       ``make signoff``. The integration notes give the figures.
+     - ``make edge-coupling`` (run record 022); ``make test-edge-shapes``
 
 The budget checks that were recomputed and found to close are the partition
 pitch, channel and margins, the side column and its Metal4 room after the

@@ -484,9 +484,15 @@ Note the following when the views are read:
   extraction, in which the metal fill is floating and the dummy Metal4 is
   absent, so inside a partition they see about 15% less net capacitance
   than its SPEF files give. The flat figures of the grounded timing
-  (specification, Fill) are the ones with both. Each level's extraction sees only its own
-  layout, so a top wire beside a partition's outline does not see the
-  partition's edge wiring or dummy, which stands at least 1.26 um away.
+  (specification, Fill) are the ones with both. Each level's extraction
+  sees only its own layout, so a top wire beside a partition's outline does
+  not see the partition's edge wiring or dummy, and a partition's wire does
+  not see the top's wiring or the top's TopMetal straps above it. With the
+  other level's shapes within 5 um of every outline drawn in as grounded
+  shapes (``make edge-coupling``, run record 022), 8,434 of the partition's
+  nets gain capacitance, at most 1.95 fF, and 118 of the top's, at most
+  8.1 fF; no slack moves by more than 3 ps. The SPEF files leave that
+  coupling out.
 - The kit's extraction rules are nominal only. As in sign-off's parasitics,
   the slow and fast SPEF files scale every capacitance by 1.12 and 0.88
   through their ``*C_UNIT`` line, which the reading tool must honour.

@@ -182,3 +182,12 @@ without fill.
      - 0
      - clean at both levels, extra rules included
      - 568,620 (top), 380,088 (partition)
+   * - 022 coupling across the partition outlines (run 021's build)
+     - grounded timing with the other level's shapes within 5 um of every
+       outline: PASS at the partition, the top and flat
+     - +1.927 (top), +0.200 (partition), +0.379 (flat)
+     - 0
+     - +0.054 (top), +0.067 (partition)
+     - 0
+     - not run
+     - 568,620 (top), 380,088 (partition)
