@@ -1208,8 +1208,10 @@ Density
 Density of each layer after fill, global and in the least dense 800 um window
 (stepped by 400 um), measured by ``scripts/measure_density.py`` on the final
 GDS of commit a58e659, and for Metal4 on the final GDS with the dummy metal
-of commit 98b9550. The kit's density deck in sign-off's DRC agrees on every
-rule that it flags.
+of commit 98b9550. The final GDS of the release 1.2 run (commit 376f20a,
+run record 023) gives every figure again. The kit's density deck in
+sign-off's DRC agrees on every rule that it flags, and passed at both levels
+in that run.
 
 .. list-table::
    :header-rows: 1

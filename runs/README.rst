@@ -191,3 +191,15 @@ without fill.
      - 0
      - not run
      - 568,620 (top), 380,088 (partition)
+   * - 023 release 1.2: make signoff --record, then make release, from a
+       clean checkout of 376f20a
+     - SIGNOFF PASS with the release bars at both levels (30 and 31
+       checks); extra-rules DRC, own checks, grounded timing and hand-off
+       pass
+     - +2.016 (top), +0.403 (partition); grounded +1.927, +0.203, flat
+       +0.380
+     - 0
+     - +0.051 (top), +0.067 (partition); grounded +0.054, +0.067
+     - 0
+     - clean at both levels, extra rules and density included
+     - 568,620 (top), 380,088 (partition)
