@@ -61,39 +61,47 @@ grounded-extraction-top:
 	  $(PARTITION_VIEWS)/cru_partition.lef)
 
 # TIMING
-# One session a mode, each with setup at the slow corner and hold at both.
-# The first argument is the level, the second the report folder, the third
-# the netlist, the fourth the folder of the extraction, the fifth and sixth
-# the libraries of each corner and the seventh the shape files that the
-# extraction must have drawn.
+# One session a mode, each with setup at the slow corner, hold at both, and
+# the worst slew and capacitance at both against the Liberty limits, over all
+# pins and over the memories' read data nets. The functional session lists
+# each of those nets in memory_outputs.txt. The first argument is the level,
+# the second the report folder, the third the netlist, the fourth the folder
+# of the extraction, the fifth and sixth the libraries of each corner, the
+# seventh the shape files that the extraction must have drawn and the eighth
+# the number of memory output nets that the level connects.
 define grounded_timing
 mkdir -p $(2)
+rm -f $(2)/memory_outputs.txt
 for mode in $(GROUNDED_MODES); do \
   env GROUNDED_LEVEL=$(1) GROUNDED_MODE=$$mode GROUNDED_NETLIST=$(3) GROUNDED_SDC=constraints/$(1).sdc \
     GROUNDED_SPEF_SLOW=$(strip $(4))/$(1)_slow.spef GROUNDED_SPEF_FAST=$(strip $(4))/$(1)_fast.spef \
-    GROUNDED_LIBS_SLOW="$(5)" GROUNDED_LIBS_FAST="$(6)" FLOW_HOME=$(FLOW_HOME) \
+    GROUNDED_LIBS_SLOW="$(5)" GROUNDED_LIBS_FAST="$(6)" GROUNDED_MEMORY_LIST=$(2)/memory_outputs.txt FLOW_HOME=$(FLOW_HOME) \
     $(GROUNDED_TOOL) scripts/grounded_timing.tcl > $(2)/$$mode.log 2>&1 \
     || echo "grounded: $(1) $$mode session: exit status $$?" >> $(2)/$$mode.log; \
 done
 { cat $(strip $(4))/extraction.txt; grep -h "^grounded:" $(foreach mode,$(GROUNDED_MODES),$(2)/$(mode).log); } > $(2)/summary.txt
 cat $(2)/summary.txt
 rm -f $(2)/verdict.txt
-tclsh scripts/grounded_verdict.tcl $(2)/summary.txt level $(1) $(7)
+tclsh scripts/grounded_verdict.tcl $(2)/summary.txt level $(1) $(strip $(8)) $(7)
 { echo PASS; sha256sum $(foreach c,typ slow fast,$(strip $(4))/$(1)_$(c).spef); } > $(2)/verdict.txt
 endef
 
 GROUNDED_PARTITION_DIR ?= $(GROUNDED)/cru_partition
 GROUNDED_PARTITION_PARASITICS ?= $(GROUNDED)/cru_partition/parasitics
 GROUNDED_PARTITION_EXTRACTION ?= grounded-extraction-partition
+
+# Each of the partition's five memories drives 32 read data nets from port A.
+# The top holds its memories only inside the partition's views.
+GROUNDED_PARTITION_MEMORY_OUTPUTS := 160
 grounded-timing-partition: $(GROUNDED_PARTITION_EXTRACTION)
 	$(call grounded_timing,cru_partition,$(GROUNDED_PARTITION_DIR),$(GROUNDED_PARTITION_NETLIST),\
 	  $(GROUNDED_PARTITION_PARASITICS),$(CELL_LIB_slow) $(MEMORY_LIBS_slow),$(CELL_LIB_fast) $(MEMORY_LIBS_fast),\
-	  $(GROUNDED_SHAPES))
+	  $(GROUNDED_SHAPES),$(GROUNDED_PARTITION_MEMORY_OUTPUTS))
 
 grounded-timing-top: grounded-extraction-top
 	$(call grounded_timing,cru,$(GROUNDED)/cru,$(GROUNDED_TOP_NETLIST),$(GROUNDED)/cru/parasitics,\
 	  $(CELL_LIB_slow) $(PARTITION_VIEWS)/cru_partition_slow.lib,$(CELL_LIB_fast) $(PARTITION_VIEWS)/cru_partition_fast.lib,\
-	  $(GROUNDED_SHAPES))
+	  $(GROUNDED_SHAPES),0)
 
 # Both levels' netlists, with the partition's parasitics on each copy.
 grounded-timing-flat: grounded-extraction-partition grounded-extraction-top
@@ -112,10 +120,11 @@ grounded-timing:
 
 # FAULTS
 # The partition's check must fail on its grounded parasitics with every
-# capacitance four times as large, on setup, and the extraction must stop on
-# a fill folder without the dummy metal. The verdict must fail on a report
-# with a section missing, with a line that it cannot read and with an
-# extraction that found no nets.
+# capacitance four times as large, on setup and on the capacitance of the
+# memory outputs, and the extraction must stop on a fill folder without the
+# dummy metal. The verdict must fail on a report with a timing or limit
+# section missing, with a line that it cannot read, with an extraction that
+# found no nets and with the partition's memory outputs given as none.
 GROUNDED_FAULTS := build/grounded_faults
 GROUNDED_FAULT_SCALE := 4
 test-grounded-timing: grounded-extraction-partition
@@ -132,7 +141,10 @@ test-grounded-timing: grounded-extraction-partition
 	  && { echo "test: the grounded check passed parasitics scaled by $(GROUNDED_FAULT_SCALE)"; exit 1; }; \
 	  grep "^grounded: FAIL" $(GROUNDED_FAULTS)/scaled.log; \
 	  grep -q "^grounded: FAIL cru_partition func setup slow: -[0-9.]* ns$$" $(GROUNDED_FAULTS)/scaled.log \
-	  || { echo "test: the grounded check failed, but not on setup"; exit 1; }
+	  || { echo "test: the grounded check failed, but not on setup"; exit 1; }; \
+	  grep -q "^grounded: FAIL cru_partition func capacitance slow: -[0-9.]* fF$$" $(GROUNDED_FAULTS)/scaled.log \
+	  && grep -q "^grounded: FAIL cru_partition func memory outputs: capacitance -[0-9.]* fF$$" $(GROUNDED_FAULTS)/scaled.log \
+	  || { echo "test: the grounded check failed, but not on the capacitance limit"; exit 1; }
 	ln -s $(GROUNDED_PARTITION_FILL)/metal_fill.txt $(GROUNDED_FAULTS)/no_dummy/fill/
 	$(MAKE) --no-print-directory grounded-extraction-partition GROUNDED=$(GROUNDED_FAULTS)/no_dummy \
 	  GROUNDED_PARTITION_FILL=$(CURDIR)/$(GROUNDED_FAULTS)/no_dummy/fill > $(GROUNDED_FAULTS)/no_dummy.log 2>&1 \
@@ -141,14 +153,20 @@ test-grounded-timing: grounded-extraction-partition
 	  grep -q "^Error: .*ground fill: no file .*/metal4_dummy.txt$$" $(GROUNDED_FAULTS)/no_dummy.log \
 	  && test -z "$$(ls $(GROUNDED_FAULTS)/no_dummy/cru_partition/parasitics/*.spef 2>/dev/null)" \
 	  || { echo "test: the extraction failed, but not on the missing dummy metal"; exit 1; }
-	for fault in missing:"hold fast: missing" unparsed:"line not understood" no_nets:"0 nets extracted"; do \
+	for fault in missing:"hold fast: missing" unparsed:"line not understood" no_nets:"0 nets extracted" \
+	  no_slew:"shift slew fast: missing" no_memory_outputs:"func memory outputs: missing" \
+	  memories_outside:"memory outputs: none at this level, $(GROUNDED_PARTITION_MEMORY_OUTPUTS) expected"; do \
 	  report=$${fault%%:*}; line=$${fault#*:}; \
 	  case $$report in \
 	    missing) grep -v " hold fast " $(GROUNDED_FAULTS)/scaled/summary.txt ;; \
 	    unparsed) sed '2i grounded: cru_partition timing looks fine' $(GROUNDED_FAULTS)/scaled/summary.txt ;; \
 	    no_nets) sed 's/extraction [0-9]* nets/extraction 0 nets/' $(GROUNDED_FAULTS)/scaled/summary.txt ;; \
+	    no_slew) grep -v " shift slew fast " $(GROUNDED_FAULTS)/scaled/summary.txt ;; \
+	    no_memory_outputs) grep -v " func memory outputs " $(GROUNDED_FAULTS)/scaled/summary.txt ;; \
+	    memories_outside) sed 's/ memory outputs .*/ memory outputs none at this level/' $(GROUNDED_FAULTS)/scaled/summary.txt ;; \
 	  esac > $(GROUNDED_FAULTS)/$$report.txt; \
-	  tclsh scripts/grounded_verdict.tcl $(GROUNDED_FAULTS)/$$report.txt level cru_partition $(GROUNDED_SHAPES) \
+	  tclsh scripts/grounded_verdict.tcl $(GROUNDED_FAULTS)/$$report.txt level cru_partition \
+	    $(GROUNDED_PARTITION_MEMORY_OUTPUTS) $(GROUNDED_SHAPES) \
 	    > $(GROUNDED_FAULTS)/$$report.verdict && { echo "test: the verdict passed the $$report report"; exit 1; }; \
 	  grep -F "$$line" $(GROUNDED_FAULTS)/$$report.verdict || { echo "test: the verdict missed the $$report report"; exit 1; }; \
 	done
