@@ -159,7 +159,7 @@ if {$outputs eq ""} {
   puts $line
 }
 
-# Memory output list
+# MEMORY OUTPUT LIST
 # Only the functional session writes it, since no capacitance depends on the
 # mode.
 if {$outputs ne "" && $mode eq "func"} {
