@@ -207,10 +207,11 @@ check-partition: $(PARTITION)/place.def
 # LAYOUT_DEF names another layout to check.
 LAYOUT_DEF ?= $(PROJECT)/$(PARTITION)/final/cru_partition.def
 LAYOUT_REPORT ?= $(PARTITION)/check_layout.rpt
-PARTITION_UTILIZATION := 48
+PARTITION_UTILIZATION := 48.0
+PARTITION_UTILIZATION_LOWEST := 46.0
 check-layout-partition: $(PARTITION)/final/cru_partition.gds
 	$(PARTITION_FLOW) run RUN_SCRIPT=$(PROJECT)/scripts/check_layout.tcl CHECK_DEF=$(LAYOUT_DEF) \
-	  UTILIZATION_TARGET=$(PARTITION_UTILIZATION) \
+	  UTILIZATION_TARGET=$(PARTITION_UTILIZATION) UTILIZATION_LOWEST=$(PARTITION_UTILIZATION_LOWEST) \
 	  RUN_LOG_NAME_STEM=6_check_layout > $(LAYOUT_REPORT).log 2>&1 || (tail -20 $(LAYOUT_REPORT).log; exit 1)
 	grep "^layout:" $(LAYOUT_REPORT).log > $(LAYOUT_REPORT); true
 	grep -v "^layout: -" $(LAYOUT_REPORT)
@@ -218,17 +219,20 @@ check-layout-partition: $(PARTITION)/final/cru_partition.gds
 
 # Each check must fail on a layout with its own fault, with a figure that
 # differs from the real layout's, and the verdict must fail on a report with
-# a section missing or a line it cannot read.
-LAYOUT_FAULTS := utilization padding clock-layers clock-spacing reserved-tracks
+# a section missing or a line it cannot read. A fault's name starts with the
+# section that must fail.
+LAYOUT_FAULTS := utilization-high utilization-low padding clock-layers clock-spacing reserved-tracks
 test-layout-checks: $(PARTITION)/final/cru_partition.gds
 	mkdir -p $(PARTITION)/faults
 	for fault in $(LAYOUT_FAULTS); do \
 	  $(PARTITION_FLOW) run RUN_SCRIPT=$(PROJECT)/tests/cases/layout_faults.tcl FAULT=$$fault \
 	    FAULT_DEF=$(PROJECT)/$(PARTITION)/faults/$$fault.def RUN_LOG_NAME_STEM=fault_$$fault \
+	    DUMMY_FILE=$(PROJECT)/$(PARTITION)/fill/metal4_dummy.txt FAULT_DUMMY=$(PROJECT)/$(PARTITION)/faults/$$fault.dummy.txt \
 	    > $(PARTITION)/faults/$$fault.log 2>&1 || (tail -20 $(PARTITION)/faults/$$fault.log; exit 1); \
 	  $(MAKE) --no-print-directory check-layout-partition LAYOUT_DEF=$(PROJECT)/$(PARTITION)/faults/$$fault.def \
 	    LAYOUT_REPORT=$(PARTITION)/faults/$$fault.rpt > /dev/null 2>&1 && { echo "$$fault: not found"; exit 1; }; \
-	  line=$$(grep "^layout: FAIL $$fault:" $(PARTITION)/faults/$$fault.rpt) || { echo "$$fault: not found"; exit 1; }; \
+	  line=$$(grep "^layout: FAIL $${fault%-high}:\|^layout: FAIL $${fault%-low}:" $(PARTITION)/faults/$$fault.rpt) \
+	    || { echo "$$fault: not found"; exit 1; }; \
 	  grep -qxF "$$line" $(LAYOUT_REPORT) && { echo "$$fault: no change from the real layout"; exit 1; }; \
 	  echo "$$line"; \
 	done

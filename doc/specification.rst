@@ -904,6 +904,13 @@ W_p = 850.08 um, A_blocked is 757,197 um2 and H_p is 1834.3 um, so 486 rows or
 about 850.08 x 1837.08 um (estimate). The outline is fixed at RTL freeze from
 the cell area of the frozen netlist, by the same formula.
 
+The target is a ceiling: the layout check fails a partition above 48.0%. It
+also fails one below 46.0%, where the outline is too tall for its cells.
+One row less takes 846.24 x 3.78 = 3,199 um2 from the free area of
+780,042 um2, so at 46.0% (358,819 um2 of cells) the same cells would meet
+48% in an outline ten rows (37.8 um) lower. We take that much height, 2% of
+the partition, as the point where the outline is derived again.
+
 Die height
 ~~~~~~~~~~
 

@@ -27,8 +27,9 @@ lassign [::layout_instances $block] macros cells
 
 # UTILIZATION
 # Placed standard-cell area, without fill, decap or tap cells, over the core
-# less the macros and their halos, held within 2 points of the level's
-# target. Only the partition has one.
+# less the macros and their halos. The level's target is its highest value,
+# and the lowest is where the outline would be derived again. Only the
+# partition has them.
 set cell_area 0.0
 foreach inst $cells {
   set master [$inst getMaster]
@@ -40,8 +41,10 @@ set utilization [expr {100.0 * $cell_area / $free_area}]
 set measured [format "%.1f%% (%d cells, %.0f um2 over %.0f um2 free of macros and %s um halos)" \
   $utilization [llength $cells] [expr {$cell_area / $dbu / $dbu}] [expr {$free_area / $dbu / $dbu}] $halo_um]
 if {[info exists ::env(UTILIZATION_TARGET)]} {
-  ::report [expr {abs($utilization - $::env(UTILIZATION_TARGET)) <= 2.0}] utilization \
-    "$measured, target $::env(UTILIZATION_TARGET) +- 2"
+  set highest $::env(UTILIZATION_TARGET)
+  set lowest $::env(UTILIZATION_LOWEST)
+  ::report [expr {$utilization <= $highest && $utilization >= $lowest}] utilization \
+    "$measured, [format %.2f $utilization]% against at most $highest% and at least $lowest%"
 } else {
   ::report 1 utilization "$measured, no target at this level"
 }

@@ -67,13 +67,19 @@ proc ::signal_net {} {
 }
 
 # FAULT
-# Each fault is aimed at the layout check of the same name.
+# Each fault is aimed at the layout check that starts its name.
 switch $fault {
-  utilization {
+  utilization-high {
     # every single-strength buffer becomes a 16-strength one
     set large [[ord::get_db] findMaster sg13g2_buf_16]
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] eq "sg13g2_buf_1"} { $inst swapMaster $large }
+    }
+  }
+  utilization-low {
+    # every buffer and inverter is taken out
+    foreach inst [$block getInsts] {
+      if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
     }
   }
   padding {
