@@ -256,4 +256,5 @@ include flow/compliance.mk
 include flow/handoff.mk
 include flow/grounded.mk
 include flow/edge_coupling.mk
+include flow/breakdown.mk
 include flow/antenna.mk
