@@ -54,7 +54,7 @@ PLACE_SCRIPTS := flow/common/padding.tcl flow/partition/scan_stitch.tcl flow/com
   flow/common/spares.tcl flow/common/share_ties.tcl flow/common/keep_spare_flops.tcl scripts/report_placed_timing.tcl
 CTS_SCRIPTS := flow/partition/pre_cts.tcl flow/partition/post_cts.tcl flow/partition/sram_clock.tcl \
   flow/common/free_spare_flops.tcl flow/common/keep_spare_flops.tcl
-GRT_SCRIPTS := flow/partition/pre_grt.tcl flow/common/padding.tcl flow/common/clock_layers.tcl tools/clock_trunks.tcl
+GRT_SCRIPTS := flow/partition/pre_grt.tcl flow/partition/post_grt.tcl flow/partition/size_recovery.tcl flow/common/padding.tcl flow/common/clock_layers.tcl tools/clock_trunks.tcl
 VIEW_SCRIPTS := flow/partition/views.tcl constraints/cru_partition.sdc
 
 # FILL

@@ -78,18 +78,26 @@ export HOLD_SLACK_MARGIN = 0.1
 # Sign-off read the hit bus into the merge 0.19 ns worse than the flow's own
 # extraction, so the repairs aim for 0.2 ns of setup slack.
 export SETUP_SLACK_MARGIN = 0.2
-# Sign-off's extraction read an SRAM output net at 68.9 fF, 1.7 times the
-# placement estimate of 40 fF, over the macro's 64 fF limit. The repair keeps
-# 45% of each capacitance limit in hand, so that such a net stays under the
-# limit. Only the memories' outputs feel it, since the cells' own limit of
-# 300 fF is far above their loads.
-export CAP_MARGIN = 45
+# The repair keeps 23% of each load limit in hand, because the memory
+# outputs' grounded loads are up to 1.30 times the placement estimate
+# (64 / 1.30 = 49.2 fF). Other nets' wire loads reach 1.82 times the
+# estimate, so the floorplan gives the cells a design limit of
+# 0.3 pF x 0.55 / 0.77, which keeps 45% of their 300 fF in hand.
+export CAP_MARGIN = 23
+export FLOW_CELL_CAP_LIMIT = 0.214
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(COMMON_SCRIPTS)/route_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PARTITION_SCRIPTS)/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PARTITION_SCRIPTS)/post_grt.tcl
+# The recovery keeps the repair's 0.2 ns and the 0.29 ns that a recovered
+# path lost from the global routes (+0.413 ns) to the grounded copy
+# (+0.128 ns) in the first trial. Its slews keep the same share as the
+# cells' loads, since a slew follows its load.
+export RECOVERY_SETUP_BOUND = 0.49
+export RECOVERY_SLEW_MARGIN = 45
 export PRE_DETAIL_ROUTE_TCL = $(COMMON_SCRIPTS)/padding.tcl
 export POST_DETAIL_ROUTE_TCL = $(PARTITION_SCRIPTS)/clock_repair.tcl
 
