@@ -213,3 +213,4 @@ flat-top:
 	  $(call FLAT_SPEF,$(FLAT_PARTITION_RUN),slow),$(call FLAT_SPEF,$(FLAT_PARTITION_RUN),fast),$(LAYOUT_THREADS))
 	test $$(grep -c "^flat: .* tns " $(TOP)/flat/summary.txt) -eq 6
 	! grep -q "^flat: .* -[0-9.]* ns" $(TOP)/flat/summary.txt
+	! grep "^flat: .* none$$" $(TOP)/flat/summary.txt

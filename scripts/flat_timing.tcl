@@ -53,11 +53,20 @@ proc ::crossing {path} {
   return "top"
 }
 
+# The paths across an edge are searched through the partitions' pins, since
+# thousands of paths on either side can be worse than the worst of them.
+set edge_pins [get_pins -quiet u_partition_*/*]
+if {$edge_pins eq ""} { error "flat: the partitions have no pins" }
 foreach {check corner} {max slow min slow min fast} {
   set name [dict get {max setup min hold} $check]
   foreach scope {all inside across} {
     set worst ""
-    foreach path [find_timing_paths -path_delay $check -corner $corner -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
+    if {$scope eq "across"} {
+      set paths [find_timing_paths -path_delay $check -corner $corner -through $edge_pins -group_path_count 1 -sort_by_slack]
+    } else {
+      set paths [find_timing_paths -path_delay $check -corner $corner -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
+    }
+    foreach path $paths {
       set kind [::crossing $path]
       if {$scope eq "inside" && $kind ne "inside"} continue
       if {$scope eq "across" && $kind ni {across through}} continue
