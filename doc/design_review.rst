@@ -10,8 +10,9 @@ first pass and R9 to R14 from a second pass over the revised plan. R15 to R22
 come from the review of the later architecture changes described below, R23
 to R27 from the review of the plan of release 1.1, R28 to R36 from the
 review of its implementation, R37 to R40 from the review of the plan of
-release 1.2 and R41 to R48 from the review of its implementation. The
-last column names the testbench runs (``+test=NAME``) that cover the case.
+release 1.2, R41 to R48 from the review of its implementation and R49 to
+R52 from the review of the plan of release 1.3. The last column names the
+testbench runs (``+test=NAME``) and the runs that cover the case.
 
 .. list-table::
    :header-rows: 1
@@ -385,14 +386,17 @@ last column names the testbench runs (``+test=NAME``) that cover the case.
      - The partition holds 377,255 um2 of cells in 780,042 um2 free of macros
        and halos with the spares, 48.4%, over the 48% target by 2,835 um2.
      - medium
-     - Open. The outline of RTL freeze stays. Sharing the ties paid for most
-       of the spares, but the capacitance margin of 45% that clears one
-       memory output net in sign-off's electrical check adds about 250
-       repair buffers, and the final partition holds 380,088 um2, 48.7%
-       (within the layout check's 48 +- 2). The delay cells after the spare
-       flops were left out of the partition, whose chains meet hold without
-       them.
-     - ``make check-layout-partition``, the compliance report
+     - Open, first attempt made. The outline of RTL freeze stays. The
+       layout check now fails a partition above 48.0% (and below 46.0%),
+       and the miss stands in the pending list. Release 1.2 holds
+       380,088 um2, 48.73%. Run record 024 breaks the added area down:
+       the plan's measures (R49 to R52) can give at most 4,079 um2 of the
+       5,668 um2. Taken into the flow, they bring the partition to
+       377,651 um2, 48.41% (run record 025). The delay cells after the
+       spare flops were left out of the partition, whose chains meet hold
+       without them.
+     - ``make check-layout-partition`` (seen failing at 48.73%),
+       ``make test-layout-checks``, run records 024 and 025
    * - R30
      - The clock pins sat 0.48 um from a reserved centre line
        (``clk_core`` at 1760.16 um, ``clk_link`` at 1900.32 um), so a chip
@@ -580,6 +584,60 @@ last column names the testbench runs (``+test=NAME``) that cover the case.
        against each other, and the measurement is no step of
        ``make signoff``. The integration notes give the figures.
      - ``make edge-coupling`` (run record 022); ``make test-edge-shapes``
+   * - R49
+     - A power recovery that works on every endpoint above 10 ps of slack
+       checks no hold, slew, load or fanout, and a smaller driver of a
+       memory input soon breaks its 0.595 ns slew limit.
+     - high
+     - The recovery is a script of our own after the global-route repairs.
+       It checks setup, hold, slew and load itself, restores a cell on any
+       path that loses slack under its bound or the hold margin, and leaves
+       the buffers that a slew or load limit asked for and the drivers of
+       memory inputs at their size. The clock network, port buffers, ties,
+       spares, diodes, hold cells and registers are left out. The tool's
+       own recovery gave back nothing on release 1.2.
+     - sign-off's slack and electrical checks and the grounded electrical
+       check on the recovered partition (run record 025)
+   * - R50
+     - The worst path reads +0.415 ns on the global routes and +0.203 ns
+       grounded, so a path left at the repair's 0.2 ns ends near 0 ns in
+       the grounded copy.
+     - medium
+     - The recovery keeps its own bound. The first trial took 0.41 ns
+       (0.2 ns and release 1.2's loss of 0.21 ns), and a recovered path of
+       weak drivers then lost 0.29 ns to the grounded copy (+0.128 ns). The
+       bound is 0.49 ns from that loss, and the grounded setup slack is
+       +0.309 ns.
+     - grounded timing, setup slow, both modes, partition and flat
+       (run record 025)
+   * - R51
+     - Hold into the memories at the slow corner is paid by the memory
+       clock lead, and a rebuilt tree with a lead near 0.85 ns could put
+       about 211 flop-to-memory paths under the 0.1 ns margin.
+     - medium
+     - Measured on release 1.2: lead 0.975 to 1.058 ns and worst hold into
+       a memory +0.442 ns at the slow corner, so the estimate
+       0.285 + s - 1.03 - 0.05 ns is about 0.26 ns pessimistic and no hold
+       cells are booked. The recovery leaves the clock tree as it is, and
+       the rebuilt partition's lead is measured again in run record 025.
+     - ``make area-breakdown`` (run records 024 and 025), sign-off's hold
+       check
+   * - R52
+     - The grounded copy carries more load than the extraction, and one
+       memory output once read 1.7 times its estimate, so loosening the
+       load margin could break the memory outputs' 64 fF limit.
+     - medium
+     - The grounded timing step now checks slew and load against the
+       Liberty limits at both corners, with the memory outputs named. On
+       release 1.2 the memory outputs read at most 1.26 times their
+       estimate in the extraction and 1.30 times in the grounded copy,
+       spread over the nets, so their bound is 64 / 1.30 = 49.2 fF (23% in
+       hand). Other nets' wire loads reach 1.63 times their estimate in the
+       extraction and 1.82 times grounded, so the cells keep 45% through a
+       design limit of their own.
+     - the grounded electrical check, seen failing on parasitics scaled by
+       four (``make test-grounded-timing``); ``make load-ratios``;
+       sign-off's electrical check
 
 The budget checks that were recomputed and found to close are the partition
 pitch, channel and margins, the side column and its Metal4 room after the

@@ -12,7 +12,7 @@ cleared.
 The unit is built in IHP SG13G2 for ``clk_core`` at 117.6 MHz (8.5 ns). The
 command and readout streams run on ``clk_link`` at 80 MHz (12.5 ns), which is
 asynchronous to ``clk_core``. The unit was planned at about 74,000 placed
-cells. It synthesizes to 73,889 cells and places 103,735, spares included,
+cells. It synthesizes to 73,934 cells and places 104,405, spares included,
 with 20 SRAM macros.
 
 The ports, registers and processing rules are given in the Maseru-CRU
@@ -101,9 +101,11 @@ set from 6 to 12 at the first synthesis to bring the placed total nearest
 is still well above the first estimate.
 
 Cell counts. The first estimate is kept for reference. The measured counts are
-those of the release 1.1 layout at the RTL freeze outline, without fill, decap
-and tap cells, as ``scripts/cell_counts.py`` counts them from the synthesized
-netlist and the final DEF of each level (build of commit given in the README).
+those of the layout with the area recovery of run record 025 (commit 317709a)
+at the RTL freeze outline, without fill, decap and tap cells, as
+``scripts/cell_counts.py`` counts them from the synthesized netlist and the
+final DEF of each level. Release 1.2 placed 19,699 cells in each partition and
+24,939 at the top.
 
 .. list-table::
    :header-rows: 1
@@ -115,18 +117,18 @@ netlist and the final DEF of each level (build of commit given in the README).
      - Macros
    * - ``cru`` own logic
      - 10,000
-     - 14,873
-     - 24,939
+     - 14,918
+     - 24,869
      - 0
    * - ``cru_partition``, each
      - 16,000
      - 14,754
-     - 19,699
+     - 19,884
      - 5
    * - Unit
      - about 74,000
-     - 73,889
-     - 103,735
+     - 73,934
+     - 104,405
      - 20
 
 The layout adds cells that synthesis does not count. Scan adds none of its
@@ -140,13 +142,13 @@ with the repair buffers.
    * - Cells added by the layout
      - ``cru_partition``, each
      - ``cru``
-   * - Repair buffers (setup, slew, capacitance, fanout)
-     - 3,163
-     - 2,831
+   * - Repair buffers and rebuilt logic (setup, slew, load, fanout)
+     - 3,412
+     - 2,818
    * - Tie cells, each for up to 8 tied pins (reset pins of flops without a
        reset, the SRAMs' BIST inputs and the spares' inputs)
-     - 706
-     - 926
+     - 702
+     - 920
    * - Spare cells (section Spare cells)
      - 531
      - 779
@@ -154,24 +156,24 @@ with the repair buffers.
      - 0
      - 67
    * - Clock tree
-     - 732
-     - 1,512
+     - 861
+     - 1,508
    * - Port buffers
-     - 426
+     - 393
      - 1,004
    * - Hold buffers
-     - 276
-     - 1,153
-   * - Antenna diodes (at the top, 1,344 beside the partitions' input pins
-       and 921 on the input ports)
-     - 48
-     - 2,605
+     - 260
+     - 1,058
+   * - Antenna diodes (at the top, beside the partitions' input pins and on
+       the input ports)
+     - 29
+     - 2,609
    * - Synthesized cells removed or merged by the repair
-     - -937
-     - -811
+     - -1,058
+     - -812
    * - Added in all
-     - 4,945
-     - 10,066
+     - 5,130
+     - 9,951
 
 The top's own logic holds 6,001 flops, of which the six 12-entry buffers of
 the shared guard buses (run record 006) take 1,872 for their hit words alone.
@@ -1466,25 +1468,29 @@ pins a tie of their own again.
    :header-rows: 1
 
    * - Ties and utilization
-     - ``cru_partition``, release 1.0
-     - ``cru_partition``, release 1.1
-     - ``cru``, release 1.0
-     - ``cru``, release 1.1
+     - ``cru_partition``, release 1.2
+     - ``cru_partition``, run record 025
+     - ``cru``, release 1.2
+     - ``cru``, run record 025
    * - Tie cells
-     - 1,568
      - 706
-     - 814
+     - 702
      - 926
+     - 920
    * - Tied pins (spares' inputs included)
-     - 4,021
      - 4,965
-     - 5,425
+     - 4,965
+     - 6,827
      - 6,827
    * - Utilization
-     - 48.3% (376,786 um2)
      - 48.7% (380,088 um2)
+     - 48.4% (377,651 um2)
      - no target
      - no target
+
+Release 1.0 tied 4,021 pins with 1,568 ties in each partition (48.3%,
+376,786 um2) and 5,425 with 814 at the top. Release 1.2 has the layouts of
+release 1.1.
 
 The spares' tied inputs (16 a group) take most of what sharing saves at the
 top, where release 1.0 already drove 8 pins from most ties.

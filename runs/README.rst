@@ -203,3 +203,24 @@ without fill.
      - 0
      - clean at both levels, extra rules and density included
      - 568,620 (top), 380,088 (partition)
+   * - 024 partition area breakdown (release 1.2 build)
+     - release 1.2 layouts, reports only
+     - +0.403 (partition)
+     - 0
+     - +0.067 (partition)
+     - 0
+     - not run
+     - 380,088 (partition), 48.73%: the plan's measures give at most
+       4,079 of the 5,668 um2 over the target
+   * - 025 partition area recovery: make signoff --record from a clean
+       checkout of 317709a
+     - SIGNOFF PASS at both levels (29 and 30 checks); extra-rules DRC
+       passes; layout check fails on utilization (pending); grounded flat
+       fails on its script, which was fixed and passed
+     - +1.909 (top), +0.496 (partition); grounded +1.809, +0.309, flat
+       +0.390
+     - 0
+     - +0.030 (top), +0.074 (partition); grounded +0.023, +0.075
+     - 0
+     - clean at both levels, extra rules and density included
+     - 568,889 (top), 377,651 (partition), 48.41%
