@@ -1495,6 +1495,31 @@ release 1.1.
 The spares' tied inputs (16 a group) take most of what sharing saves at the
 top, where release 1.0 already drove 8 pins from most ties.
 
+Repair margins and area recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's repairs aim for 0.2 ns of setup slack and 0.1 ns of hold
+slack. Every load limit is met with a share in hand that covers what the
+estimate misses against the grounded copy (run record 024):
+
+- The memory outputs read at most 1.30 times their placement estimate, so
+  the repair keeps 23% of each limit in hand (64 x 0.77 = 49.2 fF).
+- Other nets of 50 fF or more read up to 1.63 times their estimate in
+  sign-off's extraction and 1.82 times in the grounded copy, so the cells
+  keep 45%. The floorplan gives them a design limit of
+  0.3 x 0.55 / 0.77 = 0.214 pF, which the later stages take over through
+  their constraint files and which sign-off and the views do not read.
+
+After the global-route repairs a sizing recovery gives each cell whose pins
+all keep 0.49 ns of setup slack the smallest size of its family. The bound
+is the repair's 0.2 ns and the 0.29 ns that a recovered path of weak
+drivers lost from the global routes to the grounded copy (run record 025).
+A swapped cell takes its size back when a path through its nets loses slack
+under the bound or the hold margin, or when its output breaks a slew or load
+limit with 45% in hand. The clock network, port buffers, ties, spares,
+diodes, hold and delay cells, registers, the buffers that a slew or load
+limit asked for and the drivers of memory inputs keep their size.
+
 RTL freeze
 ----------
 
