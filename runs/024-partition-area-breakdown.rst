@@ -263,4 +263,5 @@ Next attempt, from this breakdown:
   the top's launching registers would need fewer of them, but it changes a
   port budget that the locked limits fix at 0 ns, so it is for the
   specification first.
-- Together with the measures above these could reach about 6,000 um2.
+- The trees and the measures above come to less than the 5,668 um2. Only
+  with the input ports' hold cells would the sum clear it.
