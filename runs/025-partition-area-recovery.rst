@@ -105,6 +105,12 @@ passed but two:
   which decides the check, was never in doubt: it covers every path.
 
 The record that the run wrote (runs/signoff.csv) is committed with it.
+In the same build, ``make reserved-lines-top`` gave 0 markers on the lines
+that stop short of the memories, as in release 1.2, and
+``scripts/measure_density.py`` found every layer of both final GDS files
+within the kit's bounds (partition Activ 35.39% global, the lowest margin;
+Metal4 40.08% global, windows 39.35% to 41.53%; top Metal4 41.35%, windows
+38.77% to 44.59%).
 ``make edge-coupling`` then ran in the same build (run record 022's
 measurement): every slack stays as grounded within 1 ps (partition setup
 +0.309 ns, top +1.809 ns, flat +0.389 ns, hold fast +0.075 and
