@@ -346,7 +346,9 @@ with the shutter low.
 2. Keep ``shutter`` low for the whole load. A load sent while ``shutter`` is
    high is held, with the command stream behind it, until no frame is open,
    ``shutter`` is low and every partition is idle. After an overrun the frame
-   stays open until the next fall of ``shutter``.
+   stays open until the next fall of ``shutter``. Hits on a boundary column
+   between the loads of its two copies may count in both partitions or in
+   neither, so keep the matrix from sending hits during a load.
 3. For each partition p and each word a from 0 to 287, send a calibration load
    packet with target p and address a. Its four data words are the offset and
    gain of pixel (local column a / 16, row 2(a mod 16)), then those of the

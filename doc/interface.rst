@@ -157,14 +157,15 @@ reaches the window W, calibrated to an energy and joined into clusters.
   is at most W older than it, (timestamp - first) mod 4096 <= W. A hit that
   joins none opens a cluster. The sum saturates at 65535. The maximum pixel
   moves to the hit only if its energy is strictly greater.
-- **Close.** A cluster closes once the partition's released time is more than
-  W past its first hit. The released time is the time below which the merge
-  will release nothing more. A cluster that the time of an arriving hit
-  closes is closed before that hit is matched.
+- **Close.** A cluster closes once the partition's released time is more than W
+  past its first hit. The released time is the time below which the merge will
+  release no on-time hit; a stale or late hit released later does not move it
+  back. A cluster that the time of an arriving hit closes is closed before that
+  hit is matched.
 
   When ``CLUSTER_ENTRIES`` clusters are open and a hit joins none of them,
   the oldest is closed at once and counted as evicted. Join and close use
-  the W of the cluster's frame.
+  the W of the cluster's frame. The oldest cluster is the one opened first.
 - **Ownership.** A closed cluster is binned only by the partition that owns
   its maximum pixel, and only as that partition summed it. The other
   partition drops it.
@@ -186,12 +187,16 @@ falling edge of ``shutter``. The value of
 ``frame_time`` in the first cycle in which ``shutter`` is seen low is the
 close time. A hit stamped before the close time belongs to the closing frame,
 later hits to the next one, and a cluster to the frame of its first hit. Late
-hits belong to the frame that the partition is releasing when they arrive.
+hits belong to the frame that their partition's merge is releasing when it
+releases them.
 
 The readout of a frame runs from its close until its last pixel has been read
 and cleared in the partitions. A shutter fall while the previous frame's
-readout is running is an overrun. The frame stays open, and the trailer of the
-frame that finally closes sets its overrun flag.
+readout is running is an overrun. At the ports, a shutter fall while more than
+20 words of the previous frame, its trailer included, are still to be taken is
+an overrun, and a fall after that trailer has been taken is not; in between
+either can happen. The frame stays open, and the trailer of the frame that
+finally closes sets its overrun flag.
 
 The readout of a frame starts 16 + 2W core cycles after the close, with W the
 window of that frame. Count updates of a frame that come after its readout has
@@ -299,16 +304,16 @@ its payload in bits 14:0).
        14:8 must be 0
 
 A packet is malformed when its opcode, target or address is not listed above
-(calibration loads may target 0 to 4, register writes of the top only target
-5), when a data word comes where a header is expected, when a header comes
-before the last data word (a truncated packet), or when a calibration byte has
-bits 14:8 set. A malformed packet has no effect and is counted once. A
-malformed header takes every data word up to the next header, and a run of
-data words where a header is expected counts as one malformed packet. A
-calibration load with a bad byte ends at its fourth data word like a good
-one, so data words after it start a new malformed run. A header
-that cuts a packet short starts a new packet. A calibration load waits, and holds
-the stream behind it, until no frame is open, ``shutter`` is low and every
+(calibration loads may target 0 to 4 and words 0 to 287, register writes of the
+top only target 5), when a data word comes where a header is expected, when a
+header comes before the last data word (a truncated packet), or when a
+calibration byte has bits 14:8 set. A malformed packet has no effect and is
+counted once. A malformed header takes every data word up to the next header,
+and a run of data words where a header is expected counts as one malformed
+packet. A calibration load with a bad byte ends at its fourth data word like a
+good one, so data words after it start a new malformed run. A header that cuts
+a packet short starts a new packet. A calibration load waits, and holds the
+stream behind it, until no frame is open, ``shutter`` is low and every
 partition is idle. A frame is open from its open to its accepted close, so
 after an overrun the load waits for the shutter fall that closes the frame.
 
@@ -331,7 +336,8 @@ A frame has 4098 words: a header, 4096 count words and a trailer.
      - malformed command packets since the last header, saturating at 255
    * -
      - 15:0
-     - frame number, counting closed frames from 0 after a core reset
+     - frame number: 0 for the first frame after a core reset, one more for
+       each later frame
    * - count
      - 31:16, 15:0
      - two 16-bit counts, see the order below
@@ -383,9 +389,9 @@ synchronizer of its own domain.
   and sets the interrupted flag in its trailer. Command packets that were
   taken but not yet applied are lost.
 - A link reset alone clears the command decoder and the link side of both
-  asynchronous FIFOs. A command packet cut by it is lost. After it, the link
-  domain discards readout words until the next header, so the serializer only
-  ever sees whole frames.
+  asynchronous FIFOs. A command packet cut by it is lost, and so are packets
+  taken but not yet applied. After it, the link domain discards readout words
+  until the next header, so the serializer only ever sees whole frames.
 - After both resets have risen, ``hit_ready`` rises within 520 ``clk_core``
   cycles and ``command_ready`` within 520 ``clk_core`` cycles plus 4
   ``clk_link`` cycles.
@@ -533,7 +539,7 @@ Where requests meet
      - counted in that trailer or the next one
    * - a late hit on a guard column
      - processed and counted as late by each partition that takes it
-   * - a core reset with command packets taken but not applied
+   * - a core or link reset with command packets taken but not applied
      - the packets are lost
    * - either reset during a readout frame
      - a core reset pads the frame and flags it, a link reset cuts it and the

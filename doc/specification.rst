@@ -216,7 +216,9 @@ The cluster table matches the hit against every open entry, joins it to the
 oldest match or opens an entry, and updates the sum and maximum pixel, all in
 one cycle because the next hit must see the result. Entries close on the
 released time at the table input. A full table with no match closes its oldest
-entry at once and counts it as evicted, so the merge stalls for one cycle only.
+entry at once and counts it as evicted. Each eviction holds the merge, so above
+the rate that the table sustains a partition releases fewer than one hit per
+cycle (see Throughput).
 
 A closed cluster whose maximum pixel lies in one of the partition's 16 columns
 is binned against the thresholds of its frame. The bin selects a 16-bit count
@@ -288,15 +290,14 @@ kit requires. The macros have no reset and no conflict handling between ports.
 Their signal pins are on Metal2 along one long edge. The cycles in which each
 port is enabled are given in the section Clock gates and memory enables.
 
-Calibration memory. The partition sees 18 columns: local column 0 is the
-column left of the partition, 1 to 16 are its own and 17 is the column to its
-right. Pixel (local column c, row r) is in word c * 16 + r[4:1], in bits 15:0
-when r[0] is 0 and in bits 31:16 when r[0] is 1. Each half is
-{gain[7:0], offset[7:0]}. Words 0 to 287 are used. A calibration load writes
-one word and takes the read slot of that cycle, which holds the merge for one
-cycle. Loads are applied only while no frame is open, ``shutter`` is low and
-every partition is idle, so the two copies of a boundary pixel always agree while hits are in
-flight.
+Calibration memory. The partition sees 18 columns: local column 0 is the column
+left of the partition, 1 to 16 are its own and 17 is the column to its right.
+Pixel (local column c, row r) is in word c * 16 + r[4:1], in bits 15:0 when
+r[0] is 0 and in bits 31:16 when r[0] is 1. Each half is
+{gain[7:0], offset[7:0]}. Words 0 to 287 are used. A calibration load writes one word and
+takes the read slot of that cycle, which holds the merge for one cycle. Loads
+are applied only while no frame is open, ``shutter`` is low and every partition
+is idle, so a hit never meets a load.
 
 Histogram memories. The bank is the row parity r[0] of the maximum pixel. In
 each bank a macro pair holds one 64-bit word for each pixel and frame:
@@ -397,12 +398,12 @@ min(1, CLUSTER_ENTRIES / (W + 1)) per cycle without eviction. With the 6
 entries of this design that is one hit per cycle for W up to 5, and 0.86 and
 0.75 at W = 6 and 7. Clusters of several hits hold fewer entries per hit.
 
-Above that rate the table does not stall the merge. A hit that joins no open
-cluster while all entries are open evicts the oldest cluster, which is binned
-at once and counted in the trailer's evicted count, so the merge keeps its
-one hit per cycle. A photon whose hits span more than the time that the
-evicted cluster had is then counted as two clusters. The evicted count tells
-the user that the hit rate has passed what the window allows.
+Above that rate a hit that joins no open cluster while all entries are open
+evicts the oldest cluster, which is binned at once and counted in the trailer's
+evicted count. Each eviction holds the merge, so above that rate a partition
+releases fewer than one hit per cycle. A photon whose hits span more than the
+time that the evicted cluster had is then counted as two clusters. The evicted
+count tells the user that the hit rate has passed what the window allows.
 
 Readout. The link sends one 32-bit word each 12.5 ns. A pixel is two words,
 and the word order visits each of the eight banks once in eight pixels, so a
