@@ -100,10 +100,10 @@ if {$mode eq "flow"} {
 }
 
 # RESETS AND TEST MODE
-# Both resets are asserted without a clock and released through a synchronizer
-# of their own domain, and test_mode changes only between tests. Their paths
-# are bounded to half the core period instead of being timed to an edge, and
-# have no hold check, because no clock launches them. In test mode the reset
+# Both reset pins are sampled by synchronizers, and the port handshake flops
+# are also cleared from them at once. test_mode changes only between tests.
+# Their paths are bounded to half the core period instead of being timed to an
+# edge, and have no hold check, because no clock launches them. In test mode the reset
 # pins reach every register through the synchronizers' bypass. That path
 # exists only in shift, so the flow, where test_mode is free, bounds it as
 # shift does.

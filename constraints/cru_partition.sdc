@@ -62,8 +62,8 @@ set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # RESET
-# The top releases rst_core_n from its own reset synchronizer on clk_core, so
-# the partition times it like any other input and recovery and removal are
-# checked at every register.
+# The top asserts and releases rst_core_n from its own reset synchronizer on
+# clk_core, so the partition times it like any other input and recovery and
+# removal are checked at every register and memory pin that it reaches.
 set_input_delay {*}$outside -max $budget [get_ports rst_core_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_core_n]

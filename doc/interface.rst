@@ -369,12 +369,14 @@ then {bin3, bin2}:
 Reset
 -----
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer of its own domain.
+Each reset pin is asynchronous. The unit samples its level on the clock of
+each domain that it reaches, so a reset takes effect two or three edges of that
+clock after the fall and ends two or three edges after the rise.
 
 - While ``rst_core_n`` or ``rst_link_n`` is low, and until the core domain has
   cleared the histogram memories after its reset, ``hit_ready`` and
-  ``command_ready`` are low.
+  ``command_ready`` are low. While ``rst_link_n`` is low, ``readout_valid`` is
+  low.
 - A core reset alone clears every core register, drops all hits, clusters and
   counts in flight, rewrites both frames of every histogram memory with zeros
   (512 cycles) and restarts the frame number at 0. Registers return to their

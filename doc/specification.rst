@@ -462,25 +462,95 @@ equal the hits taken at the ports.
 Resets
 ------
 
-Each domain has one reset, ``rst_core_n`` or ``rst_link_n``. It is asserted
-asynchronously and released through a two-stage reset synchronizer
-(``cru_reset_sync``) of its own domain. In scan test ``test_mode`` bypasses
-the synchronizer. The port-ready flops (``hit_ready``, ``command_ready``) are
-held in reset by both domains, through the views described below, so both
-ports refuse transfers from the moment either reset falls.
+Each domain has one reset pin, ``rst_core_n`` or ``rst_link_n``, which may
+fall and rise at any time. A reset synchronizer (``cru_reset_sync``) samples
+the level of a pin, or of both pins, on one clock and gives a view of it in
+that domain. A view asserts and releases just after an edge of its clock, so
+no flop that keeps its clock sees state that a reset clears change inside its
+setup window, whichever domain is reset. This holds for the flops that read
+the other domain's side of a FIFO and for the calibration memory's controls.
+In scan test ``test_mode`` bypasses the synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Clock
+     - Samples
+     - Stages
+     - Clears
+   * - ``core_rst_n``
+     - ``clk_core``
+     - ``rst_core_n``
+     - 2
+     - every core flop, partitions included
+   * - ``core_port_rst_n``
+     - ``clk_core``
+     - both pins
+     - 2
+     - read side of the command FIFO
+   * - ``readout_write_rst_n``
+     - ``clk_core``
+     - both pins
+     - 3
+     - write side of the readout FIFO
+   * - ``link_rst_n``
+     - ``clk_link``
+     - ``rst_link_n``
+     - 2
+     - every link flop but ``readout_valid``
+   * - ``link_port_rst_n``
+     - ``clk_link``
+     - both pins
+     - 2
+     - write side of the command FIFO, read side of the readout FIFO, the
+       synchronizer of ``status_ready``
+   * - ``core_running``
+     - ``clk_link``
+     - ``rst_core_n``
+     - 2
+     - starts the framer's padding
+
+The port flops ``hit_ready``, ``command_ready`` and ``readout_valid`` take
+views that assert at once (``core_ready_rst_n`` and ``link_ready_rst_n`` from
+both pins, ``link_valid_rst_n`` from ``rst_link_n``), so both ports refuse
+transfers and the link shows no word from the moment the reset falls. A
+transfer cut by that may be lost, as the interface allows. Each of these views
+is released after two stages.
+
+FIFO pointers. A side that a reset clears changes its pointer by more than one
+Gray step, and the other side's synchronizer may catch a mix of old and new
+bits. Where the reader keeps running, its side must already be in reset at the
+second edge of its clock after the clear, when such a mix would reach its
+logic. The first edge after the fall may be lost in its setup window, so a
+view of n stages asserts at the n-th or (n + 1)-th edge after the fall.
+
+- Link reset, command FIFO: the link side clears at least 12.5 ns after the
+  fall, after the first ``clk_core`` edge, so the mix reaches the core reader
+  no earlier than the third ``clk_core`` edge, where ``core_port_rst_n`` has
+  asserted.
+- Core reset, readout FIFO: with three stages the core side clears at least
+  17.0 ns after the fall, after the first ``clk_link`` edge, so the mix reaches
+  the framer no earlier than the third ``clk_link`` edge, where
+  ``link_port_rst_n`` has asserted.
+
+In the other direction the reader is in reset. The core side of the readout
+FIFO may then take words that the link drops, and the link side of the command
+FIFO may refuse or lose packets, as a reset allows.
 
 Core reset alone:
 
-- Every core flop is cleared at assertion. Hits, clusters and updates in
-  flight are lost, the settings return to their reset values and the frame
-  number restarts at 0. The calibration memory keeps its contents.
-- The link domain sees ``rst_core_n`` through a reset synchronizer of its
-  own (``cru_reset_sync`` on ``clk_link``), which asserts at once and releases
-  two ``clk_link`` edges after ``rst_core_n`` rises. This view clears the link
-  side of both asynchronous FIFOs. If a readout frame is part sent, the framer
-  pads it with zero words to 4098 and sends a trailer with only the interrupted
-  flag set. Decoded commands that were waiting in the command FIFO are lost.
-  The command decoder itself keeps its state.
+- Every core flop is cleared two or three ``clk_core`` edges after the fall.
+  Hits, clusters and updates in flight are lost, the settings return to their
+  reset values and the frame number restarts at 0. The calibration memory
+  keeps its contents. A calibration load that is being applied may write one
+  or two more of its words before it stops.
+- The link domain sees ``rst_core_n`` through ``core_running`` and
+  ``link_port_rst_n``, which clear the link side of both asynchronous FIFOs. If
+  a readout frame is part sent, the framer may send up to three more words from
+  the FIFO and then pads the frame with zero words to 4098 and sends a trailer
+  with only the interrupted flag set. Decoded commands that were waiting in the
+  command FIFO are lost. The command decoder itself keeps its state.
 - After release, each partition writes zeros to all 512 words of its four
   histogram macros through port B, which takes 512 cycles. ``status_ready``
   then rises, and ``hit_ready`` and ``command_ready`` may rise. The clear runs
@@ -488,28 +558,25 @@ Core reset alone:
 
 Link reset alone:
 
-- Every link flop is cleared at assertion, which includes the command decoder,
-  the framer and the link side of both FIFOs. A packet cut by the reset is
-  lost.
-- The core domain sees ``rst_link_n`` through a reset synchronizer on
-  ``clk_core`` in the same way, and this view clears the core side of both
-  FIFOs. While the link is in reset, the readout FIFO drops the words written
-  to it, so the readout of a frame completes at the bank rate and the
-  histogram is cleared as usual.
+- Every link flop is cleared two or three ``clk_link`` edges after the fall,
+  which includes the command decoder, the framer and the link side of both
+  FIFOs. A packet cut by the reset is lost, and so are packets taken but not
+  yet applied.
+- The core domain sees ``rst_link_n`` through ``core_port_rst_n`` and
+  ``readout_write_rst_n``, which clear the core side of both FIFOs. While the
+  link is in reset, the readout FIFO drops the words written to it, so the
+  readout of a frame completes at the bank rate and the histogram is cleared as
+  usual.
 - After release, the framer discards readout words until the next header, so
   the serializer sees only whole frames.
 
-Minimum length. A reset must last until every domain that has to act on it has
-done so. The own domain's flops and the other domain's view clear
-asynchronously and need no clock edge. The framer, however, acts on the view
-of the core reset at ``clk_link`` edges, and we do not want the result to rest
-on the asynchronous path alone. We therefore size each reset so that a plain
-two-stage sample of its level in the other domain would also catch it. The
-first edge may be lost because the level changes inside its setup window, two
-more edges bring the level through the stages, and one more edge clocks the
-logic that acts on it. That is 3 + 1 cycles of the other domain's clock. With
-the views asserted at once, as built, this is a margin, and shorter pulses are
-not specified.
+Minimum length. A reset must last until every view that has to act on it has
+caught it. The first edge may be lost because the level changes inside its
+setup window, two more edges bring the level through the stages, and one more
+edge clocks the logic that acts on a view used as data (the framer on
+``core_running``). That is 3 + 1 cycles of the slowest clock that samples the
+pin. A view that clears flops needs only one sampled edge after the lost one,
+so the three-stage view adds nothing.
 
 .. list-table::
    :header-rows: 1
@@ -519,29 +586,29 @@ not specified.
      - Through
      - Minimum
    * - ``rst_core_n``
-     - core flops
-     - asynchronous clear
-     - no clock edge
+     - core flops, core side of both FIFOs
+     - views on ``clk_core``, two and three stages
+     - 2 ``clk_core`` cycles, 17.0 ns
    * - ``rst_core_n``
      - link side of both FIFOs, framer
-     - view on ``clk_link``, two stages
+     - views on ``clk_link``, two stages
      - 4 ``clk_link`` cycles, 50.0 ns
    * - ``rst_link_n``
      - link flops
-     - asynchronous clear
-     - no clock edge
+     - views on ``clk_link``, two stages
+     - 2 ``clk_link`` cycles, 25.0 ns
    * - ``rst_link_n``
-     - core side of both FIFOs, both input ports
-     - view on ``clk_core``, two stages
+     - core side of both FIFOs
+     - views on ``clk_core``, two and three stages
      - 4 ``clk_core`` cycles, 34.0 ns
 
 So ``rst_core_n`` must be held low for at least 50.0 ns (4 ``clk_link``
 cycles, which is also 6 ``clk_core`` cycles) and ``rst_link_n`` for at least
-34.0 ns (4 ``clk_core`` cycles). The derivation relies on both clocks running
-during the reset, as the Maseru-CRU interface requires. When both resets are
-asserted together each keeps its own minimum. The FIFO pointers need nothing
-more, because each side clears both its own pointer and its synchronized copy
-of the other side's pointer, so both sides start again from zero.
+34.0 ns (4 ``clk_core`` cycles). Both clocks must run during a reset, as the
+Maseru-CRU interface requires. When both resets are asserted together each
+keeps its own minimum. After the release each side has cleared both its own
+pointer and its synchronized copy of the other side's pointer, so both sides
+start again from zero.
 
 The bound on the rise of ``hit_ready`` and ``command_ready`` after a reset is
 given in the Maseru-CRU interface, section Reset. It covers the two
@@ -584,9 +651,11 @@ writes from the link to the core and needs no more than 4 entries, because a
 packet is at least two link words. The readout FIFO carries 33-bit entries
 (the 32-bit word and a header mark) from the core to the link. It has at least
 8 entries, which covers the pointer round trip of about 3 cycles in each domain
-at the full link rate. Apart from these, only the reset of each domain
-(through ``cru_reset_sync``) and ``status_ready`` (through ``cru_sync``)
-cross. The calibration-load
+at the full link rate. Apart from these, only the reset pins (through the views of
+``cru_reset_sync``, see Resets) and ``status_ready`` (through ``cru_sync``)
+cross. The crossing check of sign-off does not judge reset-domain crossings.
+The section Resets gives how each view asserts and why that is safe, and the
+four-state reset-phase test checks it. The calibration-load
 gate needs no crossing, because the configuration unit applies it on the core
 side by holding the command FIFO.
 

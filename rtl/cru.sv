@@ -35,13 +35,18 @@ module cru
   localparam int WORD_BITS = 33;
 
   // RESETS
-  // The ports and both sides of each FIFO are reset by either pin, through
-  // a synchronizer of their own, so that the two pointers of a FIFO always
-  // restart together and neither port takes a transfer during a reset.
+  // The ports and both sides of each FIFO are reset by either pin, so that
+  // the two pointers of a FIFO always restart together and neither port takes
+  // a transfer during a reset. Every view but the port-ready ones asserts in
+  // step with its clock.
   logic core_rst_n;
   logic link_rst_n;
   logic core_port_rst_n;
+  logic readout_write_rst_n;
   logic link_port_rst_n;
+  logic core_ready_rst_n;
+  logic link_ready_rst_n;
+  logic link_valid_rst_n;
   logic core_running;                            // link domain view of rst_core_n
   logic both_resets_n;
 
@@ -68,6 +73,17 @@ module cru
     .rst_out_n (core_port_rst_n)
   );
 
+  // A cleared write pointer can reach the reader as a mix of old and new bits.
+  // The readout FIFO's write side therefore clears at least 17 ns after the
+  // pin falls, so that the link side, two clk_link stages, is already in
+  // reset when such a mix reaches its reader.
+  cru_reset_sync #(.STAGES(3)) u_readout_write_reset (
+    .clk       (clk_core),
+    .rst_in_n  (both_resets_n),
+    .test_mode (test_mode),
+    .rst_out_n (readout_write_rst_n)
+  );
+
   cru_reset_sync u_link_port_reset (
     .clk       (clk_link),
     .rst_in_n  (both_resets_n),
@@ -80,6 +96,31 @@ module cru
     .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
     .rst_out_n (core_running)
+  );
+
+  // PORT HANDSHAKE VIEWS
+  // hit_ready and command_ready must be low while either pin is low, and
+  // readout_valid while rst_link_n is low. A transfer may be lost at a reset,
+  // so these views assert at once.
+  cru_reset_sync #(.AT_ONCE(1'b1)) u_core_ready_reset (
+    .clk       (clk_core),
+    .rst_in_n  (both_resets_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_ready_rst_n)
+  );
+
+  cru_reset_sync #(.AT_ONCE(1'b1)) u_link_ready_reset (
+    .clk       (clk_link),
+    .rst_in_n  (both_resets_n),
+    .test_mode (test_mode),
+    .rst_out_n (link_ready_rst_n)
+  );
+
+  cru_reset_sync #(.AT_ONCE(1'b1)) u_link_valid_reset (
+    .clk       (clk_link),
+    .rst_in_n  (rst_link_n),
+    .test_mode (test_mode),
+    .rst_out_n (link_valid_rst_n)
   );
 
   // PARTITION SIGNALS
@@ -131,7 +172,7 @@ module cru
       ) u_hit_register (
         .clk_core        (clk_core),
         .rst_n           (core_rst_n),
-        .port_rst_n      (core_port_rst_n),
+        .port_rst_n      (core_ready_rst_n),
         .test_mode       (test_mode),
         .accept          (partitions_ready),
         .hit_valid       (hit_valid[b]),
@@ -148,7 +189,7 @@ module cru
       cru_hit_register #(.CONSUMERS(1)) u_hit_register (
         .clk_core        (clk_core),
         .rst_n           (core_rst_n),
-        .port_rst_n      (core_port_rst_n),
+        .port_rst_n      (core_ready_rst_n),
         .test_mode       (test_mode),
         .accept          (partitions_ready),
         .hit_valid       (hit_valid[b]),
@@ -232,7 +273,7 @@ module cru
     .clk_link        (clk_link),
     .rst_n           (link_rst_n),
     .test_mode       (test_mode),
-    .port_rst_n      (link_port_rst_n),
+    .port_rst_n      (link_ready_rst_n),
     .core_ready      (core_ready),
     .command_valid   (command_valid),
     .command_ready   (command_ready),
@@ -322,7 +363,7 @@ module cru
   ) u_readout_fifo (
     .test_mode    (test_mode),
     .clk_write    (clk_core),
-    .rst_write_n  (core_port_rst_n),
+    .rst_write_n  (readout_write_rst_n),
     .write_enable (word_write),
     .write_data   (word_in),
     .write_full   (word_full),
@@ -337,6 +378,7 @@ module cru
   cru_link_framer u_link_framer (
     .clk_link        (clk_link),
     .rst_n           (link_rst_n),
+    .valid_rst_n     (link_valid_rst_n),
     .test_mode       (test_mode),
     .core_running    (core_running),
     .word_empty      (word_empty),

@@ -2,6 +2,7 @@
 module cru_link_framer (
   input  logic        clk_link,
   input  logic        rst_n,
+  input  logic        valid_rst_n,                // low at once while rst_link_n is low
   input  logic        test_mode,
   input  logic        core_running,               // low while the core domain is in reset
 
@@ -64,8 +65,8 @@ module cru_link_framer (
 
   assign malformed_clear = load_word & is_header;
 
-  always_ff @(posedge clk_link or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_link or negedge valid_rst_n) begin
+    if (!valid_rst_n) begin
       readout_valid <= 1'b0;
     end else if (advance) begin
       readout_valid <= load;

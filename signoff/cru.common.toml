@@ -46,7 +46,7 @@ reason = "Gray pointers of the command and readout FIFOs, and the partitions' re
 scheme = "reset"
 from = ["rst_core_n", "rst_link_n"]
 modes = ["func"]
-reason = "each reset is asserted without a clock and released through cru_reset_sync in every domain that it reaches"
+reason = "each reset pin is sampled by cru_reset_sync in every domain that it reaches; the port handshake views assert at once and release through it"
 
 [[crossing]]
 scheme = "qualified"
