@@ -31,3 +31,15 @@ $(SIM_TOOL) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREAD
 grep -E "^(ERROR|rate window|idle check|FIGURE)" $(1)/$(2).log
 tail -1 $(1)/$(2).log | grep -qx "BENCH PASS"
 endef
+
+# Runs a testbench in four states on the RTL, with the kit's cell and SRAM
+# models and no timing. Arguments: work folder, testbench top, sources, more
+# arguments, and the word that starts the testbench's report lines. A run
+# passes on exit 0 with "WORD: PASS" as its last line.
+define run_rtl_simulation
+mkdir -p $(1)
+$(SIM_TOOL) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top $(2) $(3) $(NETLIST_MODELS) \
+  $(4) > $(1)/$(2).log 2>&1 || (grep "^$(5):" $(1)/$(2).log; tail -5 $(1)/$(2).log; exit 1)
+grep "^$(5):" $(1)/$(2).log
+tail -1 $(1)/$(2).log | grep -qx "$(5): PASS"
+endef
