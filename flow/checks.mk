@@ -2,7 +2,7 @@ include tools/equivalence.mk
 include tools/simulation.mk
 
 .PHONY: ci signoff-ci-partition signoff-ci-top early-partition early-top equiv-partition equiv-top \
-  scan-partition scan-top xcheck-partition xcheck-top enables-rtl enables-partition enables-top \
+  scan-partition scan-top xcheck-partition xcheck-top reset-phase enables-rtl enables-partition enables-top \
   test-netlist-checks test-spare-checks flat-top
 
 SIGNOFF = signoff
@@ -101,6 +101,19 @@ xcheck-partition: $(PARTITION_FINAL_NETLIST)
 xcheck-top: $(TOP_CHECK_NETLIST) $(PARTITION_FINAL_NETLIST)
 	$(call run_netlist_simulation,$(TOP)/xcheck,cru_xcheck_tb,rtl/cru_pkg.sv tests/xcheck/cru_xcheck_tb.sv \
 	  $(TOP_CHECK_NETLIST) $(PARTITION_FINAL_NETLIST),,xcheck)
+
+# RESET PHASE
+# Each reset alone in mid-traffic, its pin unknown for 1 ns either side of an
+# edge of the other domain's logic, in four states on the RTL. The cases are
+# a link reset at a stalled readout and at a command pop, and a core reset
+# while a frame streams and while a calibration load is written.
+# RESET_PHASE_RTL may name another copy of the RTL.
+RESET_PHASE_RTL ?= rtl
+RESET_PHASE_DIR ?= build/reset_phase
+RESET_PHASE_SEED ?= 1
+reset-phase:
+	$(call run_rtl_simulation,$(RESET_PHASE_DIR),cru_reset_phase_tb,$(RESET_PHASE_RTL)/cru_pkg.sv \
+	  $(filter-out %/cru_pkg.sv,$(wildcard $(RESET_PHASE_RTL)/*.sv)) tests/xcheck/cru_reset_phase_tb.sv,+seed=$(RESET_PHASE_SEED),reset-phase)
 
 # CLOCK GATES AND MEMORY ENABLES
 # The testbench with probes bound to the kit's gate cell and SRAM macros,

@@ -1,0 +1,705 @@
+`timescale 1ns/1ps
+module cru_reset_phase_tb;
+
+  import cru_pkg::*;
+
+  localparam real CORE_PERIOD = 8.5;
+  localparam real LINK_PERIOD = 12.5;
+  localparam real LINK_PHASE = 1.3;            // keeps the edges of the two clocks at least 0.2 ns apart
+  localparam real CORE_RESET_NS = 50.0;        // specified minimum of rst_core_n
+  localparam real LINK_RESET_NS = 34.0;        // specified minimum of rst_link_n
+  localparam real UNCERTAIN_NS = 1.0;          // unknown reset phase on either side of the straddled edge
+  localparam real SETTLE_NS = 0.001;           // deposits land behind the updates of an edge
+  localparam int FRAME_WORDS = 4098;
+  localparam int PIXELS = 512;
+  localparam int READY_CYCLES = 600;           // hit_ready after a core reset, with margin
+  localparam int STALL_PARTITION = 2;          // partition of the sequencer when the link reset hits
+  localparam logic [1:0] SEQUENCER_IDLE = 2'd0;
+  localparam logic [1:0] SEQUENCER_HEADER = 2'd1;
+  localparam logic [1:0] SEQUENCER_COUNTS = 2'd2;
+
+  logic clk_core = 0;
+  logic clk_link = 0;
+  logic rst_core_n = 1;
+  logic rst_link_n = 1;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  logic [BUSES-1:0] hit_valid = '0;
+  logic [BUSES*HIT_BITS-1:0] hit_data = '0;
+  logic shutter = 0;
+  logic [TIME_BITS-1:0] frame_time = '0;
+  logic command_valid = 0;
+  logic [15:0] command_data = '0;
+  logic readout_ready = 0;
+  logic [BUSES-1:0] hit_ready;
+  logic command_ready;
+  logic readout_valid;
+  logic [31:0] readout_data;
+
+  cru dut (.*);
+
+  initial forever #(CORE_PERIOD / 2) clk_core = ~clk_core;
+
+  initial begin
+    #(LINK_PHASE);
+    forever #(LINK_PERIOD / 2) clk_link = ~clk_link;
+  end
+
+  always @(posedge clk_core) frame_time <= frame_time + 1'b1;
+
+  // REPORTS
+  string case_name = "start";
+  int failures = 0;
+  int case_failures = 0;
+
+  function automatic void fail(string message);
+    failures++;
+    case_failures++;
+    $display("reset-phase: (%s) FAIL at %0.3f ns: %s", case_name, $realtime, message);
+  endfunction
+
+  function automatic void begin_case(string name, string description);
+    case_name = name;
+    case_failures = 0;
+    unit_reports.delete();
+    resolutions.delete();
+    $display("reset-phase: (%s) %s", name, description);
+  endfunction
+
+  function automatic void end_case();
+    $display("reset-phase: (%s) %s", case_name, case_failures == 0 ? "pass" : $sformatf("%0d failures", case_failures));
+  endfunction
+
+  // RESET PHASE MODEL
+  // A reset port under test goes from 1 to X from UNCERTAIN_NS before to
+  // UNCERTAIN_NS after a rising edge of the clock whose logic is judged, then
+  // to 0 for at least its specified minimum, and rises cleanly. The hit and
+  // command buses stay idle meanwhile.
+  //
+  // The first stage of every synchronizer takes an X that it samples as a
+  // random 0 or 1, deposited just behind the edge.
+  //
+  // A flop whose asynchronous clear is X becomes X in every bit that differs
+  // from its reset value, as the kit's flop models do. The RTL's
+  // "if (!rst_n)" would take an X clear as released, so the testbench applies
+  // this to the flops of the reset synchronizers (when they clear at once),
+  // of both FIFOs, the sequencer, the configuration unit, the framer and the
+  // calibration loads. All other logic is plain four-state simulation.
+  //
+  // The RTL also loads D when a clear goes from 1 to X, so each register is
+  // judged against its value from before the views changed as well. Whether
+  // the reset synchronizers clear at once is seen at the first reset.
+  bit synchronizers_clear_at_once;
+  bit take_snapshot;
+  logic [63:0] snapshot[string];
+  logic [63:0] deposit_value;
+  integer resolve_seed = 1;
+  int resolutions[string];             // reported per register and case
+
+  `define UNKNOWN_IF_CLEARED(register, width, clear, reset_value) \
+    if (take_snapshot) \
+      snapshot[`"register`"] = 64'(register); \
+    else if ((clear) === 1'bx) begin \
+      deposit_value = ((64'(register) ^ 64'(reset_value)) | (snapshot[`"register`"] ^ 64'(reset_value))) \
+        & {64{1'bx}}; \
+      deposit_value = 64'(reset_value) ^ deposit_value; \
+      if (deposit_value[width-1:0] !== (register)) begin \
+        force register = deposit_value[width-1:0]; \
+        release register; \
+      end \
+    end
+
+  `define UNKNOWN_RESET_SYNC(instance) \
+    if (synchronizers_clear_at_once) begin \
+      `UNKNOWN_IF_CLEARED(instance.stage1, 1, instance.rst_in_n, 0) \
+      `UNKNOWN_IF_CLEARED(instance.stage2, 1, instance.rst_in_n, 0) \
+    end
+
+  `define UNKNOWN_SYNC(instance, width) \
+    `UNKNOWN_IF_CLEARED(instance.stage1, width, instance.rst_n, 0) \
+    `UNKNOWN_IF_CLEARED(instance.stage2, width, instance.rst_n, 0)
+
+  `define CALIBRATION(n) dut.u_partition_``n.u_hit_path.u_calibration
+
+  `define UNKNOWN_CALIBRATION(n) \
+    `UNKNOWN_IF_CLEARED(`CALIBRATION(n).load_write, 1, `CALIBRATION(n).rst_core_n, 0) \
+    `UNKNOWN_IF_CLEARED(`CALIBRATION(n).skid_valid, 1, `CALIBRATION(n).rst_core_n, 0)
+
+  `define SEQUENCER dut.u_readout_sequencer
+  `define FRAMER dut.u_link_framer
+
+  task unknown_synchronizers();
+    `UNKNOWN_RESET_SYNC(dut.u_core_reset)
+    `UNKNOWN_RESET_SYNC(dut.u_link_reset)
+    `UNKNOWN_RESET_SYNC(dut.u_core_port_reset)
+    `UNKNOWN_RESET_SYNC(dut.u_link_port_reset)
+    `UNKNOWN_RESET_SYNC(dut.u_core_status)
+  endtask
+
+  task unknown_registers();
+    // readout FIFO: three pointer bits and a wrap bit
+    `UNKNOWN_IF_CLEARED(dut.u_readout_fifo.write_pointer, 4, dut.u_readout_fifo.rst_write_n, 0)
+    `UNKNOWN_IF_CLEARED(dut.u_readout_fifo.write_gray, 4, dut.u_readout_fifo.rst_write_n, 0)
+    `UNKNOWN_SYNC(dut.u_readout_fifo.u_read_pointer_sync, 4)
+    `UNKNOWN_IF_CLEARED(dut.u_readout_fifo.read_pointer, 4, dut.u_readout_fifo.rst_read_n, 0)
+    `UNKNOWN_IF_CLEARED(dut.u_readout_fifo.read_gray, 4, dut.u_readout_fifo.rst_read_n, 0)
+    `UNKNOWN_SYNC(dut.u_readout_fifo.u_write_pointer_sync, 4)
+
+    // command FIFO: two pointer bits and a wrap bit
+    `UNKNOWN_IF_CLEARED(dut.u_command_fifo.write_pointer, 3, dut.u_command_fifo.rst_write_n, 0)
+    `UNKNOWN_IF_CLEARED(dut.u_command_fifo.write_gray, 3, dut.u_command_fifo.rst_write_n, 0)
+    `UNKNOWN_SYNC(dut.u_command_fifo.u_read_pointer_sync, 3)
+    `UNKNOWN_IF_CLEARED(dut.u_command_fifo.read_pointer, 3, dut.u_command_fifo.rst_read_n, 0)
+    `UNKNOWN_IF_CLEARED(dut.u_command_fifo.read_gray, 3, dut.u_command_fifo.rst_read_n, 0)
+    `UNKNOWN_SYNC(dut.u_command_fifo.u_write_pointer_sync, 3)
+    `UNKNOWN_SYNC(dut.u_core_ready_sync, 1)
+
+    // sequencer
+    `UNKNOWN_IF_CLEARED(`SEQUENCER.readout_start, 4, `SEQUENCER.rst_n, 0)
+    `UNKNOWN_IF_CLEARED(`SEQUENCER.readout_frame, 4, `SEQUENCER.rst_n, 0)
+    `UNKNOWN_IF_CLEARED(`SEQUENCER.pixel_full, 4, `SEQUENCER.rst_n, 0)
+    `UNKNOWN_IF_CLEARED(`SEQUENCER.readout_ready, 4, `SEQUENCER.rst_n, 0)
+    `UNKNOWN_IF_CLEARED(`SEQUENCER.partition, 2, `SEQUENCER.rst_n, 0)
+    `UNKNOWN_IF_CLEARED(`SEQUENCER.upper, 1, `SEQUENCER.rst_n, 0)
+    `UNKNOWN_IF_CLEARED(`SEQUENCER.pixel_index, 9, `SEQUENCER.rst_n, 0)
+    `UNKNOWN_IF_CLEARED(`SEQUENCER.start_pending, 1, `SEQUENCER.rst_n, 0)
+    `UNKNOWN_IF_CLEARED(`SEQUENCER.last_expected, 4, `SEQUENCER.rst_n, 0)
+    `UNKNOWN_IF_CLEARED(`SEQUENCER.last_read, 4, `SEQUENCER.rst_n, 0)
+    if (take_snapshot)
+      snapshot["state"] = 64'(`SEQUENCER.state);
+    else if (`SEQUENCER.rst_n === 1'bx && (`SEQUENCER.state !== SEQUENCER_IDLE || snapshot["state"] !== 64'(0))) begin
+      force `SEQUENCER.state = type(`SEQUENCER.state)'(2'bxx);
+      release `SEQUENCER.state;
+    end
+
+    // configuration unit
+    `UNKNOWN_IF_CLEARED(dut.u_config.config_write, 4, dut.u_config.rst_n, 0)
+    `UNKNOWN_IF_CLEARED(dut.u_config.config_calibration, 4, dut.u_config.rst_n, 0)
+    `UNKNOWN_IF_CLEARED(dut.u_config.idle, 4, dut.u_config.rst_n, 0)
+    `UNKNOWN_IF_CLEARED(dut.u_config.hits_empty_seen, 1, dut.u_config.rst_n, 0)
+    `UNKNOWN_IF_CLEARED(dut.u_config.quiet_cycles, 2, dut.u_config.rst_n, 0)
+
+    // framer
+    `UNKNOWN_IF_CLEARED(`FRAMER.readout_valid, 1, `FRAMER.rst_n, 0)
+    `UNKNOWN_IF_CLEARED(`FRAMER.in_frame, 1, `FRAMER.rst_n, 0)
+    `UNKNOWN_IF_CLEARED(`FRAMER.padding, 1, `FRAMER.rst_n, 0)
+    `UNKNOWN_IF_CLEARED(`FRAMER.discarding, 1, `FRAMER.rst_n, 1)
+    `UNKNOWN_IF_CLEARED(`FRAMER.word_index, 13, `FRAMER.rst_n, 0)
+
+    // calibration loads
+    `UNKNOWN_CALIBRATION(0)
+    `UNKNOWN_CALIBRATION(1)
+    `UNKNOWN_CALIBRATION(2)
+    `UNKNOWN_CALIBRATION(3)
+  endtask
+
+  `define RESOLVE(register, width) \
+    if ($isunknown(register)) begin \
+      deposit_value = 64'(register); \
+      for (int i = 0; i < width; i++) \
+        if ($isunknown(deposit_value[i])) \
+          deposit_value[i] = 1'($random(resolve_seed)); \
+      force register = deposit_value[width-1:0]; \
+      release register; \
+      if (resolutions[`"register`"]++ < 2) \
+        $display("reset-phase: (%s) %s unknown behind the edge at %0.3f ns, taken as %b", case_name, \
+          `"register`", $realtime - 2 * SETTLE_NS, deposit_value[width-1:0]); \
+    end
+
+  task resolve_core_stages();
+    `RESOLVE(dut.u_core_reset.stage1, 1)
+    `RESOLVE(dut.u_core_port_reset.stage1, 1)
+    `RESOLVE(dut.u_readout_fifo.u_read_pointer_sync.stage1, 4)
+    `RESOLVE(dut.u_command_fifo.u_write_pointer_sync.stage1, 3)
+  endtask
+
+  task resolve_link_stages();
+    `RESOLVE(dut.u_link_reset.stage1, 1)
+    `RESOLVE(dut.u_link_port_reset.stage1, 1)
+    `RESOLVE(dut.u_core_status.stage1, 1)
+    `RESOLVE(dut.u_core_ready_sync.stage1, 1)
+    `RESOLVE(dut.u_readout_fifo.u_write_pointer_sync.stage1, 4)
+    `RESOLVE(dut.u_command_fifo.u_read_pointer_sync.stage1, 3)
+  endtask
+
+  // Registers are taken before the synchronizers change and judged behind
+  // that, once the views have followed.
+  task unknown_clears_first();
+    take_snapshot = 1;
+    unknown_synchronizers();
+    unknown_registers();
+    take_snapshot = 0;
+    unknown_synchronizers();
+  endtask
+
+  task unknown_clears_second();
+    unknown_registers();
+  endtask
+
+  always @(posedge clk_core) begin
+    #(SETTLE_NS);
+    unknown_clears_first();
+    #(SETTLE_NS);
+    unknown_clears_second();
+    resolve_core_stages();
+  end
+
+  always @(posedge clk_link) begin
+    #(SETTLE_NS);
+    unknown_clears_first();
+    #(SETTLE_NS);
+    unknown_clears_second();
+    resolve_link_stages();
+  end
+
+  always @(rst_core_n or rst_link_n) begin
+    #(SETTLE_NS);
+    unknown_clears_first();
+    #(SETTLE_NS);
+    unknown_clears_second();
+  end
+
+  // Pulses a reset port with its unknown phase around the next rising edge
+  // of the given clock.
+  realtime core_edge = 0;
+  realtime link_edge = 0;
+
+  always @(posedge clk_core) core_edge = $realtime;
+  always @(posedge clk_link) link_edge = $realtime;
+
+  task automatic pulse_reset(bit core, bit at_core_edge);
+    realtime period = at_core_edge ? CORE_PERIOD : LINK_PERIOD;
+    realtime start = (at_core_edge ? core_edge : link_edge) + period - UNCERTAIN_NS;
+    if (start < $realtime)
+      start += period;
+    #(start - $realtime);
+    if (core) rst_core_n = 1'bx; else rst_link_n = 1'bx;
+    #(2 * UNCERTAIN_NS);
+    if (core) rst_core_n = 1'b0; else rst_link_n = 1'b0;
+    #(core ? CORE_RESET_NS : LINK_RESET_NS);
+    if (core) begin
+      @(negedge clk_core);
+      rst_core_n = 1'b1;
+    end else begin
+      @(negedge clk_link);
+      rst_link_n = 1'b1;
+    end
+  endtask
+
+  // JUDGED REGISTERS
+  logic [4*32+4*9+4+4+1-1:0] config_watch;
+  logic [1+4+4+4+1+2+9+2-1:0] sequencer_watch;
+  logic [1+1+32+1+1+13-1:0] framer_watch;
+  bit core_armed = 0;
+  bit framer_armed = 0;
+
+  assign config_watch = {dut.u_config.operation_pop, dut.config_write, dut.config_calibration, dut.config_address,
+    dut.config_data};
+  assign sequencer_watch = {`SEQUENCER.word_write, `SEQUENCER.pixel_used, `SEQUENCER.pixel_full,
+    `SEQUENCER.readout_ready, `SEQUENCER.upper, `SEQUENCER.partition, `SEQUENCER.pixel_index, `SEQUENCER.state};
+  assign framer_watch = {`FRAMER.word_pop, `FRAMER.readout_valid, `FRAMER.readout_data, `FRAMER.in_frame,
+    `FRAMER.padding, `FRAMER.word_index};
+
+  int unit_reports[string];
+
+  function automatic void report_unknown(string unit, string values);
+    failures++;
+    case_failures++;
+    if (!unit_reports.exists(unit))
+      unit_reports[unit] = 0;
+    unit_reports[unit]++;
+    if (unit_reports[unit] <= 3)
+      $display("reset-phase: (%s) FAIL at %0.3f ns: unknown in %s: %s", case_name, $realtime, unit, values);
+    else if (unit_reports[unit] == 4)
+      $display("reset-phase: (%s) FAIL: more unknown values in %s follow, not shown", case_name, unit);
+  endfunction
+
+  always @(config_watch or sequencer_watch) begin
+    if (core_armed && $isunknown(sequencer_watch))
+      report_unknown("cru_readout_sequencer", $sformatf(
+        "word_write %b pixel_used %b pixel_full %b readout_ready %b upper %b partition %b pixel_index %b state %b",
+        `SEQUENCER.word_write, `SEQUENCER.pixel_used, `SEQUENCER.pixel_full, `SEQUENCER.readout_ready,
+        `SEQUENCER.upper, `SEQUENCER.partition, `SEQUENCER.pixel_index, `SEQUENCER.state));
+    if (core_armed && $isunknown(config_watch))
+      report_unknown("cru_config", $sformatf(
+        "operation_pop %b config_write %b config_calibration %b address %h data %h",
+        dut.u_config.operation_pop, dut.config_write, dut.config_calibration, dut.config_address,
+        dut.config_data));
+  end
+
+  always @(framer_watch) begin
+    if (framer_armed && $isunknown(framer_watch))
+      report_unknown("cru_link_framer", $sformatf(
+        "word_pop %b readout_valid %b readout_data %h in_frame %b padding %b word_index %b",
+        `FRAMER.word_pop, `FRAMER.readout_valid, `FRAMER.readout_data, `FRAMER.in_frame, `FRAMER.padding,
+        `FRAMER.word_index));
+  end
+
+  // CALIBRATION MACROS
+  `define MACRO_PINS(n) {`CALIBRATION(n).memory_enable, `CALIBRATION(n).load_write, `CALIBRATION(n).memory_address}
+  `define MACRO_ARRAY(n) `CALIBRATION(n).u_memory.u_macro.i_SRAM_1P_behavioral_bm_bist.memory
+
+  logic [3:0][10:0] macro_pins;
+  bit macro_armed = 0;
+
+  assign macro_pins = {`MACRO_PINS(3), `MACRO_PINS(2), `MACRO_PINS(1), `MACRO_PINS(0)};
+
+  // The address is judged whenever the enable is not low.
+  always @(posedge clk_core) begin
+    if (macro_armed) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if ($isunknown(macro_pins[p][10:9]) || (macro_pins[p][10] !== 1'b0 && $isunknown(macro_pins[p][8:0])))
+          report_unknown($sformatf("calibration macro %0d at a clk_core edge", p),
+            $sformatf("enable %b write %b address %b", macro_pins[p][10], macro_pins[p][9], macro_pins[p][8:0]));
+      end
+    end
+  end
+
+  function automatic logic [31:0] preload_word(int partition, int address);
+    return {8'hC5, 6'(partition), 9'(address), 9'(~address)};
+  endfunction
+
+  function automatic logic [31:0] macro_word(int partition, int address);
+    case (partition)
+      0: return `MACRO_ARRAY(0)[address];
+      1: return `MACRO_ARRAY(1)[address];
+      2: return `MACRO_ARRAY(2)[address];
+      default: return `MACRO_ARRAY(3)[address];
+    endcase
+  endfunction
+
+  task automatic preload_macros();
+    for (int a = 0; a < PIXELS; a++) begin
+      `MACRO_ARRAY(0)[a] = preload_word(0, a);
+      `MACRO_ARRAY(1)[a] = preload_word(1, a);
+      `MACRO_ARRAY(2)[a] = preload_word(2, a);
+      `MACRO_ARRAY(3)[a] = preload_word(3, a);
+    end
+  endtask
+
+  // COMMANDS
+  localparam logic [2:0] OPCODE_WRITE = 3'd1;
+  localparam logic [2:0] OPCODE_CALIBRATION = 3'd2;
+  localparam int TARGET_ALL = 4;
+
+  logic [15:0] command_queue[$];
+
+  always @(posedge clk_link) begin
+    if (command_valid === 1'b1 && command_ready === 1'b1)
+      void'(command_queue.pop_front());
+    command_valid <= command_queue.size() > 0;
+    if (command_queue.size() > 0)
+      command_data <= command_queue[0];
+  end
+
+  function automatic void send_write(int target, int address, int value);
+    command_queue.push_back({1'b1, OPCODE_WRITE, 3'(target), 9'(address)});
+    command_queue.push_back({1'b0, 15'(value)});
+  endfunction
+
+  function automatic void send_calibration(int target, int address, logic [31:0] data);
+    command_queue.push_back({1'b1, OPCODE_CALIBRATION, 3'(target), 9'(address)});
+    for (int i = 0; i < 4; i++)
+      command_queue.push_back({8'd0, data[8*i +: 8]});
+  endfunction
+
+  task automatic wait_commands_taken();
+    int waited = 0;
+    while (command_queue.size() > 0 || command_valid) begin
+      @(negedge clk_link);
+      if (++waited > 2000) begin
+        fail("command stream stalled");
+        return;
+      end
+    end
+  endtask
+
+  // Register writes that reach a partition port, as {address, data}
+  logic [40:0] writes_sent[$];
+  int writes_seen[PARTITIONS];
+
+  always @(posedge clk_core) begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (dut.config_write[p] === 1'b1) begin
+        writes_seen[p]++;
+        if (!({dut.config_address[p], dut.config_data[p]} inside {writes_sent}))
+          fail($sformatf("partition %0d took a register write that was never sent: address %h data %h", p,
+            dut.config_address[p], dut.config_data[p]));
+      end
+    end
+  end
+
+  task automatic wait_unit_ready();
+    int waited = 0;
+    while (hit_ready !== '1 || command_ready !== 1'b1) begin
+      @(negedge clk_core);
+      if (++waited > READY_CYCLES + 20) begin
+        fail($sformatf("unit not ready %0d cycles after the resets (hit_ready %h command_ready %b)", waited,
+          hit_ready, command_ready));
+        return;
+      end
+    end
+  endtask
+
+  task automatic write_and_wait(int address, int value);
+    int earlier[PARTITIONS] = writes_seen;
+    int waited = 0;
+    writes_sent.push_back({9'(address), 32'(value)});
+    send_write(TARGET_ALL, address, value);
+    while (writes_seen != '{earlier[0] + 1, earlier[1] + 1, earlier[2] + 1, earlier[3] + 1}) begin
+      @(negedge clk_core);
+      if (++waited > 200) begin
+        fail($sformatf("register write %0d = %h not applied in every partition", address, value));
+        return;
+      end
+    end
+  endtask
+
+  // READOUT
+  int sequencer_words = 0;
+  int pixel_takes[PARTITIONS];
+
+  always @(posedge clk_core) begin
+    if (`SEQUENCER.state === SEQUENCER_IDLE && dut.readout_go === 1'b1) begin
+      sequencer_words = 0;
+      pixel_takes = '{default: 0};
+    end
+    if (`SEQUENCER.word_write === 1'b1)
+      sequencer_words++;
+    for (int p = 0; p < PARTITIONS; p++)
+      if (`SEQUENCER.pixel_take[p] === 1'b1)
+        pixel_takes[p]++;
+  end
+
+  int link_words = 0;
+  logic [31:0] last_link_word;
+  bit link_header = 0;
+
+  always @(posedge clk_link) begin
+    if (readout_valid === 1'b1 && readout_ready === 1'b1) begin
+      link_header = readout_data[31:24] === 8'hA5 && `FRAMER.word_index === 13'd1;
+      link_words = link_header ? 1 : link_words + 1;
+      last_link_word = readout_data;
+    end
+  end
+
+  task automatic close_frame();
+    int waited = 0;
+    @(negedge clk_core);
+    shutter = 1;
+    repeat (40) @(negedge clk_core);
+    shutter = 0;
+    while (`SEQUENCER.state !== SEQUENCER_HEADER) begin
+      @(negedge clk_core);
+      if (++waited > 200) begin
+        fail("readout of the closed frame did not start");
+        return;
+      end
+    end
+  endtask
+
+  // Every case starts from both resets, clean, and known port registers.
+  task automatic clean_start();
+    @(negedge clk_core);
+    rst_core_n = 0;
+    rst_link_n = 0;
+    #(2 * CORE_RESET_NS);
+    @(negedge clk_core);
+    rst_core_n = 1;
+    rst_link_n = 1;
+    wait_unit_ready();
+    write_and_wait(0, 16'h0111);
+    write_and_wait(1, 16'h0222);
+  endtask
+
+  // CASES
+  task automatic case_command_pop();
+    int waited = 0;
+    begin_case("b", "link reset alone while cru_config pops a command, straddling a clk_core edge");
+    core_armed = 1;
+    writes_sent.push_back({9'd2, 32'h0000_5A5A});
+    send_write(TARGET_ALL, 2, 16'h5A5A);
+    while (dut.u_config.operation_pop !== 1'b1) begin
+      @(posedge clk_core);
+      #(3 * SETTLE_NS);
+      if (++waited > 200) begin
+        fail("the command was never popped");
+        return;
+      end
+    end
+    if (command_valid !== 1'b0 || command_queue.size() != 0)
+      fail("command bus not idle at the reset");
+    pulse_reset(0, 1);
+    wait_unit_ready();
+    write_and_wait(3, 16'h3C3C);
+    repeat (20) @(negedge clk_core);
+    core_armed = 0;
+    end_case();
+  endtask
+
+  task automatic case_calibration_load();
+    localparam int LOAD_WORDS = 4;
+    int addresses[LOAD_WORDS] = '{37, 38, 200, 287};
+    logic [31:0] data[LOAD_WORDS];
+    int waited = 0;
+    begin_case("d", "core reset alone while a calibration load is applied, straddling a clk_core write edge");
+    for (int i = 0; i < LOAD_WORDS; i++) begin
+      data[i] = {8'h3A, 8'(i), 16'(addresses[i] * 257)};
+      send_calibration(TARGET_ALL, addresses[i], data[i]);
+    end
+    macro_armed = 1;
+    while (!(`CALIBRATION(0).load_write === 1'b1 && `CALIBRATION(0).load_address === 9'(addresses[LOAD_WORDS - 1])))
+    begin
+      @(posedge clk_core);
+      #(3 * SETTLE_NS);
+      if (++waited > 2000) begin
+        fail("the last word of the load was never applied");
+        macro_armed = 0;
+        return;
+      end
+    end
+    if (command_valid !== 1'b0 || command_queue.size() != 0)
+      fail("command bus not idle at the reset");
+    pulse_reset(1, 1);
+    wait_unit_ready();
+    repeat (10) @(negedge clk_core);
+    macro_armed = 0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int a = 0; a < PIXELS; a++) begin
+        logic [31:0] word = macro_word(p, a);
+        bit loaded = 0;
+        for (int i = 0; i < LOAD_WORDS; i++)
+          if (addresses[i] == a && word === data[i])
+            loaded = 1;
+        if (!(word === preload_word(p, a) || loaded))
+          fail($sformatf("calibration word %0d of partition %0d is %h, neither its previous %h nor a loaded value",
+            a, p, word, preload_word(p, a)));
+      end
+    end
+    end_case();
+  endtask
+
+  task automatic case_frame_streams();
+    localparam int RESET_INDEX = 2047;            // word_index passes 2047 to 2048 at the straddled edge
+    int waited = 0;
+    begin_case("c", "core reset alone while a frame streams on the link, straddling a clk_link edge");
+    readout_ready = 1;
+    close_frame();
+    while (!(link_header && readout_valid === 1'b1)) begin
+      @(posedge clk_link);
+      if (++waited > 200) begin
+        fail("no header on the link");
+        return;
+      end
+    end
+    framer_armed = 1;
+    waited = 0;
+    while (`FRAMER.word_index !== 13'(RESET_INDEX)) begin
+      @(posedge clk_link);
+      #(3 * SETTLE_NS);
+      if (++waited > FRAME_WORDS) begin
+        fail($sformatf("framer never reached word %0d", RESET_INDEX));
+        return;
+      end
+    end
+    pulse_reset(1, 0);
+    waited = 0;
+    while (link_words < FRAME_WORDS) begin
+      @(posedge clk_link);
+      if (++waited > FRAME_WORDS) begin
+        fail($sformatf("frame stopped at %0d of %0d words", link_words, FRAME_WORDS));
+        break;
+      end
+    end
+    repeat (4) @(posedge clk_link);
+    if (link_words != FRAME_WORDS)
+      fail($sformatf("frame is %0d words long, not %0d", link_words, FRAME_WORDS));
+    else if (last_link_word !== 32'h4000_0000)
+      fail($sformatf("last word of the padded frame is %h, not the interrupted trailer", last_link_word));
+    if (`FRAMER.in_frame !== 1'b0 || `FRAMER.padding !== 1'b0)
+      fail("framer still in the frame after its trailer");
+    framer_armed = 0;
+    wait_unit_ready();
+    end_case();
+  endtask
+
+  task automatic case_readout_stall();
+    int words_before;
+    int waited = 0;
+    begin_case("a", $sformatf("link reset alone while the readout FIFO is full and the serializer stalls, %s",
+      "straddling a clk_core edge"));
+    readout_ready = 0;
+    close_frame();
+    core_armed = 1;
+    repeat (40) @(negedge clk_core);
+    repeat (1 + 2 * STALL_PARTITION) begin
+      @(negedge clk_link);
+      readout_ready = 1;
+      @(negedge clk_link);
+      readout_ready = 0;
+    end
+    repeat (40) @(negedge clk_core);
+    if (!(`SEQUENCER.state === SEQUENCER_COUNTS && `SEQUENCER.upper === 1'b1
+        && `SEQUENCER.partition === 2'(STALL_PARTITION) && `SEQUENCER.pixel_full[STALL_PARTITION] === 1'b1
+        && dut.u_readout_fifo.write_full === 1'b1))
+      fail($sformatf("sequencer not stalled as intended: state %b upper %b partition %0d pixel_full %b full %b",
+        `SEQUENCER.state, `SEQUENCER.upper, `SEQUENCER.partition, `SEQUENCER.pixel_full,
+        dut.u_readout_fifo.write_full));
+    words_before = sequencer_words;
+    pulse_reset(0, 1);
+    readout_ready = 1;
+    while (`SEQUENCER.state !== SEQUENCER_IDLE) begin
+      @(negedge clk_core);
+      if (++waited > int'(FRAME_WORDS * LINK_PERIOD / CORE_PERIOD) + 200) begin
+        fail($sformatf("readout not finished %0d cycles after the link reset (state %b partition %b pixel_index %0d)",
+          waited, `SEQUENCER.state, `SEQUENCER.partition, `SEQUENCER.pixel_index));
+        break;
+      end
+    end
+    $display("reset-phase: (a) %0d words before the reset, %0d after it, in %0d cycles", words_before,
+      sequencer_words - words_before, waited);
+    if (sequencer_words != FRAME_WORDS)
+      fail($sformatf("sequencer wrote %0d words of the frame, not %0d", sequencer_words, FRAME_WORDS));
+    for (int p = 0; p < PARTITIONS; p++)
+      if (pixel_takes[p] != PIXELS)
+        fail($sformatf("partition %0d gave %0d pixels, not %0d", p, pixel_takes[p], PIXELS));
+    repeat (20) @(negedge clk_core);
+    core_armed = 0;
+    end_case();
+  endtask
+
+  // RUN
+  initial begin
+    int seed;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    resolve_seed = seed;
+    preload_macros();
+
+    // Both ports fall between edges: a synchronizer that follows at once
+    // clears asynchronously.
+    #(LINK_PHASE / 2);
+    rst_core_n = 0;
+    rst_link_n = 0;
+    #(SETTLE_NS);
+    synchronizers_clear_at_once = dut.u_core_reset.stage2 === 1'b0;
+    $display("reset-phase: seed %0d, reset synchronizers %s", seed,
+      synchronizers_clear_at_once ? "clear at once" : "sample the reset");
+    clean_start();
+    case_command_pop();
+    clean_start();
+    case_calibration_load();
+    clean_start();
+    case_frame_streams();
+    clean_start();
+    case_readout_stall();
+
+    $display("reset-phase: %0d failures at %0.1f us", failures, $realtime / 1000.0);
+    $display("reset-phase: %s", failures == 0 ? "PASS" : "FAIL");
+    $finish;
+  end
+
+endmodule
