@@ -65,7 +65,6 @@ module cru_reset_phase_tb;
     case_name = name;
     case_failures = 0;
     unit_reports.delete();
-    resolutions.delete();
     $display("reset-phase: (%s) %s", name, description);
   endfunction
 
@@ -80,24 +79,22 @@ module cru_reset_phase_tb;
   // command buses stay idle meanwhile.
   //
   // The first stage of every synchronizer takes an X that it samples as a
-  // random 0 or 1, deposited just behind the edge.
+  // random 0 or 1, deposited just behind the edge (reset_phase_first_stage).
   //
   // A flop whose asynchronous clear is X becomes X in every bit that differs
   // from its reset value, as the kit's flop models do. The RTL's
   // "if (!rst_n)" would take an X clear as released, so the testbench applies
-  // this to the flops of the reset synchronizers (when they clear at once),
-  // of both FIFOs, the sequencer, the configuration unit, the framer and the
-  // calibration loads. All other logic is plain four-state simulation.
+  // this to the views of reset synchronizers that clear at once
+  // (reset_phase_view), and to the flops of both FIFOs, the sequencer, the
+  // configuration unit, the framer and the calibration loads. All other logic
+  // is plain four-state simulation.
   //
   // The RTL also loads D when a clear goes from 1 to X, so each register is
-  // judged against its value from before the views changed as well. Whether
-  // the reset synchronizers clear at once is seen at the first reset.
-  bit synchronizers_clear_at_once;
+  // judged against its value from before the views changed as well.
   bit take_snapshot;
   logic [63:0] snapshot[string];
   logic [63:0] deposit_value;
   integer resolve_seed = 1;
-  int resolutions[string];             // reported per register and case
 
   `define UNKNOWN_IF_CLEARED(register, width, clear, reset_value) \
     if (take_snapshot) \
@@ -112,12 +109,6 @@ module cru_reset_phase_tb;
       end \
     end
 
-  `define UNKNOWN_RESET_SYNC(instance) \
-    if (synchronizers_clear_at_once) begin \
-      `UNKNOWN_IF_CLEARED(instance.stage1, 1, instance.rst_in_n, 0) \
-      `UNKNOWN_IF_CLEARED(instance.stage2, 1, instance.rst_in_n, 0) \
-    end
-
   `define UNKNOWN_SYNC(instance, width) \
     `UNKNOWN_IF_CLEARED(instance.stage1, width, instance.rst_n, 0) \
     `UNKNOWN_IF_CLEARED(instance.stage2, width, instance.rst_n, 0)
@@ -130,14 +121,6 @@ module cru_reset_phase_tb;
 
   `define SEQUENCER dut.u_readout_sequencer
   `define FRAMER dut.u_link_framer
-
-  task unknown_synchronizers();
-    `UNKNOWN_RESET_SYNC(dut.u_core_reset)
-    `UNKNOWN_RESET_SYNC(dut.u_link_reset)
-    `UNKNOWN_RESET_SYNC(dut.u_core_port_reset)
-    `UNKNOWN_RESET_SYNC(dut.u_link_port_reset)
-    `UNKNOWN_RESET_SYNC(dut.u_core_status)
-  endtask
 
   task unknown_registers();
     // readout FIFO: three pointer bits and a wrap bit
@@ -196,71 +179,21 @@ module cru_reset_phase_tb;
     `UNKNOWN_CALIBRATION(3)
   endtask
 
-  `define RESOLVE(register, width) \
-    if ($isunknown(register)) begin \
-      deposit_value = 64'(register); \
-      for (int i = 0; i < width; i++) \
-        if ($isunknown(deposit_value[i])) \
-          deposit_value[i] = 1'($random(resolve_seed)); \
-      force register = deposit_value[width-1:0]; \
-      release register; \
-      if (resolutions[`"register`"]++ < 2) \
-        $display("reset-phase: (%s) %s unknown behind the edge at %0.3f ns, taken as %b", case_name, \
-          `"register`", $realtime - 2 * SETTLE_NS, deposit_value[width-1:0]); \
-    end
-
-  task resolve_core_stages();
-    `RESOLVE(dut.u_core_reset.stage1, 1)
-    `RESOLVE(dut.u_core_port_reset.stage1, 1)
-    `RESOLVE(dut.u_readout_fifo.u_read_pointer_sync.stage1, 4)
-    `RESOLVE(dut.u_command_fifo.u_write_pointer_sync.stage1, 3)
-  endtask
-
-  task resolve_link_stages();
-    `RESOLVE(dut.u_link_reset.stage1, 1)
-    `RESOLVE(dut.u_link_port_reset.stage1, 1)
-    `RESOLVE(dut.u_core_status.stage1, 1)
-    `RESOLVE(dut.u_core_ready_sync.stage1, 1)
-    `RESOLVE(dut.u_readout_fifo.u_write_pointer_sync.stage1, 4)
-    `RESOLVE(dut.u_command_fifo.u_read_pointer_sync.stage1, 3)
-  endtask
-
-  // Registers are taken before the synchronizers change and judged behind
-  // that, once the views have followed.
-  task unknown_clears_first();
+  // Behind an edge or a change of a reset port, registers are taken at 1 ps,
+  // the views follow at 2 ps, registers are judged at 3 ps and the first
+  // stages resolve at 4 ps.
+  task automatic unknown_clears();
+    #(SETTLE_NS);
     take_snapshot = 1;
-    unknown_synchronizers();
     unknown_registers();
     take_snapshot = 0;
-    unknown_synchronizers();
-  endtask
-
-  task unknown_clears_second();
+    #(2 * SETTLE_NS);
     unknown_registers();
   endtask
 
-  always @(posedge clk_core) begin
-    #(SETTLE_NS);
-    unknown_clears_first();
-    #(SETTLE_NS);
-    unknown_clears_second();
-    resolve_core_stages();
-  end
-
-  always @(posedge clk_link) begin
-    #(SETTLE_NS);
-    unknown_clears_first();
-    #(SETTLE_NS);
-    unknown_clears_second();
-    resolve_link_stages();
-  end
-
-  always @(rst_core_n or rst_link_n) begin
-    #(SETTLE_NS);
-    unknown_clears_first();
-    #(SETTLE_NS);
-    unknown_clears_second();
-  end
+  always @(posedge clk_core) unknown_clears();
+  always @(posedge clk_link) unknown_clears();
+  always @(rst_core_n or rst_link_n) unknown_clears();
 
   // Pulses a reset port with its unknown phase around the next rising edge
   // of the given clock.
@@ -679,15 +612,13 @@ module cru_reset_phase_tb;
     resolve_seed = seed;
     preload_macros();
 
-    // Both ports fall between edges: a synchronizer that follows at once
-    // clears asynchronously.
+    $display("reset-phase: seed %0d", seed);
+
+    // Both ports fall between edges, so that a view that follows at once is
+    // seen to clear asynchronously.
     #(LINK_PHASE / 2);
     rst_core_n = 0;
     rst_link_n = 0;
-    #(SETTLE_NS);
-    synchronizers_clear_at_once = dut.u_core_reset.stage2 === 1'b0;
-    $display("reset-phase: seed %0d, reset synchronizers %s", seed,
-      synchronizers_clear_at_once ? "clear at once" : "sample the reset");
     clean_start();
     case_command_pop();
     clean_start();
@@ -703,3 +634,69 @@ module cru_reset_phase_tb;
   end
 
 endmodule
+
+// FIRST STAGES
+// Bound into every synchronizer: an X that the first stage samples becomes a
+// random 0 or 1 behind the edge.
+`define FIRST_STAGE(name, parent) \
+  module name #(parameter int WIDTH = 1) (input logic clk, input logic [WIDTH-1:0] first); \
+    logic [WIDTH-1:0] value; \
+    int reports = 0; \
+    string reported_case = ""; \
+    always @(posedge clk) begin \
+      #(4 * cru_reset_phase_tb.SETTLE_NS); \
+      if ($isunknown(first)) begin \
+        value = first; \
+        for (int i = 0; i < WIDTH; i++) \
+          if ($isunknown(value[i])) \
+            value[i] = 1'($random(cru_reset_phase_tb.resolve_seed)); \
+        force parent.stage1 = value; \
+        release parent.stage1; \
+        if (reported_case != cru_reset_phase_tb.case_name) begin \
+          reported_case = cru_reset_phase_tb.case_name; \
+          reports = 0; \
+        end \
+        if (reports++ < 2) \
+          $display("reset-phase: (%s) %m: X behind the edge at %0.3f ns taken as %b", reported_case, \
+            $realtime - 4 * cru_reset_phase_tb.SETTLE_NS, value); \
+      end \
+    end \
+  endmodule
+
+`FIRST_STAGE(reset_phase_first_stage, cru_sync)
+`FIRST_STAGE(reset_phase_reset_first_stage, cru_reset_sync)
+
+bind cru_sync reset_phase_first_stage #(.WIDTH(WIDTH)) u_phase_first (.clk(clk), .first(stage1));
+bind cru_reset_sync reset_phase_reset_first_stage u_phase_first (.clk(clk), .first(stage1));
+
+// VIEWS
+// Bound into every reset synchronizer. One whose output follows the first
+// fall of its input between edges clears at once, and its output is X while
+// its input is X.
+module reset_phase_view (
+  input logic rst_in_n,
+  input logic rst_out_n
+);
+  bit at_once = 0;
+  bit forced = 0;
+
+  initial begin
+    @(negedge rst_in_n);
+    #(cru_reset_phase_tb.SETTLE_NS);
+    at_once = rst_out_n === 1'b0;
+    $display("reset-phase: (start) %m: %s", at_once ? "clears at once" : "samples the reset");
+  end
+
+  always @(rst_in_n) begin
+    #(2 * cru_reset_phase_tb.SETTLE_NS);
+    if (at_once && rst_in_n === 1'bx) begin
+      force cru_reset_sync.rst_out_n = 1'bx;
+      forced = 1;
+    end else if (forced) begin
+      release cru_reset_sync.rst_out_n;
+      forced = 0;
+    end
+  end
+endmodule
+
+bind cru_reset_sync reset_phase_view u_phase_view (.rst_in_n(rst_in_n), .rst_out_n(rst_out_n));
