@@ -656,7 +656,7 @@ at the full link rate. Apart from these, only the reset pins (through the views 
 ``cru_reset_sync``, see Resets) and ``status_ready`` (through ``cru_sync``)
 cross. The crossing check of sign-off does not judge reset-domain crossings.
 The section Resets gives how each view asserts and why that is safe, and the
-four-state reset-phase test checks it. The calibration-load
+four-state reset-phase test (``make reset-phase``) checks it. The calibration-load
 gate needs no crossing, because the configuration unit applies it on the core
 side by holding the command FIFO.
 
