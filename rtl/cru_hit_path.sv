@@ -50,6 +50,11 @@ module cru_hit_path (
   logic [N-1:0][TIME_BITS-1:0] port_timestamp;
   logic [N-1:0]                taken_known;
   logic [N-1:0][TIME_BITS-1:0] taken_timestamp;
+  logic [N-1:0]                port_ahead;
+  logic [N-1:0]                taken_ahead;
+  logic                        time_wrap;
+
+  assign time_wrap = frame_time == '0;
 
   for (genvar j = 0; j < N; j++) begin : g_bus
     cru_input_fifo #(
@@ -60,11 +65,14 @@ module cru_hit_path (
       .rst_core_n       (rst_core_n),
       .test_mode        (test_mode),
       .accept_enable    (accept_enable),
+      .time_wrap        (time_wrap),
       .hit_valid        (hit_valid[j]),
       .hit_hold         (hit_hold[j]),
       .hit_data         (hit_data[HIT_BITS*j +: HIT_BITS]),
       .hit_ready        (hit_ready[j]),
       .pop              (pop[j]),
+      .port_ahead       (port_ahead[j]),
+      .taken_ahead      (taken_ahead[j]),
       .push             (push[j]),
       .present          (present[j]),
       .has_one          (has_one[j]),
@@ -123,6 +131,7 @@ module cru_hit_path (
     .enable             (merge_enable),
     .frame_time         (frame_time),
     .frame_close        (frame_close),
+    .time_wrap          (time_wrap),
     .window_set         (window_set),
     .has_one            (has_one),
     .has_two            (has_two),
@@ -134,6 +143,8 @@ module cru_hit_path (
     .taken_known        (taken_known),
     .taken_timestamp    (taken_timestamp),
     .pop                (pop),
+    .port_ahead         (port_ahead),
+    .taken_ahead        (taken_ahead),
     .release_advance    (release_advance),
     .release_valid      (release_valid),
     .release_hit        (release_hit),

@@ -7,6 +7,7 @@ module cru_input_fifo #(
   input  logic                          rst_core_n,
   input  logic                          test_mode,
   input  logic                          accept_enable,
+  input  logic                          time_wrap,       // frame_time is zero
 
   // PORT
   input  logic                          hit_valid,
@@ -16,6 +17,8 @@ module cru_input_fifo #(
 
   // MERGE
   input  logic                          pop,
+  input  logic                          port_ahead,      // port stamp above frame_time
+  input  logic                          taken_ahead,     // taken stamp above frame_time
   output logic                          push,
   output logic                          present,   // port shows a hit, kept or not
   output logic                          has_one,
@@ -106,16 +109,29 @@ module cru_input_fifo #(
   assign has_two = count > 3'd1;
 
   // LAST TAKEN HIT
+  // The stamp is forgotten in the cycle in which frame_time comes back to it,
+  // because the merge would take its age modulo 4096 for a young one. A stamp
+  // above frame_time at the take was stamped before frame_time passed zero.
   logic take;
   logic taken_clock;
+  logic taken_held;
+  logic taken_passed;   // frame_time has been zero since the taken stamp
+  logic taken_expired;
 
   assign take = hit_valid & hit_ready;
+  assign taken_expired = (taken_passed | time_wrap) & ~taken_ahead;
+  assign taken_known = taken_held & ~taken_expired;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      taken_known <= 1'b0;
+      taken_held <= 1'b0;
+      taken_passed <= 1'b0;
     end else if (take) begin
-      taken_known <= 1'b1;
+      taken_held <= 1'b1;
+      taken_passed <= port_ahead;
+    end else begin
+      taken_held <= taken_known;
+      taken_passed <= taken_passed | time_wrap;
     end
   end
 

@@ -6,6 +6,7 @@ module cru_merge (
   input  logic                                                          enable,
   input  logic [cru_pkg::TIME_BITS-1:0]                                 frame_time,
   input  logic                                                          frame_close,
+  input  logic                                                          time_wrap,     // frame_time is zero
   input  logic [1:0][cru_pkg::WINDOW_BITS-1:0]                          window_set,
 
   // INPUT FIFOS
@@ -19,6 +20,8 @@ module cru_merge (
   input  logic [cru_pkg::PARTITION_BUSES-1:0]                           taken_known,
   input  logic [cru_pkg::PARTITION_BUSES-1:0][cru_pkg::TIME_BITS-1:0]   taken_timestamp,
   output logic [cru_pkg::PARTITION_BUSES-1:0]                           pop,
+  output logic [cru_pkg::PARTITION_BUSES-1:0]                           port_ahead,
+  output logic [cru_pkg::PARTITION_BUSES-1:0]                           taken_ahead,
 
   // RELEASE STAGE
   input  logic                                                          release_advance,
@@ -58,6 +61,7 @@ module cru_merge (
   logic                  released_known;
   time_t                 released_time;
   logic                  last_known;
+  logic                  last_passed;      // frame_time has been zero since last_time
   time_t                 last_time;        // stamp of the last hit released in order
   logic                  close_pending;
   time_t                 close_time;
@@ -127,13 +131,19 @@ module cru_merge (
   // the FIFO and the port, so that only the final mux and the pairwise
   // compare follow the choice.
   logic          last_unwrapped;
+  logic          last_expired;
+  logic          last_valid;
   logic [N-1:0]  valid_next;
   logic [N-1:0]  fifo_next;
   time_t [N-1:0] age_next;
   time_t [N-1:0] stamp_next;
   logic [N-1:0]  unwrapped_next;   // stamp not above frame_time
 
+  // A stored stamp is forgotten in the cycle in which frame_time comes back
+  // to it. Its age would no longer fit in 12 bits, and no hit can be older.
   assign last_unwrapped = last_time <= frame_time;
+  assign last_expired = (last_passed | time_wrap) & last_unwrapped;
+  assign last_valid = last_known & ~last_expired;
 
   for (genvar i = 0; i < N; i++) begin : g_next
     time_t port_stamp;
@@ -162,7 +172,9 @@ module cru_merge (
     assign port_late = ~((last_time <= port_stamp) ^ last_unwrapped ^ port_unwrapped);
     assign taken_unwrapped = taken_timestamp[i] <= frame_time;
     assign port_behind = ~((taken_timestamp[i] <= port_stamp) ^ taken_unwrapped ^ port_unwrapped);
-    assign shown = present[i] & ~(last_known & port_late) & ~(taken_known[i] & port_behind);
+    assign shown = present[i] & ~(last_valid & port_late) & ~(taken_known[i] & port_behind);
+    assign port_ahead[i] = ~port_unwrapped;
+    assign taken_ahead[i] = ~taken_unwrapped;
 
     assign stay_valid = has_one[i] | push[i] | shown;
     assign stay_fifo = has_one[i] | push[i];
@@ -249,18 +261,19 @@ module cru_merge (
   time_t age_released;
   time_t age_last;
   time_t age_close;
+  logic  held_ahead;
   time_t token_age;
   logic  late;
   logic  newer;
   logic  reach;
   logic  commit;
 
-  assign age_held = merge_time - held_time;
+  assign {held_ahead, age_held} = {1'b0, merge_time} - {1'b0, held_time};
   assign age_released = merge_time - released_time;
   assign age_last = merge_time - last_time;
   assign age_close = merge_time - close_time;
 
-  assign late = release_hit & last_known & (age_held > age_last);
+  assign late = release_hit & last_valid & (age_held > age_last);
   assign newer = ~released_known | (age_held < age_released);
   assign release_time = newer ? held_time : released_time;
   assign token_age = newer ? age_held : age_released;
@@ -273,6 +286,7 @@ module cru_merge (
       released_known <= 1'b0;
       released_time <= '0;
       last_known <= 1'b0;
+      last_passed <= 1'b0;
       last_time <= '0;
       frame <= 1'b0;
       close_pending <= 1'b0;
@@ -285,7 +299,11 @@ module cru_merge (
       end
       if (commit & release_hit & ~late) begin
         last_known <= 1'b1;
+        last_passed <= held_ahead | time_wrap;   // stamped before merge_time passed zero
         last_time <= held_time;
+      end else begin
+        last_known <= last_valid;
+        last_passed <= last_passed | time_wrap;
       end
       if (commit & reach) begin
         frame <= ~frame;
