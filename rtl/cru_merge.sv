@@ -63,6 +63,8 @@ module cru_merge (
   logic                  last_known;
   logic                  last_passed;      // frame_time has been zero since last_time
   time_t                 last_time;        // stamp of the last hit released in order
+  logic                  close_known;
+  logic                  close_passed;     // frame_time has been zero since the close
   logic                  close_pending;
   time_t                 close_time;
 
@@ -262,8 +264,13 @@ module cru_merge (
   time_t age_last;
   time_t age_close;
   logic  held_ahead;
-  time_t token_age;
+  logic  close_ahead;
+  logic  close_expired;
+  logic  close_valid;
+  logic  held_before_close;
+  logic  released_before_close;
   logic  late;
+  logic  early;
   logic  newer;
   logic  reach;
   logic  commit;
@@ -271,14 +278,23 @@ module cru_merge (
   assign {held_ahead, age_held} = {1'b0, merge_time} - {1'b0, held_time};
   assign age_released = merge_time - released_time;
   assign age_last = merge_time - last_time;
-  assign age_close = merge_time - close_time;
+  assign {close_ahead, age_close} = {1'b0, merge_time} - {1'b0, close_time};
 
+  // The close time is compared on merge_time, so it is forgotten when
+  // merge_time comes back to it.
+  assign close_expired = close_passed & ~close_ahead;
+  assign close_valid = close_known & ~close_expired;
+  assign held_before_close = age_held > age_close;
+  assign released_before_close = age_released > age_close;
+
+  // A hit that is not late takes the frame of its stamp, also when the
+  // markers have already moved the released time past the close.
   assign late = release_hit & last_valid & (age_held > age_last);
+  assign early = release_hit & ~late & close_valid & ~close_pending & held_before_close;
   assign newer = ~released_known | (age_held < age_released);
   assign release_time = newer ? held_time : released_time;
-  assign token_age = newer ? age_held : age_released;
-  assign reach = close_pending & (token_age <= age_close);
-  assign release_frame = frame ^ reach;
+  assign reach = close_pending & ~(newer ? held_before_close : released_before_close);
+  assign release_frame = frame ^ (reach | early);
   assign commit = release_valid & release_advance;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -289,6 +305,8 @@ module cru_merge (
       last_passed <= 1'b0;
       last_time <= '0;
       frame <= 1'b0;
+      close_known <= 1'b0;
+      close_passed <= 1'b0;
       close_pending <= 1'b0;
       close_time <= '0;
       status_late <= 1'b0;
@@ -309,10 +327,16 @@ module cru_merge (
         frame <= ~frame;
       end
       if (frame_close) begin
+        close_known <= 1'b1;
+        close_passed <= 1'b0;
         close_pending <= 1'b1;
         close_time <= frame_time;
-      end else if (commit & reach) begin
-        close_pending <= 1'b0;
+      end else begin
+        close_known <= close_valid;
+        close_passed <= close_passed | time_wrap;
+        if (commit & reach) begin
+          close_pending <= 1'b0;
+        end
       end
       status_late <= commit & late;
     end
