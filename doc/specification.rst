@@ -205,6 +205,13 @@ FIFO keeps the stamp of its last taken hit, and both tests are made as the
 candidate is registered, outside the loop. The oldest-of-ten select and the
 FIFO pop form a single-cycle loop.
 
+The stamp of the last hit released in order and those of the last taken hits
+are compared modulo 4096, so each is kept only until ``frame_time`` comes back
+to it, 4096 cycles after the stamp. From then on no hit can be older, because
+a hit's age is at most 4095, and ages up to 4095 still compare exactly. A
+flag beside each stamp records that ``frame_time`` has passed zero since the
+stamp.
+
 The released hit reads the gain and offset of its pixel from the calibration
 memory, and the energy is formed in two further stages. Each hit carries its
 timestamp and frame bit down this pipeline. When the merge has nothing to
@@ -335,12 +342,16 @@ sends the partitions a one-cycle ``frame_close`` with that time on
 ``frame_time``. The frame bit toggles at every close.
 
 The merge carries the frame bit of the frame that it is releasing. It switches
-to the next frame when its released time passes the close time, so a hit
-stamped before the close time is released in the closing frame. A head becomes
-eligible when its age reaches the W of the frame that it belongs to. A late hit
-takes the frame that the merge is releasing when it arrives. A cluster takes
-the frame bit of its first hit, and its update addresses that frame's half of
-the bank.
+to the next frame when its released time passes the close time. A hit that is
+not late takes the frame of its stamp, so a hit stamped before the close time
+is released in the closing frame, also when the time markers have already
+taken the released time past the close. Its update is dropped if that frame's
+readout has started. The merge keeps only the last close time, and only for
+4096 cycles as the stored stamps, so a hit stamped before an earlier close
+takes the frame that closed last. A head becomes eligible when its age reaches
+the W of the frame that it belongs to. A late hit takes the frame that the
+merge is releasing when it arrives. A cluster takes the frame bit of its first
+hit, and its update addresses that frame's half of the bank.
 
 Settings. WINDOW and THRESHOLD0 to THRESHOLD3 each have a staging copy and two
 sets, one for each frame bit. A command writes the staging copy. When a frame
