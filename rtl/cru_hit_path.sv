@@ -131,7 +131,6 @@ module cru_hit_path (
     .enable             (merge_enable),
     .frame_time         (frame_time),
     .frame_close        (frame_close),
-    .time_wrap          (time_wrap),
     .window_set         (window_set),
     .has_one            (has_one),
     .has_two            (has_two),

@@ -6,7 +6,6 @@ module cru_merge (
   input  logic                                                          enable,
   input  logic [cru_pkg::TIME_BITS-1:0]                                 frame_time,
   input  logic                                                          frame_close,
-  input  logic                                                          time_wrap,     // frame_time is zero
   input  logic [1:0][cru_pkg::WINDOW_BITS-1:0]                          window_set,
 
   // INPUT FIFOS
@@ -61,10 +60,8 @@ module cru_merge (
   logic                  released_known;
   time_t                 released_time;
   logic                  last_known;
-  logic                  last_passed;      // frame_time has been zero since last_time
   time_t                 last_time;        // stamp of the last hit released in order
   logic                  close_known;
-  logic                  close_passed;     // frame_time has been zero since the close
   logic                  close_pending;
   time_t                 close_time;
 
@@ -133,19 +130,13 @@ module cru_merge (
   // the FIFO and the port, so that only the final mux and the pairwise
   // compare follow the choice.
   logic          last_unwrapped;
-  logic          last_expired;
-  logic          last_valid;
   logic [N-1:0]  valid_next;
   logic [N-1:0]  fifo_next;
   time_t [N-1:0] age_next;
   time_t [N-1:0] stamp_next;
   logic [N-1:0]  unwrapped_next;   // stamp not above frame_time
 
-  // A stored stamp is forgotten in the cycle in which frame_time comes back
-  // to it. Its age would no longer fit in 12 bits, and no hit can be older.
   assign last_unwrapped = last_time <= frame_time;
-  assign last_expired = (last_passed | time_wrap) & last_unwrapped;
-  assign last_valid = last_known & ~last_expired;
 
   for (genvar i = 0; i < N; i++) begin : g_next
     time_t port_stamp;
@@ -174,7 +165,7 @@ module cru_merge (
     assign port_late = ~((last_time <= port_stamp) ^ last_unwrapped ^ port_unwrapped);
     assign taken_unwrapped = taken_timestamp[i] <= frame_time;
     assign port_behind = ~((taken_timestamp[i] <= port_stamp) ^ taken_unwrapped ^ port_unwrapped);
-    assign shown = present[i] & ~(last_valid & port_late) & ~(taken_known[i] & port_behind);
+    assign shown = present[i] & ~(last_known & port_late) & ~(taken_known[i] & port_behind);
     assign port_ahead[i] = ~port_unwrapped;
     assign taken_ahead[i] = ~taken_unwrapped;
 
@@ -263,10 +254,9 @@ module cru_merge (
   time_t age_released;
   time_t age_last;
   time_t age_close;
-  logic  held_ahead;
-  logic  close_ahead;
-  logic  close_expired;
-  logic  close_valid;
+  logic  held_old;
+  logic  last_old;
+  logic  close_old;
   logic  held_before_close;
   logic  released_before_close;
   logic  late;
@@ -275,22 +265,24 @@ module cru_merge (
   logic  reach;
   logic  commit;
 
-  assign {held_ahead, age_held} = {1'b0, merge_time} - {1'b0, held_time};
+  assign age_held = merge_time - held_time;
   assign age_released = merge_time - released_time;
   assign age_last = merge_time - last_time;
-  assign {close_ahead, age_close} = {1'b0, merge_time} - {1'b0, close_time};
+  assign age_close = merge_time - close_time;
 
-  // The close time is compared on merge_time, so it is forgotten when
-  // merge_time comes back to it.
-  assign close_expired = close_passed & ~close_ahead;
-  assign close_valid = close_known & ~close_expired;
+  // A stored stamp is forgotten when its age on merge_time reaches 4094, one
+  // cycle before frame_time comes back to it and the compares on frame_time
+  // would take it for a young one. No hit can be older than it by then.
+  assign held_old = &age_held[TIME_BITS-1:1];
+  assign last_old = &age_last[TIME_BITS-1:1];
+  assign close_old = &age_close[TIME_BITS-1:1];
   assign held_before_close = age_held > age_close;
   assign released_before_close = age_released > age_close;
 
   // A hit that is not late takes the frame of its stamp, also when the
   // markers have already moved the released time past the close.
-  assign late = release_hit & last_valid & (age_held > age_last);
-  assign early = release_hit & ~late & close_valid & ~close_pending & held_before_close;
+  assign late = release_hit & last_known & (age_held > age_last);
+  assign early = release_hit & ~late & close_known & ~close_pending & held_before_close;
   assign newer = ~released_known | (age_held < age_released);
   assign release_time = newer ? held_time : released_time;
   assign reach = close_pending & ~(newer ? held_before_close : released_before_close);
@@ -302,11 +294,9 @@ module cru_merge (
       released_known <= 1'b0;
       released_time <= '0;
       last_known <= 1'b0;
-      last_passed <= 1'b0;
       last_time <= '0;
       frame <= 1'b0;
       close_known <= 1'b0;
-      close_passed <= 1'b0;
       close_pending <= 1'b0;
       close_time <= '0;
       status_late <= 1'b0;
@@ -316,24 +306,22 @@ module cru_merge (
         released_time <= release_time;
       end
       if (commit & release_hit & ~late) begin
-        last_known <= 1'b1;
-        last_passed <= held_ahead | time_wrap;   // stamped before merge_time passed zero
+        last_known <= ~held_old;
         last_time <= held_time;
-      end else begin
-        last_known <= last_valid;
-        last_passed <= last_passed | time_wrap;
+      end else if (last_old) begin
+        last_known <= 1'b0;
       end
       if (commit & reach) begin
         frame <= ~frame;
       end
       if (frame_close) begin
         close_known <= 1'b1;
-        close_passed <= 1'b0;
         close_pending <= 1'b1;
         close_time <= frame_time;
       end else begin
-        close_known <= close_valid;
-        close_passed <= close_passed | time_wrap;
+        if (close_old) begin
+          close_known <= 1'b0;
+        end
         if (commit & reach) begin
           close_pending <= 1'b0;
         end
