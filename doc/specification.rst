@@ -206,11 +206,12 @@ candidate is registered, outside the loop. The oldest-of-ten select and the
 FIFO pop form a single-cycle loop.
 
 The stamp of the last hit released in order and those of the last taken hits
-are compared modulo 4096, so each is kept only until ``frame_time`` comes back
-to it, 4096 cycles after the stamp. From then on no hit can be older, because
-a hit's age is at most 4095, and ages up to 4095 still compare exactly. A
-flag beside each stamp records that ``frame_time`` has passed zero since the
-stamp.
+are compared modulo 4096, so none is kept for 4096 cycles. The merge forgets
+its stamp once the stamp's age reaches 4095, and each FIFO forgets its stamp
+when ``frame_time`` comes back to it, which a flag beside the stamp finds by
+recording that ``frame_time`` has passed zero since the stamp. A hit's age is
+at most 4095, so no hit can be older than a forgotten stamp, and lateness is
+still judged exactly.
 
 The released hit reads the gain and offset of its pixel from the calibration
 memory, and the energy is formed in two further stages. Each hit carries its
@@ -346,12 +347,13 @@ to the next frame when its released time passes the close time. A hit that is
 not late takes the frame of its stamp, so a hit stamped before the close time
 is released in the closing frame, also when the time markers have already
 taken the released time past the close. Its update is dropped if that frame's
-readout has started. The merge keeps only the last close time, and only for
-4096 cycles as the stored stamps, so a hit stamped before an earlier close
-takes the frame that closed last. A head becomes eligible when its age reaches
-the W of the frame that it belongs to. A late hit takes the frame that the
-merge is releasing when it arrives. A cluster takes the frame bit of its first
-hit, and its update addresses that frame's half of the bank.
+readout has started. The merge keeps only the last close time, and forgets
+it when its age reaches 4095 as it does its stored stamp, so a hit stamped
+before an earlier close takes the frame that closed last. A head becomes
+eligible when its age reaches the W of the frame that it belongs to. A late
+hit takes the frame that the merge is releasing when it arrives. A cluster
+takes the frame bit of its first hit, and its update addresses that frame's
+half of the bank.
 
 Settings. WINDOW and THRESHOLD0 to THRESHOLD3 each have a staging copy and two
 sets, one for each frame bit. A command writes the staging copy. When a frame
