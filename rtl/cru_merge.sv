@@ -19,6 +19,8 @@ module cru_merge (
   input  logic [cru_pkg::PARTITION_BUSES-1:0]                           taken_known,
   input  logic [cru_pkg::PARTITION_BUSES-1:0][cru_pkg::TIME_BITS-1:0]   taken_timestamp,
   output logic [cru_pkg::PARTITION_BUSES-1:0]                           pop,
+  output logic [cru_pkg::PARTITION_BUSES-1:0]                           port_ahead,
+  output logic [cru_pkg::PARTITION_BUSES-1:0]                           taken_ahead,
 
   // RELEASE STAGE
   input  logic                                                          release_advance,
@@ -59,6 +61,7 @@ module cru_merge (
   time_t                 released_time;
   logic                  last_known;
   time_t                 last_time;        // stamp of the last hit released in order
+  logic                  close_known;
   logic                  close_pending;
   time_t                 close_time;
 
@@ -163,6 +166,8 @@ module cru_merge (
     assign taken_unwrapped = taken_timestamp[i] <= frame_time;
     assign port_behind = ~((taken_timestamp[i] <= port_stamp) ^ taken_unwrapped ^ port_unwrapped);
     assign shown = present[i] & ~(last_known & port_late) & ~(taken_known[i] & port_behind);
+    assign port_ahead[i] = ~port_unwrapped;
+    assign taken_ahead[i] = ~taken_unwrapped;
 
     assign stay_valid = has_one[i] | push[i] | shown;
     assign stay_fifo = has_one[i] | push[i];
@@ -249,8 +254,13 @@ module cru_merge (
   time_t age_released;
   time_t age_last;
   time_t age_close;
-  time_t token_age;
+  logic  held_old;
+  logic  last_old;
+  logic  close_old;
+  logic  held_before_close;
+  logic  released_before_close;
   logic  late;
+  logic  early;
   logic  newer;
   logic  reach;
   logic  commit;
@@ -260,12 +270,23 @@ module cru_merge (
   assign age_last = merge_time - last_time;
   assign age_close = merge_time - close_time;
 
+  // A stored stamp is forgotten when its age on merge_time reaches 4094, one
+  // cycle before frame_time comes back to it and the compares on frame_time
+  // would take it for a young one. No hit can be older than it by then.
+  assign held_old = &age_held[TIME_BITS-1:1];
+  assign last_old = &age_last[TIME_BITS-1:1];
+  assign close_old = &age_close[TIME_BITS-1:1];
+  assign held_before_close = age_held > age_close;
+  assign released_before_close = age_released > age_close;
+
+  // A hit that is not late takes the frame of its stamp, also when the
+  // markers have already moved the released time past the close.
   assign late = release_hit & last_known & (age_held > age_last);
+  assign early = release_hit & ~late & close_known & ~close_pending & held_before_close;
   assign newer = ~released_known | (age_held < age_released);
   assign release_time = newer ? held_time : released_time;
-  assign token_age = newer ? age_held : age_released;
-  assign reach = close_pending & (token_age <= age_close);
-  assign release_frame = frame ^ reach;
+  assign reach = close_pending & ~(newer ? held_before_close : released_before_close);
+  assign release_frame = frame ^ (reach | early);
   assign commit = release_valid & release_advance;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -275,6 +296,7 @@ module cru_merge (
       last_known <= 1'b0;
       last_time <= '0;
       frame <= 1'b0;
+      close_known <= 1'b0;
       close_pending <= 1'b0;
       close_time <= '0;
       status_late <= 1'b0;
@@ -284,17 +306,25 @@ module cru_merge (
         released_time <= release_time;
       end
       if (commit & release_hit & ~late) begin
-        last_known <= 1'b1;
+        last_known <= ~held_old;
         last_time <= held_time;
+      end else if (last_old) begin
+        last_known <= 1'b0;
       end
       if (commit & reach) begin
         frame <= ~frame;
       end
       if (frame_close) begin
+        close_known <= 1'b1;
         close_pending <= 1'b1;
         close_time <= frame_time;
-      end else if (commit & reach) begin
-        close_pending <= 1'b0;
+      end else begin
+        if (close_old) begin
+          close_known <= 1'b0;
+        end
+        if (commit & reach) begin
+          close_pending <= 1'b0;
+        end
       end
       status_late <= commit & late;
     end
