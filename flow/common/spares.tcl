@@ -386,11 +386,26 @@ foreach blockage [$block getBlockages] {
 }
 
 # REACH
-# Every logic cell to the centre of its nearest group.
+# Every logic cell to the centre of its nearest group. A cell that global
+# placement still leaves over a macro has no place yet, so it is left to the
+# check of the final layout, which measures every cell.
+set macro_boxes [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  $inst getBBox
+}]
 set farthest 0
 set farthest_cell ""
+set over_macros 0
 foreach cell $logic {
   lassign $cell x y inst
+  set over 0
+  foreach box $macro_boxes {
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { set over 1 }
+  }
+  if {$over} {
+    incr over_macros
+    continue
+  }
   set nearest 1e18
   foreach centre $centres {
     set distance [expr {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y)}]
@@ -398,7 +413,7 @@ foreach cell $logic {
   }
   if {$nearest > $farthest} {
     set farthest $nearest
-    set farthest_cell [$inst getName]
+    set farthest_cell [format "%s at %.1f %.1f" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
 }
 
@@ -412,9 +427,9 @@ foreach spare $spares {
   puts $channel [format "spares: cell %-22s %-18s group %3d %-19s %-8s at %8.2f %8.2f" [$inst getName] \
     [[$inst getMaster] getName] $group $name $clock [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
-set summary [format "spares: %d groups, %d cells, %s; farthest logic cell %.1f um from a group (%s), reach %s um" \
+set summary [format "spares: %d groups, %d cells, %s; farthest logic cell %.1f um from a group (%s), %d over macros, reach %s um" \
   $index [llength $spares] [join [lmap {clock count} $domains {string cat "$count on $clock"}] ", "] \
-  [expr {$farthest / $dbu}] $farthest_cell $::env(SPARE_REACH)]
+  [expr {$farthest / $dbu}] $farthest_cell $over_macros $::env(SPARE_REACH)]
 puts $channel $summary
 close $channel
 foreach line $report { puts $line }

@@ -72,13 +72,17 @@ foreach inst [$block getInsts] {
     foreach other [$net getITerms] {
       set cell [$other getInst]
       if {[[$cell getMaster] isBlock] || [$cell getGroup] ne "NULL"} continue
+      if {[$cell findITerm GCLK] ne "NULL"} continue
       $group addInst $cell
     }
   }
 
-  # The clock gates of these registers join them. Left in the middle of the
-  # strip, the pixel buffer's gate of u_partition_0 drove its 64 flops over
-  # 860 um of clock wire, which broke hold and port skew at sign-off.
+  # The clock gates of these registers join them, and no other gate does.
+  # Left in the middle of the strip, the pixel buffer's gate of u_partition_0
+  # drove its 64 flops over 860 um of clock wire, which broke hold and port
+  # skew at sign-off. A synthesis buffer can also give one partition a branch
+  # of test_mode of its own, which drew two hit registers' gates of the top
+  # strip to the bottom one, 0.9 ns late.
   foreach cell [$group getInsts] {
     set clock [$cell findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
