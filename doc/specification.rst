@@ -421,9 +421,14 @@ count tells the user that the hit rate has passed what the window allows.
 Readout. The link sends one 32-bit word each 12.5 ns. A pixel is two words,
 and the word order visits each of the eight banks once in eight pixels, so a
 bank must supply one pixel each 16 link cycles, which is 200 ns or 23.5 core
-cycles. With its bank updated in every cycle, the readout still gets one
-cycle in 17, so it keeps ahead of the link. Updates then lose one cycle in 17
-during a readout. A buffer of two pixels for each bank absorbs the jitter.
+cycles. A bank that is updated in every cycle refuses the readout for at most
+16 cycles and then gives it the next one, so the readout keeps ahead of the
+link. A buffer of two pixels for each bank absorbs the jitter. Each pixel read
+takes one port cycle of its bank from the updates. When every hit of a
+partition goes to one bank, the partition therefore releases one hit fewer for
+each pixel that the link takes from that bank, one cycle in 23.5 for as long as
+the readout runs, and the unit processes 4 x (1 - 8.5 / 200) = 3.83 hits per
+cycle.
 
 Drain time of a frame with ``readout_ready`` held high:
 
@@ -443,35 +448,47 @@ Drain time of a frame with ``readout_ready`` held high:
 
 The limit is 60 us, which leaves about 8.5 us.
 
-Throughput figure. The figure ``hits_per_cycle`` is the number of hits
-processed in a window of 24,000 core cycles, divided by 24,000. A merge
-releases at most one hit a cycle, so the figure is at most 4.0, and it is 4.0
-only if no merge loses a release cycle in the window.
+Throughput figure. The rate of a window is the number of hits processed in
+it, divided by its length in core cycles. A merge releases at most one hit a
+cycle, so a rate is at most 4.0, and it is 4.0 only if no merge loses a release
+cycle in the window. The figure ``hits_per_cycle`` is the lower rate of two
+windows of the workload run:
+
+- 24,000 cycles of photons of up to four hits in 2 x 2 blocks, in the steady
+  state through the readout of a frame. Such photons make fewer updates than
+  hits, so the banks have spare cycles for the readout.
+- 4,000 cycles inside the readout of the next frame, from 501 to 4,501 cycles
+  after its close, with single-pixel clusters on even rows at W = 4 and
+  ``THRESHOLD0`` = 0, so that each partition updates one bank in every cycle.
+  This is the case of one update per hit that the requirements name.
 
 The hits are counted at the hit ports, so the window is chosen such that the
-hit registers and input FIFOs hold the same number of hits at both of its
-ends. Through the window and 100 cycles before it, the matrix offers hits on
-the six buses of each partition that no other partition sees (columns 16p + 2
-to 16p + 13), with a hit offered in every cycle in which such a bus is ready,
-and nothing on the other buses. The six buses of a partition then hold their
-full depth less the hits that the partition took from them in the last few
-cycles, a fixed number as long as its merge releases one hit a cycle. The hits
-taken at the ports therefore equal the hits released, a lost
-release cycle shows as one hit fewer, and the fill of the buffers cannot move
-the figure. Counted over a window of mixed traffic on all buses, the rate moved
-with that fill by about 0.001 either way.
+hit registers and input FIFOs hold the same number of hits at both of its ends.
+Through the window and 100 cycles before it, the matrix offers hits on the six
+buses of each partition that no other partition sees (columns 16p + 2 to 16p +
+13), with a hit offered in every cycle in which such a bus is ready, and
+nothing on the other buses. The six buses of a partition then hold their full
+depth less the hits that the partition took from them in the last few cycles, a
+fixed number as long as its merge releases one hit a cycle. The hits taken at
+the ports therefore equal the hits released, a lost release cycle shows as one
+hit fewer, and the fill of the buffers cannot move the figure. Counted over a
+window of mixed traffic on all buses, the rate moved with that fill by about
+0.001 either way. In the second window the merges lose cycles, so its ends are
+placed where every partition takes one hit in each of the next 8 cycles, which
+leaves the same fill at both ends.
 
 The workload run of the testbench offers at least one hit per cycle to each
-partition, in clusters of one to four hits at the default W. It takes the
-window in the steady state through the readout of a frame, with photons of up
-to four hits in 2 x 2 blocks on those six buses. It fails, and prints no
-figure, if one of them misses an offer or another bus carries a hit. It prints
-``FIGURE hits_per_cycle`` with five decimals, so that a single lost cycle
-shows (3.99996), and ``FIGURE frame_drain_ns`` from the shutter's falling edge
-to the last word of that frame. The limits hold them to at least 4.0 and at
-most 60,000. The enable check of the section Clock gates and memory enables
-also counts the releases of the merges in the window, and fails unless they
-equal the hits taken at the ports.
+partition on those six buses in both windows. It fails, and prints no figure,
+if one of them misses an offer or another bus carries a hit. It prints each
+window's rate, ``FIGURE hits_per_cycle`` with five decimals, so that a single
+lost cycle shows (3.99996), and ``FIGURE frame_drain_ns`` from the shutter's
+falling edge to the last word of the frame that closes after the second window.
+The limits hold them to at least 4.0 and at most 60,000. The first window meets
+4.0 and the second does not, for the reason given under Readout. That miss
+stands in the pending list with the figure of the last sign-off run. The enable
+check of the section Clock gates and memory enables also counts the releases of
+the merges in the first window, and fails unless they equal the hits taken at
+the ports.
 
 Resets
 ------
