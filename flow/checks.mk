@@ -2,7 +2,7 @@ include tools/equivalence.mk
 include tools/simulation.mk
 
 .PHONY: ci signoff-ci-partition signoff-ci-top early-partition early-top equiv-partition equiv-top \
-  scan-partition scan-top xcheck-partition xcheck-top reset-phase enables-rtl enables-partition enables-top \
+  scan-partition scan-top xcheck-partition xcheck-top reset-phase merge-stamps enables-rtl enables-partition enables-top \
   test-netlist-checks test-spare-checks flat-top
 
 SIGNOFF = signoff
@@ -114,6 +114,13 @@ RESET_PHASE_SEED ?= 1
 reset-phase:
 	$(call run_rtl_simulation,$(RESET_PHASE_DIR),cru_reset_phase_tb,$(RESET_PHASE_RTL)/cru_pkg.sv \
 	  $(filter-out %/cru_pkg.sv,$(wildcard $(RESET_PHASE_RTL)/*.sv)) tests/xcheck/cru_reset_phase_tb.sv,+seed=$(RESET_PHASE_SEED),reset-phase)
+
+# MERGE STAMPS
+# Directed runs on one partition for the stored stamps of the merge and the
+# frame of a stale hit, with gaps swept across the 12-bit wrap.
+merge-stamps:
+	$(call run_rtl_simulation,build/merge_stamps,cru_merge_stamps_tb,$(PARTITION_SOURCES) \
+	  tests/cases/cru_merge_stamps_tb.sv,,merge_stamps)
 
 # CLOCK GATES AND MEMORY ENABLES
 # The testbench with probes bound to the kit's gate cell and SRAM macros,
