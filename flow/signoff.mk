@@ -16,7 +16,7 @@ SIGNOFF_BACKGROUND_STEPS := decks-extra-top
 SIGNOFF_FIRST_STEPS := antenna-top
 # The hand-off takes the parasitics of the grounded timing, so it comes last.
 SIGNOFF_STEPS := decks-extra-partition check-layout-partition check-layout-top scan-final-partition scan-final-top \
-  xcheck-partition xcheck-final-top reset-phase enables-rtl enables-final-partition enables-final-top flat-final-top \
+  xcheck-partition xcheck-final-top reset-phase merge-stamps enables-rtl enables-final-partition enables-final-top flat-final-top \
   compliance-partition compliance-top grounded-timing-partition grounded-timing-top grounded-timing-flat handoff
 
 signoff-partition: $(PARTITION)/final/cru_partition.gds $(PARTITION)/views/cru_partition.lef
