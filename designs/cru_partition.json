@@ -62,7 +62,8 @@
       "+test=reset_core +verilator+rand+reset+2",
       "+test=reset_link +verilator+rand+reset+2",
       "+test=reset_sweep +verilator+rand+reset+2",
-      "+test=window7 +verilator+rand+reset+2"
+      "+test=window7 +verilator+rand+reset+2",
+      "+test=stamps +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",
