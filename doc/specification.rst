@@ -302,10 +302,10 @@ Calibration memory. The partition sees 18 columns: local column 0 is the column
 left of the partition, 1 to 16 are its own and 17 is the column to its right.
 Pixel (local column c, row r) is in word c * 16 + r[4:1], in bits 15:0 when
 r[0] is 0 and in bits 31:16 when r[0] is 1. Each half is
-{gain[7:0], offset[7:0]}. Words 0 to 287 are used. A calibration load writes one word and
-takes the read slot of that cycle, which holds the merge for one cycle. Loads
-are applied only while no frame is open, ``shutter`` is low and every partition
-is idle, so a hit never meets a load.
+{gain[7:0], offset[7:0]}. Words 0 to 287 are used. A calibration load writes
+one word and takes the read slot of that cycle, which holds the merge for one
+cycle. Loads are applied only while no frame is open, ``shutter`` is low and
+every partition is idle, so a hit never meets a load.
 
 Histogram memories. The bank is the row parity r[0] of the maximum pixel. In
 each bank a macro pair holds one 64-bit word for each pixel and frame:
@@ -346,15 +346,15 @@ sends the partitions a one-cycle ``frame_close`` with that time on
 The merge carries the frame bit of the frame that it is releasing. It switches
 to the next frame when its released time passes the close time. A hit that is
 not late takes the frame of its stamp, so a hit stamped before the close time
-is released in the closing frame, also when the time markers have already
-taken the released time past the close. Its update is dropped if that frame's
-readout has started. The merge keeps only the last close time, and forgets
-it when its age reaches 4095 as it does its stored stamp, so a hit stamped
-before an earlier close takes the frame that closed last. A head becomes
-eligible when its age reaches the W of the frame that it belongs to. A late
-hit takes the frame that the merge is releasing when it arrives. A cluster
-takes the frame bit of its first hit, and its update addresses that frame's
-half of the bank.
+is released in the closing frame, also when the time markers have already taken
+the released time past the close. Its update is dropped if that frame's readout
+has started. The merge keeps only the last close time, and forgets it when its
+age reaches 4095 as it does its stored stamp, so a hit stamped before an
+earlier close takes the frame that closed last. A head becomes eligible when
+its age reaches the W of the frame that it belongs to. A late hit takes the
+frame that the merge is releasing when it releases the hit. A cluster takes the
+frame bit of its first hit, and its update addresses that frame's half of the
+bank.
 
 Settings. WINDOW and THRESHOLD0 to THRESHOLD3 each have a staging copy and two
 sets, one for each frame bit. A command writes the staging copy. When a frame
