@@ -224,3 +224,15 @@ without fill.
      - 0
      - clean at both levels, extra rules and density included
      - 568,889 (top), 377,651 (partition), 48.41%
+   * - 026 RTL repairs: make signoff --record from a clean checkout of
+       edde34d
+     - SIGNOFF PASS for the partition (29 checks), SIGNOFF OPEN for the top
+       (throughput goal, pending); extra-rules DRC passes; layout check
+       fails on utilization (pending)
+     - +1.035 (top), +0.259 (partition); grounded +0.823, +0.017, flat
+       +0.128
+     - 0
+     - +0.061 (top), +0.065 (partition); grounded +0.060, +0.057
+     - 0
+     - clean at both levels, extra rules and density included
+     - 571,072 (top), 382,544 (partition), 49.04%
