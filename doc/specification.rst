@@ -1623,9 +1623,10 @@ limit asked for and the drivers of memory inputs keep their size.
 RTL freeze
 ----------
 
-RTL freeze is declared on the RTL of commit 008b042 (``rtl/`` has not changed
-since). From here on an RTL change needs a reason from a report, a review or
-a failing test. ``CLUSTER_ENTRIES`` is 6.
+RTL freeze is declared on the RTL of commit 008b042. From there on an RTL
+change needs a reason from a report, a review or a failing test. The only
+change since is the mend of four faults, each with a failing test (run record
+026), which left the ports and the outline as they were. ``CLUSTER_ENTRIES`` is 6.
 
 The outline follows from the frozen netlist by the formula of the section
 Partition height, with the flow's halo of 20 um. The final partition layout
