@@ -37,8 +37,8 @@ module cru
   // RESETS
   // The ports and both sides of each FIFO are reset by either pin, so that
   // the two pointers of a FIFO always restart together and neither port takes
-  // a transfer during a reset. Every view but the port-ready ones asserts in
-  // step with its clock.
+  // a transfer during a reset. Every view but readout_valid's asserts in step
+  // with its clock.
   logic core_rst_n;
   logic link_rst_n;
   logic core_port_rst_n;
@@ -99,23 +99,17 @@ module cru
   );
 
   // PORT HANDSHAKE VIEWS
-  // hit_ready and command_ready must be low while either pin is low, and
-  // readout_valid while rst_link_n is low. A transfer may be lost at a reset,
-  // so these views assert at once.
-  cru_reset_sync #(.AT_ONCE(1'b1)) u_core_ready_reset (
-    .clk       (clk_core),
-    .rst_in_n  (both_resets_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_ready_rst_n)
-  );
+  // A ready flop is sampled by the partner and by the unit's own port register
+  // at the same edge, so it changes only just after an edge of its clock. Its
+  // clear joins the views of the logic behind the port, so that it asserts no
+  // later than any of them: the port refuses transfers from the edge after
+  // the first of them asserts, and is released only after all of them.
+  assign core_ready_rst_n = core_rst_n & core_port_rst_n;
+  assign link_ready_rst_n = link_rst_n & link_port_rst_n;
 
-  cru_reset_sync #(.AT_ONCE(1'b1)) u_link_ready_reset (
-    .clk       (clk_link),
-    .rst_in_n  (both_resets_n),
-    .test_mode (test_mode),
-    .rst_out_n (link_ready_rst_n)
-  );
-
+  // A link reset cuts the frame on the link in any case, so readout_valid
+  // falls at once while rst_link_n is low and is released in step with
+  // clk_link.
   cru_reset_sync #(.AT_ONCE(1'b1)) u_link_valid_reset (
     .clk       (clk_link),
     .rst_in_n  (rst_link_n),

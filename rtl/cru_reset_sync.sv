@@ -14,7 +14,7 @@ module cru_reset_sync #(
 
   // A view that clears state read by running logic samples the level, so that
   // it asserts just after an edge of clk and never inside a setup window there.
-  // Only the port-ready flops take a view that asserts at once.
+  // Only the readout_valid flop takes a view that asserts at once.
   if (AT_ONCE) begin : g_at_once
     always_ff @(posedge clk or negedge rst_in_n) begin
       if (!rst_in_n) begin
