@@ -100,8 +100,8 @@ if {$mode eq "flow"} {
 }
 
 # RESETS AND TEST MODE
-# Both reset pins are sampled by synchronizers, and the port handshake flops
-# are also cleared from them at once. test_mode changes only between tests.
+# Both reset pins are sampled by synchronizers, and readout_valid is also
+# cleared from rst_link_n at once. test_mode changes only between tests.
 # Their paths are bounded to half the core period instead of being timed to an
 # edge, and have no hold check, because no clock launches them. In test mode the reset
 # pins reach every register through the synchronizers' bypass. That path

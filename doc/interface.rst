@@ -379,21 +379,31 @@ Each reset pin is asynchronous. The unit samples its level on the clock of
 each domain that it reaches, so a reset takes effect two or three edges of that
 clock after the fall and ends two or three edges after the rise.
 
-- While ``rst_core_n`` or ``rst_link_n`` is low, and until the core domain has
-  cleared the histogram memories after its reset, ``hit_ready`` and
-  ``command_ready`` are low. While ``rst_link_n`` is low, ``readout_valid`` is
-  low.
+- ``hit_ready`` and ``command_ready`` change only just after a rising edge of
+  their own clock. Call edge 1 the first edge of that clock at which either
+  pin is sampled low, which is the first edge after the fall, or the next one
+  if the fall meets its setup window. The port may take transfers at edges 1
+  and 2. It refuses from edge 3 until the reset has ended and, after a core
+  reset, the core domain has cleared the histogram memories. At power-up, with
+  both clocks running and a pin low, each port refuses from the third edge of
+  its clock. ``readout_valid`` is low from the moment ``rst_link_n`` falls
+  until the link reset has ended.
 - A core reset alone clears every core register, drops all hits, clusters and
   counts in flight, rewrites both frames of every histogram memory with zeros
   (512 cycles) and restarts the frame number at 0. Registers return to their
   reset values. The calibration memory keeps its contents. If a readout frame
   was being sent, the link domain pads it to its full length with zero words
   and sets the interrupted flag in its trailer. Command packets that were
-  taken but not yet applied are lost.
+  taken but not yet applied are lost. Hits taken at edges 1 and 2 are lost
+  with the rest of the hit path. The command decoder keeps its state, so
+  command words taken at edges 1 and 2 belong to the packet that it is
+  decoding, which goes on after the reset.
 - A link reset alone clears the command decoder and the link side of both
   asynchronous FIFOs. A command packet cut by it is lost, and so are packets
-  taken but not yet applied. After it, the link domain discards readout words
-  until the next header, so the serializer only ever sees whole frames.
+  taken but not yet applied. The hit path keeps running, so hits taken at
+  edges 1 and 2 are processed, and a link reset alone loses no hit and counts
+  none twice. After it, the link domain discards readout words until the next
+  header, so the serializer only ever sees whole frames.
 - After both resets have risen, ``hit_ready`` rises within 520 ``clk_core``
   cycles and ``command_ready`` within 520 ``clk_core`` cycles plus 4
   ``clk_link`` cycles.

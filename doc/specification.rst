@@ -496,9 +496,9 @@ Resets
 Each domain has one reset pin, ``rst_core_n`` or ``rst_link_n``, which may
 fall and rise at any time. A reset synchronizer (``cru_reset_sync``) samples
 the level of a pin, or of both pins, on one clock and gives a view of it in
-that domain. A view asserts and releases just after an edge of its clock, so
-no flop that keeps its clock sees state that a reset clears change inside its
-setup window, whichever domain is reset. This holds for the flops that read
+that domain. Every view but ``readout_valid``'s asserts and releases just
+after an edge of its clock, so no flop that keeps its clock sees state that a
+reset clears change inside its setup window, whichever domain is reset. This holds for the flops that read
 the other domain's side of a FIFO and for the calibration memory's controls.
 In scan test ``test_mode`` bypasses the synchronizers.
 
@@ -519,7 +519,7 @@ In scan test ``test_mode`` bypasses the synchronizers.
      - ``clk_core``
      - both pins
      - 2
-     - read side of the command FIFO
+     - read side of the command FIFO, ``hit_ready`` with ``core_rst_n``
    * - ``readout_write_rst_n``
      - ``clk_core``
      - both pins
@@ -535,19 +535,28 @@ In scan test ``test_mode`` bypasses the synchronizers.
      - both pins
      - 2
      - write side of the command FIFO, read side of the readout FIFO, the
-       synchronizer of ``status_ready``
+       synchronizer of ``status_ready``, ``command_ready`` with
+       ``link_rst_n``
    * - ``core_running``
      - ``clk_link``
      - ``rst_core_n``
      - 2
      - starts the framer's padding
 
-The port flops ``hit_ready``, ``command_ready`` and ``readout_valid`` take
-views that assert at once (``core_ready_rst_n`` and ``link_ready_rst_n`` from
-both pins, ``link_valid_rst_n`` from ``rst_link_n``), so both ports refuse
-transfers and the link shows no word from the moment the reset falls. A
-transfer cut by that may be lost, as the interface allows. Each of these views
-is released after two stages.
+The ready flops ``hit_ready`` and ``command_ready`` are sampled at the same
+edge by the partner and by the unit's own port register, so they also change
+only just after an edge of their clock. Each is cleared by the AND of the two
+views behind its port (``core_rst_n`` and ``core_port_rst_n`` for
+``hit_ready``, ``link_rst_n`` and ``link_port_rst_n`` for ``command_ready``).
+It therefore asserts no later than the logic that takes its transfers, and is
+released only when both views are. A port still takes transfers at the first
+two edges of its clock that sample a pin low and refuses from the third. The
+Maseru-CRU interface, section Reset, gives what becomes of those transfers.
+
+``readout_valid`` is cleared by ``link_valid_rst_n``, a view of ``rst_link_n``
+that asserts at once and is released after two stages. The link shows no word
+from the moment the link reset falls, because that reset cuts the frame on the
+link in any case.
 
 FIFO pointers. A side that a reset clears changes its pointer by more than one
 Gray step, and the other side's synchronizer may catch a mix of old and new

@@ -46,7 +46,7 @@ reason = "Gray pointers of the command and readout FIFOs, and the partitions' re
 scheme = "reset"
 from = ["rst_core_n", "rst_link_n"]
 modes = ["func"]
-reason = "each reset pin is sampled by cru_reset_sync in every domain that it reaches; the port handshake views assert at once and release through it"
+reason = "each reset pin is sampled by cru_reset_sync in every domain that it reaches; only the view of readout_valid asserts at once, and it releases through the synchronizer"
 
 [[crossing]]
 scheme = "qualified"
