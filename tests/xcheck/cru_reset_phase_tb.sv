@@ -76,7 +76,7 @@ module cru_reset_phase_tb;
   // A reset port under test goes from 1 to X from UNCERTAIN_NS before to
   // UNCERTAIN_NS after a rising edge of the clock whose logic is judged, then
   // to 0 for at least its specified minimum, and rises cleanly. The hit and
-  // command buses stay idle meanwhile.
+  // command buses stay idle meanwhile, but for the cases that stream on them.
   //
   // The first stage of every synchronizer takes an X that it samples as a
   // random 0 or 1, deposited just behind the edge (reset_phase_first_stage).
@@ -86,8 +86,9 @@ module cru_reset_phase_tb;
   // "if (!rst_n)" would take an X clear as released, so the testbench applies
   // this to the views of reset synchronizers that clear at once
   // (reset_phase_view), and to the flops of both FIFOs, the sequencer, the
-  // configuration unit, the framer and the calibration loads. All other logic
-  // is plain four-state simulation.
+  // configuration unit, the framer, the calibration loads and the ready flops
+  // of bus 3 and the command port. All other logic is plain four-state
+  // simulation.
   //
   // The RTL also loads D when a clear goes from 1 to X, so each register is
   // judged against its value from before the views changed as well.
@@ -121,6 +122,8 @@ module cru_reset_phase_tb;
 
   `define SEQUENCER dut.u_readout_sequencer
   `define FRAMER dut.u_link_framer
+  `define HIT_REGISTER dut.g_bus[3].g_single.u_hit_register
+  `define DECODER dut.u_command_decoder
 
   task unknown_registers();
     // readout FIFO: three pointer bits and a wrap bit
@@ -177,6 +180,10 @@ module cru_reset_phase_tb;
     `UNKNOWN_CALIBRATION(1)
     `UNKNOWN_CALIBRATION(2)
     `UNKNOWN_CALIBRATION(3)
+
+    // port ready flops
+    `UNKNOWN_IF_CLEARED(`HIT_REGISTER.hit_ready, 1, `HIT_REGISTER.port_rst_n, 0)
+    `UNKNOWN_IF_CLEARED(`DECODER.command_ready, 1, `DECODER.port_rst_n, 0)
   endtask
 
   // Behind an edge or a change of a reset port, registers are taken at 1 ps,
@@ -271,6 +278,29 @@ module cru_reset_phase_tb;
         `FRAMER.word_index));
   end
 
+  // Port registers behind the streaming ports
+  logic [3:0] hit_register_watch;
+  logic [1:0] decoder_watch;
+  bit hits_armed = 0;
+  bit commands_armed = 0;
+
+  assign hit_register_watch = {`HIT_REGISTER.bus_valid, `HIT_REGISTER.bus_accepted, `HIT_REGISTER.partition_valid,
+    `HIT_REGISTER.partition_hold};
+  assign decoder_watch = {`DECODER.word_valid, `DECODER.word_accepted};
+
+  always @(hit_register_watch) begin
+    if (hits_armed && $isunknown(hit_register_watch))
+      report_unknown("cru_hit_register of bus 3", $sformatf("bus_valid %b bus_accepted %b partition_valid %b hold %b",
+        `HIT_REGISTER.bus_valid, `HIT_REGISTER.bus_accepted, `HIT_REGISTER.partition_valid,
+        `HIT_REGISTER.partition_hold));
+  end
+
+  always @(decoder_watch) begin
+    if (commands_armed && $isunknown(decoder_watch))
+      report_unknown("cru_command_decoder", $sformatf("word_valid %b word_accepted %b", `DECODER.word_valid,
+        `DECODER.word_accepted));
+  end
+
   // CALIBRATION MACROS
   `define MACRO_PINS(n) {`CALIBRATION(n).memory_enable, `CALIBRATION(n).load_write, `CALIBRATION(n).memory_address}
   `define MACRO_ARRAY(n) `CALIBRATION(n).u_memory.u_macro.i_SRAM_1P_behavioral_bm_bist.memory
@@ -319,13 +349,43 @@ module cru_reset_phase_tb;
   localparam int TARGET_ALL = 4;
 
   logic [15:0] command_queue[$];
+  logic [15:0] commands_sent[$];
+  int commands_counted = 0;
 
+  // An unknown command_ready is no transfer, so the word stays offered.
   always @(posedge clk_link) begin
-    if (command_valid === 1'b1 && command_ready === 1'b1)
+    if (commands_armed && $isunknown(command_ready))
+      report_unknown("command_ready at a clk_link edge", $sformatf("command_ready %b command_valid %b data %h",
+        command_ready, command_valid, command_data));
+    if (command_valid === 1'b1 && command_ready === 1'b1) begin
+      if (commands_armed) begin
+        commands_sent.push_back(command_data);
+        commands_counted++;
+      end
       void'(command_queue.pop_front());
+    end
     command_valid <= command_queue.size() > 0;
     if (command_queue.size() > 0)
       command_data <= command_queue[0];
+  end
+
+  // Each word sent is taken by the decoder's port register exactly once and
+  // in order, one edge later.
+  always @(posedge clk_link) begin
+    if (commands_armed) begin
+      if ($isunknown(`DECODER.word_taken))
+        report_unknown("command words taken at a clk_link edge", $sformatf("word_taken %b word %h",
+          `DECODER.word_taken, `DECODER.word));
+      else if (`DECODER.word_taken) begin
+        if (commands_sent.size() == 0)
+          fail($sformatf("decoder took command word %h, which the serializer had not sent", `DECODER.word));
+        else if (`DECODER.word !== commands_sent[0])
+          fail($sformatf("decoder took command word %h where the serializer sent %h", `DECODER.word,
+            commands_sent[0]));
+        if (commands_sent.size() > 0)
+          void'(commands_sent.pop_front());
+      end
+    end
   end
 
   function automatic void send_write(int target, int address, int value);
@@ -390,6 +450,71 @@ module cru_reset_phase_tb;
       end
     end
   endtask
+
+  // HITS
+  // Bus 3 feeds partition 0 alone. While hits_on is set the matrix offers a
+  // new hit whenever the last one was taken, each with its own tot, row and
+  // column and the time of its offer. An unknown hit_ready is no transfer.
+  localparam int HIT_BUS = 3;
+
+  bit hits_on = 0;
+  int hits_made = 0;
+  logic [HIT_BITS-1:0] hits_sent[$];
+  int hits_counted = 0;
+  int hits_passed = 0;
+
+  function automatic logic [HIT_BITS-1:0] next_hit();
+    hits_made++;
+    return {1'(hits_made), 5'(hits_made / 2), frame_time, 8'(hits_made)};
+  endfunction
+
+  always @(posedge clk_core) begin
+    logic ready;
+    bit taken;
+    ready = hit_ready[HIT_BUS];
+    taken = hit_valid[HIT_BUS] === 1'b1 && ready === 1'b1;
+    if (hits_armed && $isunknown(ready))
+      report_unknown("hit_ready of bus 3 at a clk_core edge", $sformatf("hit_ready %b hit_valid %b data %h", ready,
+        hit_valid[HIT_BUS], hit_data[HIT_BUS*HIT_BITS +: HIT_BITS]));
+    if (taken) begin
+      hits_sent.push_back(hit_data[HIT_BUS*HIT_BITS +: HIT_BITS]);
+      hits_counted++;
+    end
+    if (taken || hit_valid[HIT_BUS] !== 1'b1) begin
+      hit_valid[HIT_BUS] <= hits_on;
+      if (hits_on)
+        hit_data[HIT_BUS*HIT_BITS +: HIT_BITS] <= next_hit();
+    end
+  end
+
+  // Each hit sent reaches the partition exactly once and in order.
+  always @(posedge clk_core) begin
+    logic take;
+    logic [HIT_BITS-1:0] hit;
+    int position;
+    if (hits_armed) begin
+      take = `HIT_REGISTER.partition_valid[0] & `HIT_REGISTER.partition_ready[0];
+      hit = `HIT_REGISTER.partition_data[0];
+      position = -1;
+      if ($isunknown(take))
+        report_unknown("partition side of bus 3 at a clk_core edge", $sformatf("valid %b ready %b data %h",
+          `HIT_REGISTER.partition_valid[0], `HIT_REGISTER.partition_ready[0], hit));
+      else if (take) begin
+        foreach (hits_sent[i])
+          if (position < 0 && hits_sent[i] === hit)
+            position = i;
+        if (position < 0)
+          fail($sformatf("bus 3 passed hit %h to its partition, which was not sent or was passed before", hit));
+        else begin
+          if (position > 0)
+            fail($sformatf("bus 3 passed hit %h to its partition ahead of %0d hits sent before it, the first %h", hit,
+              position, hits_sent[0]));
+          hits_sent = hits_sent[position+1:$];
+          hits_passed++;
+        end
+      end
+    end
+  end
 
   // READOUT
   int sequencer_words = 0;
@@ -604,6 +729,105 @@ module cru_reset_phase_tb;
     end_case();
   endtask
 
+  task automatic case_hit_stream();
+    int sent_before;
+    int waited = 0;
+    begin_case("e", "link reset alone while bus 3 takes a hit in every cycle, straddling a clk_core edge");
+    hits_sent.delete();
+    hits_counted = 0;
+    hits_passed = 0;
+    hits_armed = 1;
+    hits_on = 1;
+    repeat (40) @(negedge clk_core);
+    if (hit_valid[HIT_BUS] !== 1'b1 || hit_ready[HIT_BUS] !== 1'b1)
+      fail($sformatf("bus 3 not transferring at the reset: hit_valid %b hit_ready %b", hit_valid[HIT_BUS],
+        hit_ready[HIT_BUS]));
+    sent_before = hits_counted;
+    pulse_reset(0, 1);
+    repeat (40) @(negedge clk_core);
+    hits_on = 0;
+    while (hit_valid[HIT_BUS] === 1'b1 || hits_sent.size() > 0 || `HIT_REGISTER.empty !== 1'b1) begin
+      @(negedge clk_core);
+      if (++waited > 200) begin
+        fail($sformatf("bus 3 not drained: hit_valid %b empty %b", hit_valid[HIT_BUS], `HIT_REGISTER.empty));
+        break;
+      end
+    end
+    $display("reset-phase: (e) %0d hits sent before the reset, %0d after it, %0d passed to the partition",
+      sent_before, hits_counted - sent_before, hits_passed);
+    if (hits_sent.size() > 0)
+      fail($sformatf("%0d hits sent on bus 3 never reached the partition, the first %h", hits_sent.size(),
+        hits_sent[0]));
+    repeat (10) @(negedge clk_core);
+    hits_armed = 0;
+    end_case();
+  endtask
+
+  task automatic case_command_stream();
+    localparam int ADDRESS = 123;
+    localparam logic [31:0] DATA = 32'h4B1E_A75C;
+    logic [31:0] previous[PARTITIONS][PIXELS];
+    int writes_before[PARTITIONS] = writes_seen;
+    int applied = 0;
+    int written = 0;
+    int waited = 0;
+    begin_case("f", "core reset alone while a calibration load streams, straddling the clk_link edge of its word d1");
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int a = 0; a < PIXELS; a++)
+        previous[p][a] = macro_word(p, a);
+    commands_sent.delete();
+    commands_counted = 0;
+    commands_armed = 1;
+    macro_armed = 1;
+    send_calibration(TARGET_ALL, ADDRESS, DATA);
+
+    // A write behind the load keeps command_valid high when command_ready falls.
+    writes_sent.push_back({9'd2, 32'h0000_2D2D});
+    send_write(TARGET_ALL, 2, 16'h2D2D);
+
+    // header and d0 taken
+    while (commands_counted < 2) begin
+      @(posedge clk_link);
+      #(3 * SETTLE_NS);
+      if (++waited > 200) begin
+        fail("the load never started");
+        commands_armed = 0;
+        macro_armed = 0;
+        return;
+      end
+    end
+    if (command_valid !== 1'b1 || command_ready !== 1'b1 || command_data !== {8'd0, DATA[15:8]})
+      fail($sformatf("word d1 not offered at the reset: command_valid %b command_ready %b data %h", command_valid,
+        command_ready, command_data));
+    pulse_reset(1, 0);
+    wait_unit_ready();
+    wait_commands_taken();
+    repeat (40) @(negedge clk_core);
+    commands_armed = 0;
+    macro_armed = 0;
+    if (commands_sent.size() > 0)
+      fail($sformatf("%0d command words sent were never taken by the decoder, the first %h", commands_sent.size(),
+        commands_sent[0]));
+
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int a = 0; a < PIXELS; a++) begin
+        logic [31:0] word = macro_word(p, a);
+        if (a == ADDRESS && word === DATA)
+          applied++;
+        else if (word !== previous[p][a])
+          fail($sformatf("calibration word %0d of partition %0d is %h, neither its previous %h nor the loaded value",
+            a, p, word, previous[p][a]));
+      end
+    end
+    for (int p = 0; p < PARTITIONS; p++)
+      written += writes_seen[p] - writes_before[p];
+    $display("reset-phase: (f) %0d command words sent, load applied in %0d and write in %0d of %0d partitions",
+      commands_counted, applied, written, PARTITIONS);
+    if (applied != 0 && applied != PARTITIONS)
+      fail("the load reached only some of the partitions");
+    end_case();
+  endtask
+
   // RUN
   initial begin
     int seed;
@@ -627,6 +851,10 @@ module cru_reset_phase_tb;
     case_frame_streams();
     clean_start();
     case_readout_stall();
+    clean_start();
+    case_hit_stream();
+    clean_start();
+    case_command_stream();
 
     $display("reset-phase: %0d failures at %0.1f us", failures, $realtime / 1000.0);
     $display("reset-phase: %s", failures == 0 ? "PASS" : "FAIL");
