@@ -105,15 +105,24 @@ xcheck-top: $(TOP_CHECK_NETLIST) $(PARTITION_FINAL_NETLIST)
 # RESET PHASE
 # Each reset alone in mid-traffic, its pin unknown for 1 ns either side of an
 # edge of the other domain's logic, in four states on the RTL. The cases are
-# a link reset at a stalled readout and at a command pop, and a core reset
-# while a frame streams and while a calibration load is written.
+# a link reset at a stalled readout, at a command pop and while a hit bus
+# transfers, and a core reset while a frame streams, while a calibration load
+# is written and while one streams on the command port. Seed 1 resolves the
+# synchronizers so that the streamed load is lost as a whole, and seed 19 so
+# that it is applied after the reset.
 # RESET_PHASE_RTL may name another copy of the RTL.
 RESET_PHASE_RTL ?= rtl
 RESET_PHASE_DIR ?= build/reset_phase
-RESET_PHASE_SEED ?= 1
+RESET_PHASE_SEEDS ?= 1 19
+
+define reset_phase_run
+$(call run_rtl_simulation,$(RESET_PHASE_DIR)/seed_$(1),cru_reset_phase_tb,$(RESET_PHASE_RTL)/cru_pkg.sv \
+  $(filter-out %/cru_pkg.sv,$(wildcard $(RESET_PHASE_RTL)/*.sv)) tests/xcheck/cru_reset_phase_tb.sv,+seed=$(1),reset-phase)
+
+endef
+
 reset-phase:
-	$(call run_rtl_simulation,$(RESET_PHASE_DIR),cru_reset_phase_tb,$(RESET_PHASE_RTL)/cru_pkg.sv \
-	  $(filter-out %/cru_pkg.sv,$(wildcard $(RESET_PHASE_RTL)/*.sv)) tests/xcheck/cru_reset_phase_tb.sv,+seed=$(RESET_PHASE_SEED),reset-phase)
+	$(foreach seed,$(RESET_PHASE_SEEDS),$(call reset_phase_run,$(seed)))
 
 # MERGE STAMPS
 # Directed runs on one partition for the stored stamps of the merge and the
