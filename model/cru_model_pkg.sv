@@ -272,6 +272,7 @@ package cru_model_pkg;
     int held_target[$];
     int held_address[$];
     bit [31:0] held_value[$];
+    int lost_packets;                         // completed while the command FIFO was in reset
 
     // hits
     model_hit_t pending[$];                   // taken by the unit, not yet processed
@@ -297,6 +298,7 @@ package cru_model_pkg;
       epoch = -1;
       errors = 0;
       hold_commands = 0;
+      lost_packets = 0;
       collecting = 0;
       discarding = 0;
       core_reset(0);
@@ -422,7 +424,8 @@ package cru_model_pkg;
     // Each command word as the unit accepts it, at core cycle now. The data words
     // behind a malformed header belong to it, and a run of data words where a header
     // is expected counts once. A load with bad bytes still ends at its fourth data word.
-    function void command_word(bit [15:0] word, longint now);
+    // A packet completed by a lost word is decoded and checked but has no effect.
+    function void command_word(bit [15:0] word, longint now, bit lost = 0);
       if (word[15]) begin
         if (collecting)
           malformed.add(now);
@@ -453,7 +456,10 @@ package cru_model_pkg;
         return;
       collecting = 0;
       if (packet_opcode == OPCODE_WRITE) begin
-        effect(OPCODE_WRITE, packet_target, packet_address, {17'b0, packet_data[0][14:0]}, now);
+        if (lost)
+          lost_packets++;
+        else
+          effect(OPCODE_WRITE, packet_target, packet_address, {17'b0, packet_data[0][14:0]}, now);
         return;
       end
       foreach (packet_data[i])
@@ -461,6 +467,10 @@ package cru_model_pkg;
           malformed.add(now);
           return;
         end
+      if (lost) begin
+        lost_packets++;
+        return;
+      end
       effect(OPCODE_CALIBRATION, packet_target, packet_address,
              {packet_data[3][7:0], packet_data[2][7:0], packet_data[1][7:0], packet_data[0][7:0]}, now);
     endfunction
