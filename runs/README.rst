@@ -236,3 +236,16 @@ without fill.
      - 0
      - clean at both levels, extra rules and density included
      - 571,072 (top), 382,544 (partition), 49.04%
+   * - 027 ready ports at a reset: make signoff --record of 2aa3681 on
+       layouts built from a clean checkout of 3c5df84
+     - SIGNOFF PASS for the partition (29 checks), SIGNOFF OPEN for the top
+       (throughput goal, pending); extra-rules DRC passes; layout check
+       fails on utilization (pending)
+     - +2.064 (top), +0.259 (partition); grounded +1.901, +0.017, flat
+       +0.128
+     - 0
+     - +0.005 (top), +0.065 (partition); grounded +0.004, +0.057, flat
+       +0.003
+     - 0
+     - clean at both levels, extra rules and density included
+     - 573,439 (top), 382,544 (partition), 49.04%
