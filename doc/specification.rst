@@ -268,8 +268,9 @@ to the bank arbitration took about 7.2 ns. The latency measured from the top
 edge to the memory write was 16, 18, 21, 22, 24, 26 and 28 cycles for W = 1
 to 7, within 15 + 2W in every case. An update of a frame whose readout has
 started is recognized, and dropped, at the request register. The readout of a frame
-starts 16 + 2W cycles after its close, which is why the last update of a hit
-that arrived on time always lands before the readout starts.
+starts 16 + 2W cycles after its close, so the last update of a hit that
+arrived on time lands before the readout starts unless it met contention; a
+later one is dropped and counted (Maseru-CRU interface, section Frames).
 
 Memories
 --------
